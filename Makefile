@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+THREADS ?= 4
+export THREADS
+
+-include model/cases.mk
+-include flow/tile.mk
+-include flow/top.mk
+
+.PHONY: help test ci-signoff ci-flow early signoff
+
+help:
+	@echo "make test      CI: lock, design, bench, tile flow to global placement, early checks"
+	@echo "make signoff   every level from RTL to GDS, then the sign-off command at each level"
+
+test: ci-signoff ci-flow early
+
+ci-signoff:
+	signoff run signoff/tvd_top.toml --only lock,design,bench --out $(BUILD)/ci/top_function
+	signoff run signoff/tvd_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
+
+ci-flow: tile-place-global
+	python3 flow/check_floorplan.py --db $(BUILD)/tvd_tile/3_1_gpl.odb --config flow/tile/config.tcl
+
+early: tile-place-global top-synth
+	signoff run signoff/tvd_tile.toml --early $(BUILD)/tvd_tile/3_1_gpl.odb --out $(BUILD)/ci/tile_early
+	signoff run signoff/tvd_top.toml --early $(BUILD)/tvd_top/1_synth.v --out $(BUILD)/ci/top_early

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 9.708
+uncertainty_ns = [0.05, 0.3]

@@ -1,0 +1,45 @@
+include = "signoff/tvd_tile.limits.toml"
+design = "designs/tvd_tile.json"
+patience = 3
+
+[files]
+synth = "build/tvd_tile/1_synth.v"
+odb = "build/tvd_tile/6_final.odb"
+gds = "build/tvd_tile/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tvd_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tvd_tile.sdc"]
+
+# tile budgets: every port but clk, rst_n, mirror_ and scan_ has a register at the tile edge
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through tvd_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer so that the tester drives the reset directly"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

@@ -1,0 +1,53 @@
+include = "signoff/tvd_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/tvd_top/1_synth.v"
+odb = "build/tvd_top/6_final.odb"
+gds = "build/tvd_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "tvd_tile"
+lef = "build/tvd_tile/views/tvd_tile.lef"
+gds = "build/tvd_tile/6_final.gds"
+lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tvd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tvd_top.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tvd_top.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through tvd_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift", "tap"]
+reason = "scan_mode bypasses the reset synchronizers in shift, and tap holds rst_n low"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "iter_start_ns"
+to_ns = "iter_end_ns"
