@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+Each fault found in the plan, by review or by later reading, is listed below
+with the case that showed it, the fix now in the specification and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 8 28 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1. A finished group could leave only while the next one loaded.
+     - The last group of a half frame waits for the next frame, and after
+       the last frame for ever. After reset the first load-and-unload pass
+       sends the uninitialized image memory out as a group.
+     - serious
+     - Four pass kinds and a flag for a held group. UNLOAD alone runs when
+       no next group waits, and the first pass after reset or MBIST is LOAD.
+     - ``+test=frame_end``, ``+test=resets``
+   * - DR-2. An MBIST request either deadlocked or lost a group.
+     - Request during iteration 5 of group g. Closing the input at once
+       stalls the pass that would finish g. Closing it after g lets g + 1 in,
+       which the March then overwrites and sends out.
+     - serious
+     - The input closes at a group boundary, the group in flight finishes and
+       leaves by UNLOAD, then the test runs, and the first pass after it is
+       LOAD.
+     - ``+test=mbist``
+   * - DR-3. Configuration had one switch point, but a load-and-unload pass
+       holds two groups.
+     - Overlap 4 to 6 and a new table between g and g + 1. Switched at
+       g + 1's first beat, g is cropped to 52 x 52 in place of 56 x 56.
+       Switched at g + 1's first iteration, g + 1's coefficients used the old
+       table.
+     - serious
+     - Each group takes its settings at its first beat and keeps them to its
+       unload.
+     - ``+test=config``
+   * - DR-4. The fill between passes broke the 9,300-cycle goal.
+     - With one schedule in all tiles the write-back trails the read by
+       2(W + 1) plus pipeline and halo, about 87 cycles. With the load tail a
+       group takes about 9,318 cycles.
+     - serious
+     - The dual offset follows ``mirror_y`` (W or the halo latency) and the
+       primal offset is fixed in every tile. Fill is about W + 21 + 15, a
+       group about 9,285 cycles.
+     - ``+test=workload`` (``FIGURE group_cycles``)
+   * - DR-5. The unload collided with the last iteration's write-back.
+     - North tiles unload from local row 31, which the last pass writes
+       last. With the read 85 cycles ahead of the write, both ports of
+       ``u_mem_u`` meet on address 967 in cycle 28.
+     - serious
+     - The unload waits until the last write-back has landed, and the first
+       iteration until the last load write has landed.
+     - assertion in ``tvd_sram_2p``, active in every testbench run
+   * - DR-6. The tile area did not close at 52%.
+     - About 5,500 scan flops give about 0.58 mm2 of cells, which with
+       0.79 mm2 of macros fill 60% of a 1,556 x 1,471 um core.
+     - serious
+     - Core about 1,672 x 1,572 um and die about 3.45 mm, resized from the
+       first synthesis.
+     - ``flow/check_floorplan.py`` at placement. Final utilization after
+       routing (not run yet)
+   * - DR-7. The 20 um channel could not carry the east-edge ports.
+     - ``halo_x_`` (64 nets a tile) with ``bist_`` and ``scan_`` put about
+       165 nets of two tiles into 82 vertical tracks with no room for
+       buffers.
+     - serious
+     - ``halo_x_`` moves to the spine edge at the inner corner. The channel
+       carries 38 nets in each half.
+     - ``flow/check_floorplan.py`` (pin sides). Global route of the top with
+       no channel overflow (routing, not run yet)
+   * - DR-8. The clock split left less margin than the derate.
+     - 1.9 ns at the top and 3.0 ns in the tile give 4.9 ns, 5.145 ns with
+       the 5% late derate, over the 5.1 ns cap.
+     - serious
+     - 1.7 ns top and 3.1 ns tile (5.04 ns derated), tile spread 0.3 ns, tile
+       pins within 0.1 ns.
+     - clock tree script over both levels on the final layout (not run yet)
+   * - DR-9. ``scan_en`` was constant in every mode.
+     - Shift-to-capture paths and clock-gate test enables were never timed,
+       and an inserted enable with one value in every mode fails sign-off.
+     - serious
+     - ``shift`` sets ``scan_mode`` only and leaves ``scan_en`` free.
+     - timing runs of both levels in ``shift``
+   * - DR-10. ``tdo`` could not meet 20 ns at the shift rate.
+     - At 40 ns the falling-edge launch is at 20 ns, and a 20 ns output
+       delay requires 19.7 ns, so about -1.3 ns of slack.
+     - serious
+     - 20 ns holds in ``func`` and ``tap``. ``tdo`` and ``tdo_en`` get
+       10 ns in ``shift``.
+     - timing run of the top in ``shift``
+   * - SRAM capture clock.
+     - The plan let the capture register's clock arrive earlier than the
+       SRAM's, which takes setup margin from the read path.
+     - minor
+     - The capture clock arrives no earlier than the SRAM's. The read path
+       keeps 1.93 ns before wire, setup and derate (recomputed).
+     - timing runs of the tile at the slow corner, clock tree script (not run
+       yet)
+   * - Four clock pins per macro.
+     - A tile has twelve SRAM clock sinks, and the Liberty times ``DOUT``
+       only from ``A_CLK`` and ``B_CLK``. ``BIST_EN`` changes need idle
+       cycles around them.
+     - minor
+     - BIST clock pins share the functional clock pins' leaf net. ``MEN``
+       is low for a cycle around each ``BIST_EN`` change.
+     - ``+test=mbist``. MBIST on the final netlist (sign-off, not run yet)
+   * - Tile width.
+     - Only 16 and 32 of the range 16 to 32 divide 1024.
+     - minor
+     - ``TILE_COLS`` is 16 or 32.
+     - model test (``tests/test_model.py``) and its W = 16 case
+   * - Registers on pass-through tile ports.
+     - A register on ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` or the
+       straps delays a reset or a capture by a cycle.
+     - minor
+     - Those ports have no register. The tile releases ``rst_n`` through its
+       own synchronizer, which ``scan_mode`` bypasses.
+     - ``+test=resets``, scan shift simulation
+   * - Overlap 4.
+     - After eight iterations a group edge still moves pixels 4 places in by
+       about 1 count, which leaves a seam.
+     - minor
+     - Default overlap 8, 242 groups a half frame, at most 14,187 cycles a
+       group at 30 frames/s.
+     - model's full-frame test (``tests/test_model.py``)
+   * - Weight table on f[15:12].
+     - Every pixel under 4,096 counts falls on one straight segment.
+     - minor
+     - Segments spaced by octave, two to an octave.
+     - model test, ``+test=edge`` (every segment at its ends)
+   * - Iteration count 0.
+     - A group with no pass sends the previous group's image again.
+     - minor
+     - ITERATIONS 0 is taken as 1.
+     - ``+test=config``
+   * - Spare-cell share.
+     - 1% of 17,000 cells over about 40 groups leaves about four cells a
+       group.
+     - minor
+     - 1% is a floor, and the groups are sized by the 150 um rule.
+     - spare-cell check on the final layout (not run yet)
+   * - Power window.
+     - The workload's average includes load passes, which draw about 7%
+       less, and dilutes the figure.
+     - minor
+     - The power window covers iteration passes only.
+     - IR-drop sign-off (not run yet)
+   * - Stream delays from the clock pin.
+     - Input and output delays set against ``clk`` with no latency outside
+       give every input path the block's insertion delay as free margin.
+       Inputs sign off clean and fail in silicon, where the DMA launches from
+       a balanced clock.
+     - serious
+     - The port budgets count from the mean clock arrival at the port
+       registers (``at_mean_arrival`` in the SDC).
+     - timing runs of the top. Port budgets in sign-off (not run yet)
+   * - Pixels outside the half frame.
+     - The plan did not say what the first and last groups of a row or
+       column read beyond the half frame, so their output was undefined.
+     - serious
+     - Groups start at minus the overlap. The DMA mirrors the panel's border
+       and sends the other half's real pixels at the seam.
+     - model's full-frame test (``tests/test_model.py``)
+   * - Scan capture on both clocks.
+     - A capture cycle that pulses ``clk`` and ``tck`` together races through
+       the synchronizers between them, where hold is not timed.
+     - serious
+     - Each capture cycle pulses one clock only (specification, Test, and
+       the integration notes).
+     - no test yet. The scan shift simulation shifts only

@@ -1,0 +1,754 @@
+=====================
+Catania-TVD interface
+=====================
+
+``tvd_top`` takes pixel groups and configuration packets on one 64-bit
+AXI4-Stream and returns denoised groups on another, both on ``clk``. A TAP on
+``tck`` (IEEE Std 1149.1) gives access to the memory BIST and to the framing
+error flag. This document gives what is seen at the ports and registers of
+``tvd_top`` and ``tvd_tile``. The arithmetic, pass order and floorplan are in
+the specification.
+
+Top ports
+=========
+
+Every budget counts from the mean arrival of its clock at the level's port
+registers (see Stream timing against the DMA in the specification). A budget
+given as one figure is the maximum input or output delay, with a minimum of
+0 ns. Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 28 34
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 9.708 ns in ``func`` and ``tap``, 40 ns in ``shift``
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - asynchronous, 9.708 ns to the reset synchronizers. In ``shift``, 10 ns
+       against ``clk``
+     - core reset, active low
+   * - ``tck``
+     - in
+     - 1
+     -
+     - 50 ns in ``func`` and ``tap``, 40 ns in ``shift``
+     - TAP clock
+   * - ``trst_n``
+     - in
+     - 1
+     - ``tck``
+     - asserts asynchronously. Release 20 ns, 10 ns in ``shift``
+     - TAP reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - 4.4 ns
+     - four pixels, pixel k in bits 16k+15:16k, the leftmost in k = 0, or
+       one register write
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - 4.4 ns
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - 3.9 ns
+     - input beat accepted
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - 4.4 ns
+     - last beat of a packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - 4.4 ns
+     - on a packet's first beat, 1 for a configuration packet and 0 for a
+       pixel packet. Ignored on other beats
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - 3.9 ns
+     - four denoised pixels, same order as the input
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 3.9 ns
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - 4.4 ns
+     - output beat accepted
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - 3.9 ns
+     - last beat of a group
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk``
+     - 3.9 ns
+     - first beat of a group
+   * - ``tms``
+     - in
+     - 1
+     - ``tck``
+     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - TAP mode select
+   * - ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - TAP data in
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - TAP data out, valid while ``tdo_en`` is 1
+   * - ``tdo_en``
+     - out
+     - 1
+     - ``tck`` falling
+     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - 1 in Shift-IR and Shift-DR
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``, ``tck``
+     - 10 ns in ``shift``. Held 0 in ``func`` and ``tap``
+     - scan shift enable, opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in ``shift``, 0 in ``func`` and ``tap``
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in[18:0]``
+     - in
+     - 19
+     - ``clk``
+     - 10 ns in ``shift``, 4.4 ns in ``func`` and ``tap``
+     - chain inputs: [15:0] tiles, [18:16] top
+   * - ``scan_in[19]``
+     - in
+     - 1
+     - ``tck``
+     - 10 ns in ``shift``, 20 ns in ``func`` and ``tap``
+     - chain input of the top's ``tck`` chain
+   * - ``scan_out[18:0]``
+     - out
+     - 19
+     - ``clk``
+     - 10 ns in ``shift``, 3.9 ns in ``func`` and ``tap``
+     - chain outputs, as ``scan_in``
+   * - ``scan_out[19]``
+     - out
+     - 1
+     - ``tck``
+     - 10 ns in ``shift``, 20 ns in ``func`` and ``tap``
+     - chain output of the top's ``tck`` chain
+
+Tile i, in the order NW, NE, SW, SE, takes ``scan_in[4i+3:4i]`` and drives
+``scan_out[4i+3:4i]``. The scan data ports carry no function in ``func`` and
+``tap``, and the budgets given there keep their paths constrained. In
+``shift`` a ``tdo`` launch at the falling edge (20 ns) must reach the port by
+40 - 0.3 - 10 = 29.7 ns, which leaves 9.7 ns for the clock tree, the register
+and the output buffer (computed).
+
+Stream behaviour
+----------------
+
+A beat moves when ``tvalid`` and ``tready`` are both 1 at a rising edge of
+``clk``. Every stream output comes from a register, and neither
+``s_axis_tready`` nor ``m_axis_tvalid`` depends combinationally on an input.
+The input takes at most one beat a cycle. A pixel packet is one group of
+1024 beats (W = 32), the group's rows in order from top to bottom and each
+row in 2W / 4 beats from left to right. The output carries each group as
+(2R - 2ov)(2W - 2ov) / 4 beats (576 at the default overlap), with
+``m_axis_tuser`` on the first and ``m_axis_tlast`` on the last, in the order
+of the input groups.
+
+Tile ports
+==========
+
+Every data and control input has a register just inside the tile edge, and
+every output comes from a register. ``clk``, ``rst_n``, ``mirror_`` and
+``scan_`` have none. The clocked ports have 5.8 ns of the period outside the
+tile in each direction, which leaves the tile 9.708 - 0.3 - 5.8 = 3.6 ns
+from pin to port register and from port register to pin (computed). Widths
+are for ``TILE_COLS`` = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 22 40
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - as the top
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - asynchronous, as the top
+     - reset, released through the tile's own ``tvd_reset_sync``
+   * - ``mirror_x``, ``mirror_y``
+     - in
+     - 1 each
+     - static
+     - tied in the top
+     - straps (NW 1,1, NE 0,1, SW 1,0, SE 0,0)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 10 ns in ``shift``
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - as the top
+     - test mode
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk``
+     - 10 ns in ``shift``
+     - chain inputs, stitched by the flow
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk``
+     - 10 ns in ``shift``
+     - chain outputs, tied 0 in the RTL
+   * - ``ctl_start``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - one-cycle pulse, starts a pass of kind ``ctl_kind``
+   * - ``ctl_kind``
+     - in
+     - 2
+     - ``clk``
+     - 5.8 ns
+     - 0 LOAD, 1 ITER, 2 LOAD_UNLOAD, 3 UNLOAD
+   * - ``ctl_first``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - the ITER pass is the group's first (u = ubar = f, p = 0)
+   * - ``ctl_sigma_shift``
+     - in
+     - 4
+     - ``clk``
+     - 5.8 ns
+     - s_eff, clamped by the top
+   * - ``ctl_tau_shift``
+     - in
+     - 4
+     - ``clk``
+     - 5.8 ns
+     - t_eff, clamped by the top
+   * - ``ctl_busy``
+     - out
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - 1 from the registered start until every access of the pass has
+       landed
+   * - ``ld_valid``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - a load pair this cycle
+   * - ``ld_data_a``
+     - in
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {a, f} of the pair's left pixel (even xq)
+   * - ``ld_data_b``
+     - in
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {a, f} of the pair's right pixel
+   * - ``ul_req``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - read the next unload pair
+   * - ``ul_valid``
+     - out
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - a returned pair, a fixed latency (about 4 cycles) after ``ul_req``
+   * - ``ul_data_a``, ``ul_data_b``
+     - out
+     - 16 each
+     - ``clk``
+     - 5.8 ns
+     - u of the pair's left and right pixel
+   * - ``halo_x_out``
+     - out
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {p1_new, ubar} toward the x neighbour
+   * - ``halo_x_in``
+     - in
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {p1_new, ubar} from the x neighbour
+   * - ``halo_y_out``
+     - out
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {p2_new, ubar} toward the y neighbour
+   * - ``halo_y_in``
+     - in
+     - 32
+     - ``clk``
+     - 5.8 ns
+     - {p2_new, ubar} from the y neighbour
+   * - ``bist_start``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - level, runs the March while 1 and not done
+   * - ``bist_inject``
+     - in
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - inverts the compare data of ``u_mem_u`` port A
+   * - ``bist_done``
+     - out
+     - 1
+     - ``clk``
+     - 5.8 ns
+     - March finished, held until ``bist_start`` falls
+   * - ``bist_fail``
+     - out
+     - 6
+     - ``clk``
+     - 5.8 ns
+     - {f_B, f_A, p_B, p_A, u_B, u_A}, bit 0 is u_A, valid with
+       ``bist_done``
+
+A tile counts its load and unload pairs itself from ``ctl_start`` (512 of
+each in a pass). The outer edges have no neighbour, and the tile ignores
+``halo_*_in`` there by the edge rules of the arithmetic.
+
+Configuration
+=============
+
+Packets
+-------
+
+A packet is the beats up to and including ``s_axis_tlast``. Its first beat's
+``s_axis_tuser`` sets its kind for every beat of it. A configuration packet
+may have any length, and each of its beats is one register write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``s_axis_tdata``
+     - field
+   * - 7:0
+     - register address
+   * - 31:8
+     - ignored, sent as 0
+   * - 47:32
+     - write data
+   * - 63:48
+     - ignored, sent as 0
+
+A write goes to the shadow register when its beat is accepted. Unknown
+addresses are ignored, and data bits above a register's width are dropped.
+The registers are write-only.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00 to 0x1E
+     - WEIGHT_NODE[j]
+     - 16
+     - 0x1000
+     - node j of the weight table, Q0.16
+   * - 0x20
+     - SIGMA_SHIFT
+     - 4
+     - 10
+     - s, the dual step 2^-s before clamping
+   * - 0x21
+     - TAU_SHIFT
+     - 4
+     - 6
+     - t, the primal step 2^t before clamping
+   * - 0x22
+     - ITERATIONS
+     - 4
+     - 8
+     - passes a group, 0 taken as 1
+   * - 0x23
+     - OVERLAP
+     - 4
+     - 8
+     - pixels dropped on each group edge, bit 0 ignored, values above 12
+       taken as 12
+
+A group takes SIGMA_SHIFT, TAU_SHIFT, ITERATIONS and OVERLAP at its first
+beat and keeps them to its unload. It reads the weight table during its
+load, which gives the same result as a copy taken at its first beat.
+
+TAP
+===
+
+The TAP follows IEEE Std 1149.1 on ``tck``, and is reset by ``trst_n`` and by
+Test-Logic-Reset. The instruction register has 4 bits and captures 4'b0001.
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and registers
+shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - bits
+   * - IDCODE
+     - 4'b0001, selected after reset
+     - IDCODE
+     - 32
+   * - MBIST_CTRL
+     - 4'b1000
+     - MBIST_CTRL
+     - 2
+   * - MBIST_STATUS
+     - 4'b1001
+     - MBIST_STATUS
+     - 28
+   * - BYPASS
+     - 4'b1111 and every unlisted code
+     - BYPASS, captures 0
+     - 1
+
+IDCODE is 32'h1007_0001:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 1
+   * - 27:12
+     - part number
+     - 0x0070
+   * - 11:1
+     - manufacturer
+     - 0, until the chip assigns one
+   * - 0
+     - fixed
+     - 1
+
+MBIST_CTRL is written at Update-DR, and Capture-DR loads its current value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - request
+     - 1 requests a test, and holds its result while it stays 1
+   * - 1
+     - inject
+     - plants a fail in ``u_mem_u`` port A of every tile
+
+MBIST_STATUS is read-only and loaded at Capture-DR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 0
+     - done
+     - the test has finished and its result is held
+   * - 1
+     - busy
+     - a test is pending or running (input closed for it)
+   * - 7:2
+     - fail NW
+     - {f_B, f_A, p_B, p_A, u_B, u_A} of ``u_tile_nw``, u_A in bit 2
+   * - 13:8
+     - fail NE
+     - as NW, for ``u_tile_ne``
+   * - 19:14
+     - fail SW
+     - as NW, for ``u_tile_sw``
+   * - 25:20
+     - fail SE
+     - as NW, for ``u_tile_se``
+   * - 26
+     - framing error
+     - a malformed group was seen, sticky, cleared by ``rst_n`` only
+   * - 27
+     - 0
+     -
+
+The request crosses to ``clk`` through ``tvd_sync``, and done and busy come
+back through ``tvd_sync``. The fail bits cross as data qualified by the
+synchronized done, so Capture-DR loads them while done reads 1 and zeros
+otherwise. They stay unchanged from done rising until the next test starts.
+Inject is used as data qualified by the synchronized request, and a test
+keeps the inject value that it started with.
+
+A test starts when the synchronized request is 1 and no result is held. The
+result (done and the fail bits) is held until the request falls, and a new
+test needs the request to fall and rise again.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - both ports of one SRAM word in one cycle
+     - never happens, by the pass order and the March (specification,
+       Memory ports). The assertion in ``tvd_sram_2p`` stops a simulation
+       where a port reads a word that the other port writes in the same cycle
+   * - configuration packet between groups
+     - applies to every group whose first beat follows the packet
+   * - configuration packet while iterations run
+     - accepted. The iterating group keeps its settings, and the packet
+       applies to groups whose first beat follows it
+   * - configuration beat inside a pixel packet
+     - cannot occur, because a packet's first beat fixes its kind.
+       ``s_axis_tuser`` on a later beat is ignored, and the beat loads as
+       pixels
+   * - two writes to one register
+     - the later beat in stream order wins
+   * - MBIST request while a group is in flight
+     - no beat is accepted from the cycle MBIST is pending. The group in
+       flight finishes its iterations and leaves by UNLOAD, then the test
+       runs. Groups waiting at the input start after the test, with a LOAD
+   * - MBIST request as the next group's first beat arrives
+     - order free. The request is seen 2 or 3 ``clk`` cycles after
+       Update-DR, and the group either starts before the test (and leaves
+       before it) or waits until after it
+   * - MBIST request during a configuration packet
+     - the input stops within the packet. Beats already accepted are
+       written, and the rest are accepted after the test. Every group still
+       sees the whole packet, because the packet precedes it in the stream
+   * - MBIST request while the input is idle
+     - the test starts at once
+   * - request falls while the test is pending or running
+     - the test runs to its end, then the input reopens. Its result is not
+       held
+   * - input starved before a group's first beat
+     - no pass starts. After the last ITER of the previous group the
+       sequencer starts UNLOAD alone, and the new group loads in a LOAD
+       pass after it
+   * - input starved during a load
+     - the load stalls with ``ld_valid`` 0 in all loading tiles together,
+       and an unload in the same pass goes on
+   * - output back-pressure during an unload
+     - the unload stalls with ``ul_req`` 0 in all unloading tiles together,
+       and a load in the same pass goes on
+   * - starvation or back-pressure during ITER passes
+     - no effect on them. ITER passes never stall, and a LOAD_UNLOAD pass
+       ends only when both its load and its unload have finished, so the
+       next group's first ITER waits for both
+   * - early ``s_axis_tlast`` (before beat 1024)
+     - the group ends there. Its missing pixels load as f = 0, with a from
+       the table at f = 0, without consuming beats. The framing error flag
+       is set
+   * - no ``s_axis_tlast`` on beat 1024
+     - the group ends at beat 1024, and the beats up to and including the
+       next ``s_axis_tlast`` are dropped, whatever their ``s_axis_tuser``.
+       The framing error flag is set
+
+Malformed groups are processed and sent out like others.
+
+Resets
+======
+
+``rst_n`` and ``trst_n`` are independent, and each may be asserted alone.
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low and for
+the synchronizer's cycles after it rises (about 2 to 3 ``clk`` cycles), and
+the TAP stays in Test-Logic-Reset while ``trst_n`` is low.
+
+``rst_n``
+---------
+
+``rst_n`` asserts asynchronously and is released through the two-flop
+``tvd_reset_sync`` in the top and in each tile (bypassed by ``scan_mode``).
+It clears all ``clk`` state: the stream registers and any packet in
+progress, the shadow registers (to their reset values), the sequencer with
+its ``held`` flag, the clock side of the MBIST controller with done, busy and
+the fail bits, and the framing error flag. SRAM contents are not cleared,
+and they are never read before they are written again, because the first
+pass after reset is LOAD. The TAP and MBIST_CTRL keep their state.
+
+``rst_n`` must be low for at least 4 ``clk`` cycles. Its assertion clears
+every flop with a reset at once, and the length covers the stages that it
+does not clear by itself: the two flops on the ``clk`` side of the request
+synchronizer, which take two edges to pass the current request level (one
+more if the first flop resolves late), and the tile's input port registers,
+which take the top's cleared outputs at the first edge. Those need three
+edges, and the fourth cycle is margin for the pulse's edges, which are
+asynchronous to ``clk``. The tiles leave reset at most one cycle apart from
+the top, and the first ``ctl_start`` after reset must reach a tile no
+earlier than 2 cycles after the top's own release.
+
+A beat offered in the cycle of assertion is lost, and traffic in flight is
+dropped. The DMA restarts with a new packet after ``rst_n``. A beat offered
+in the first cycle after ``rst_n`` rises waits until ``s_axis_tready``
+rises.
+
+``trst_n``
+----------
+
+``trst_n`` asserts asynchronously and clears the TAP: the controller enters
+Test-Logic-Reset, the instruction becomes IDCODE, MBIST_CTRL becomes 0
+(request and inject fall), and ``tdo_en`` is 0. ``clk`` state is kept, and
+the ``tck`` side of the status synchronizers keeps following it. ``tms`` must be 1 while ``trst_n`` rises, and
+the TAP works from the first rising edge of ``tck`` after it.
+
+``trst_n`` must be low for at least 2 ``tck`` cycles. In that time the
+two-flop status synchronizers pass the current done and busy levels, even
+where their flops have no reset, and the ``clk`` side sees the request fall
+(3 ``clk`` cycles, 29 ns). The first status read after release is therefore
+consistent with the dropped request.
+
+Crossings caught by a reset
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - MBIST request held in MBIST_CTRL through ``rst_n``
+     - a test in progress is abandoned. After release the synchronized
+       request is 1 and no result is held, so the test runs again from the
+       start
+   * - Capture-DR of MBIST_STATUS within 3 ``tck`` cycles of an ``rst_n``
+       edge
+     - not defined. The ``tck`` side may still show the old done while the
+       fail bits change. A read outside that window is correct
+   * - framing error flag read as it is set
+     - either value. The flag is sticky, so the next read is stable
+   * - ``trst_n`` while a test is pending or running
+     - the request falls, and the test runs to its end. Its result is not
+       held, and the input reopens after it
+   * - ``trst_n`` within 3 ``clk`` cycles of the request rising
+     - order free. The ``clk`` side either sees the request, and the test
+       runs to its end, or never sees it
+   * - ``trst_n`` while a result is held
+     - the request falls, and the result is released
+   * - ``rst_n`` and ``trst_n`` together
+     - everything is cleared and no test runs
+
+Integration notes
+=================
+
+Stream timing
+  The stream budgets count from the mean clock arrival at the port
+  registers. The DMA's stream flops must be clocked from the same balanced
+  tree, so that they switch about this block's insertion delay after the
+  block's ``clk`` pin. The block's Liberty gives the stream arcs from the
+  ``clk`` pin with the insertion inside them.
+
+Scan
+  Scan shift may pulse ``clk`` and ``tck`` together. Each capture cycle
+  pulses one of them and holds the other still, because hold between the two
+  clocks is not timed. ``rst_n`` and ``trst_n`` must be held 1 during shift,
+  since ``scan_mode`` connects ``rst_n`` to every ``clk`` flop and ``trst_n``
+  resets the TAP directly.
+
+TAP
+  ``tck`` runs at 20 MHz at most in ``func`` and ``tap``, and at 25 MHz in
+  ``shift``. ``tdo`` changes on the falling edge, to be sampled on the
+  rising edge. The IDCODE manufacturer field (bits 11:1) is 0 until the chip
+  assigns its code.
+
+Straps and supply
+  The ``mirror_`` straps are tied inside ``tvd_top`` and need nothing from
+  the chip. Supply enters through three TopMetal2 taps per rail on the north
+  edge and three on the south edge, which the chip's TopMetal2 straps must
+  reach. TopMetal2 over the block belongs to the block.
+
+Hand-off views
+  The Makefile builds the filled, merged GDS, the LEF abstract, a Liberty
+  timing model for each corner (slow, typical, fast, each written in a
+  session of its own), the netlist, SPEF and the SDC of each mode.
+
+Spare cells
+  The spare-cell map lists every spare-cell group with its location and
+  cells. Spare inputs are tied, and every cell lies within 150 um of a
+  group.
