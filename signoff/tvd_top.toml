@@ -28,6 +28,27 @@ sdc = ["constraints/tvd_top.sdc"]
 name = "tap"
 sdc = ["constraints/tvd_top.sdc"]
 
+# scan and shift-mode budgets, which the locked limits leave to the specification
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["tms", "tdi"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["tdo", "tdo_en"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n"]
@@ -51,3 +72,5 @@ mode = "func"
 workload = "test=workload"
 from_ns = "iter_start_ns"
 to_ns = "iter_end_ns"
+sources.VDD = [["TopMetal2", 578.920, 1.000], ["TopMetal2", 578.920, 3380.120], ["TopMetal2", 1637.320, 1.000], ["TopMetal2", 1637.320, 3380.120], ["TopMetal2", 2803.160, 1.000], ["TopMetal2", 2803.160, 3380.120]]
+sources.VSS = [["TopMetal2", 541.120, 1.000], ["TopMetal2", 541.120, 3380.120], ["TopMetal2", 1599.520, 1.000], ["TopMetal2", 1599.520, 3380.120], ["TopMetal2", 2840.960, 1.000], ["TopMetal2", 2840.960, 3380.120]]
