@@ -7,6 +7,7 @@ export THREADS
 -include model/cases.mk
 -include flow/tile.mk
 -include flow/top.mk
+-include scripts/checks.mk
 
 .PHONY: help test ci-signoff ci-flow early signoff
 
@@ -14,7 +15,7 @@ help:
 	@echo "make test      CI: lock, design, bench, tile flow to global placement, early checks"
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command at each level"
 
-test: ci-signoff ci-flow early
+test: model-test ci-signoff ci-flow early
 
 ci-signoff:
 	signoff run signoff/tvd_top.toml --only lock,design,bench --out $(BUILD)/ci/top_function
