@@ -54,7 +54,8 @@ set straps [get_ports mirror_*]
 set_input_delay {*}$outside -max 6.0 $straps
 set_input_delay {*}$outside -min 0.0 $straps
 # The straps are tied at the top and never change while the clock runs, so a path from them may take
-# two cycles. They have no register, and their mapping reaches deep into the dual update.
+# two cycles. They have no register, and their mapping reaches deep into the dual update. An assertion in
+# tvd_tile fails every simulation in which a strap changes after reset.
 set_multicycle_path -setup 2 -from $straps
 # hold stays on the launch edge, as for any two-cycle path
 set_multicycle_path -hold 1 -from $straps
