@@ -1075,12 +1075,65 @@ module tvd_tb;
     tap_idle(4);
   endtask
 
-  // framing errors, sticky until rst_n
+  function automatic int one_beat_group();
+    bit in_packet;
+    in_packet = 1'b0;
+    for (int index = 0; index < in_count; index++) begin
+      if (!in_packet && !in_memory[index][65] && in_memory[index][64])
+        return index;
+      in_packet = !in_memory[index][64];
+    end
+    return -1;
+  endfunction
+
+  // framing errors, sticky until rst_n. MBIST is requested while a group of one beat waits for its
+  // load: the port has counted that group as ended before its load starts, and the input must
+  // still stay closed until the test has run
   task automatic run_malformed();
+    int short_end;
+    logic [27:0] status;
+    real request_ns;
+    real closed_ns;
+    real opened_ns;
+    string what;
     load_case(pick_case("malformed"));
-    watchdog_cycles = cycle + 2 * case_cycles + 20000;
+    watchdog_cycles = cycle + 2 * case_cycles + MBIST_LIMIT_CYCLES + 20000;
     check_framing(1'b0, "before the case");
-    stream_case();
+    short_end = one_beat_group();
+    if (short_end < 0) begin
+      fail({"case ", case_name, " has no group of one beat"});
+      finish_run();
+    end
+
+    // the case up to the group of one beat, then the request
+    @(negedge clk);
+    queue_beats(0, short_end, 0, out_count - 1);
+    source_on = 1'b1;
+    wait_accepted(short_end + 1, case_cycles);
+    record_tready = 1'b1;
+    tready_high_ns.delete();
+    write_control(1'b0, 1'b1);
+    request_ns = tap_update_ns;
+    closed_ns = request_ns + tck_period + 6.0 * clk_period;
+    while ($realtime <= closed_ns)
+      @(posedge clk);
+
+    // the rest of the case is offered while the test is pending
+    @(negedge clk);
+    queue_beats(short_end + 1, in_count - 1, 1, 0);
+    what = "MBIST requested with a group of one beat waiting";
+    wait_mbist(1'b1, status);
+    check_mbist_result(status, 24'h0, what);
+    record_tready = 1'b0;
+    opened_ns = last_running_ns - 3.0 * tck_period;
+    foreach (tready_high_ns[index])
+      if (tready_high_ns[index] > closed_ns && tready_high_ns[index] < opened_ns) begin
+        fail($sformatf("%s: s_axis_tready high at %0.1f ns, while the input is closed from %0.1f to %0.1f ns",
+                       what, tready_high_ns[index], closed_ns, opened_ns));
+        break;
+      end
+    write_control(1'b0, 1'b0);
+    wait_mbist(1'b0, status);
     wait_output(2 * case_cycles + 2000, "malformed");
     check_framing(framing_expected, "after the case");
     tap_reset_pin(1'b0);
