@@ -19,13 +19,14 @@ module tvd_weight (
   logic [15:0] even_node [16];
   logic [15:0] odd_node [15];
   logic        advance;
-  logic [4:1]  valid;
-  logic [4:1]  south;
-  logic [4:1]  last;
+  logic [5:1]  valid;
+  logic [5:1]  south;
+  logic [5:1]  last;
   logic        stage_1_clk;
   logic        stage_2_clk;
   logic        stage_3_clk;
   logic        stage_4_clk;
+  logic        stage_5_clk;
 
   // nodes split by parity, so a segment reads nodes 2m, 2m+1 and 2m+2 of its octave m
   for (genvar m = 0; m < 16; m++) begin : g_even
@@ -37,22 +38,22 @@ module tvd_weight (
   end
 
   // the pipeline fills ahead of a load and holds until the pass takes its pairs
-  assign advance = ~valid[4] | out_enable;
+  assign advance = ~valid[5] | out_enable;
   assign in_ready = advance;
-  assign out_valid_north = valid[4] & out_enable & ~south[4];
-  assign out_valid_south = valid[4] & out_enable & south[4];
-  assign out_group_end = valid[4] & out_enable & last[4];
+  assign out_valid_north = valid[5] & out_enable & ~south[5];
+  assign out_valid_south = valid[5] & out_enable & south[5];
+  assign out_group_end = valid[5] & out_enable & last[5];
   assign busy = |valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= 4'd0;
-      south <= 4'd0;
-      last <= 4'd0;
+      valid <= 5'd0;
+      south <= 5'd0;
+      last <= 5'd0;
     end else if (advance) begin
-      valid <= {valid[3:1], in_valid};
-      south <= {south[3:1], in_south};
-      last <= {last[3:1], in_last};
+      valid <= {valid[4:1], in_valid};
+      south <= {south[4:1], in_south};
+      last <= {last[4:1], in_last};
     end
   end
 
@@ -85,6 +86,13 @@ module tvd_weight (
     .GCLK (stage_4_clk)
   );
 
+  tvd_clock_gate u_gate_stage_5 (
+    .CLK  (clk),
+    .GATE (valid[4] & advance),
+    .SCE  (scan_en),
+    .GCLK (stage_5_clk)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [15:0]        pixel;
     logic [15:0]        clamped;
@@ -101,13 +109,17 @@ module tvd_weight (
     logic [15:0]        low_node;
     logic [15:0]        high_node;
     logic [15:0]        low_2;
-    logic signed [16:0] delta_2;
+    logic [15:0]        high_2;
     logic [13:0]        fraction_2;
     logic [15:0]        pixel_2;
     logic [15:0]        low_3;
-    logic signed [23:0] upper_3;
-    logic signed [23:0] lower_3;
+    logic signed [16:0] delta_3;
+    logic [13:0]        fraction_3;
     logic [15:0]        pixel_3;
+    logic [15:0]        low_4;
+    logic signed [23:0] upper_4;
+    logic signed [23:0] lower_4;
+    logic [15:0]        pixel_4;
     logic [1:0]         unused_sign;
     logic [15:0]        weight;
     logic [13:0]        unused_fraction;
@@ -136,26 +148,34 @@ module tvd_weight (
     assign low_node = odd_1 ? odd_node[octave_1] : even_node[octave_1];
     assign high_node = odd_1 ? even_node[octave_1 + 4'd1] : odd_node[octave_1];
 
+    // the table's registers lie apart from the lanes, so the lookup has a stage of its own
     always_ff @(posedge stage_2_clk) begin
       low_2 <= low_node;
-      delta_2 <= $signed({1'b0, high_node}) - $signed({1'b0, low_node});
+      high_2 <= high_node;
       fraction_2 <= fraction_1;
       pixel_2 <= pixel_1;
     end
 
-    // interpolation multiply, split at fraction bit 7 so that the sum of the halves falls in the next stage
     always_ff @(posedge stage_3_clk) begin
       low_3 <= low_2;
-      upper_3 <= delta_2 * $signed({1'b0, fraction_2[13:7]});
-      lower_3 <= delta_2 * $signed({1'b0, fraction_2[6:0]});
+      delta_3 <= $signed({1'b0, high_2}) - $signed({1'b0, low_2});
+      fraction_3 <= fraction_2;
       pixel_3 <= pixel_2;
     end
 
-    // the result lies between the two nodes, so bits 29:14 of the sum need no clamp
-    assign {unused_sign, weight, unused_fraction} = $signed({2'b00, low_3, 14'd0}) + (32'(upper_3) <<< 7) + 32'(lower_3);
-
+    // interpolation multiply, split at fraction bit 7 so that the sum of the halves falls in the next stage
     always_ff @(posedge stage_4_clk) begin
-      out_words[32*lane +: 32] <= {weight, pixel_3};
+      low_4 <= low_3;
+      upper_4 <= delta_3 * $signed({1'b0, fraction_3[13:7]});
+      lower_4 <= delta_3 * $signed({1'b0, fraction_3[6:0]});
+      pixel_4 <= pixel_3;
+    end
+
+    // the result lies between the two nodes, so bits 29:14 of the sum need no clamp
+    assign {unused_sign, weight, unused_fraction} = $signed({2'b00, low_4, 14'd0}) + (32'(upper_4) <<< 7) + 32'(lower_4);
+
+    always_ff @(posedge stage_5_clk) begin
+      out_words[32*lane +: 32] <= {weight, pixel_4};
     end
   end
 
