@@ -2,9 +2,12 @@
 Design review
 =============
 
-Each fault found in the plan, by review or by later reading, is listed below
-with the case that showed it, the fix now in the specification and the test
-or run that covers it.
+Each fault found in the plan, by review, by later reading or during
+implementation, is listed below with the case that showed it, the fix now in
+the specification and the test or run that covers it. Bench runs are the
+testbench's ``+test=`` runs, all of which pass on the current RTL, and the
+model test is ``tests/test_model.py`` (29 tests, passing). Covers marked "not
+run yet" wait for the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +31,12 @@ or run that covers it.
        stalls the pass that would finish g. Closing it after g lets g + 1 in,
        which the March then overwrites and sends out.
      - serious
-     - The input closes at a group boundary, the group in flight finishes and
-       leaves by UNLOAD, then the test runs, and the first pass after it is
-       LOAD.
-     - ``+test=mbist``
+     - The input closes at once, or right after the last beat of a group
+       whose load has started. The group in flight finishes and leaves by
+       UNLOAD, then the test runs, and the first pass after it is LOAD.
+     - ``+test=mbist`` (requests while a group iterates and while one
+       loads), ``+test=malformed`` (request while a one-beat group waits
+       for its load)
    * - DR-3. Configuration had one switch point, but a load-and-unload pass
        holds two groups.
      - Overlap 4 to 6 and a new table between g and g + 1. Switched at
@@ -40,17 +45,18 @@ or run that covers it.
        table.
      - serious
      - Each group takes its settings at its first beat and keeps them to its
-       unload.
-     - ``+test=config``
+       unload. A configuration beat waits while the load path holds a pixel.
+     - ``+test=config``, ``+test=stalls +case=config``
    * - DR-4. The fill between passes broke the 9,300-cycle goal.
      - With one schedule in all tiles the write-back trails the read by
        2(W + 1) plus pipeline and halo, about 87 cycles. With the load tail a
        group takes about 9,318 cycles.
      - serious
-     - The dual offset follows ``mirror_y`` (W or the halo latency) and the
-       primal offset is fixed in every tile. Fill is about W + 21 + 15, a
-       group about 9,285 cycles.
-     - ``+test=workload`` (``FIGURE group_cycles``)
+     - The dual station follows ``mirror_y`` (@5 or @W+2) and the primal
+       station is @W+12 in every tile, so the write-back latency is 50. The
+       fill is 5 cycles after LOAD_UNLOAD and 53 after the last ITER, and a
+       group takes 9,274 cycles.
+     - ``+test=workload``: ``FIGURE group_cycles 9274``
    * - DR-5. The unload collided with the last iteration's write-back.
      - North tiles unload from local row 31, which the last pass writes
        last. With the read 85 cycles ahead of the write, both ports of
@@ -58,79 +64,134 @@ or run that covers it.
      - serious
      - The unload waits until the last write-back has landed, and the first
        iteration until the last load write has landed.
-     - assertion in ``tvd_sram_2p``, active in every testbench run
+     - assertion ``read_write_collision``, active in every bench run
    * - DR-6. The tile area did not close at 52%.
      - About 5,500 scan flops give about 0.58 mm2 of cells, which with
        0.79 mm2 of macros fill 60% of a 1,556 x 1,471 um core.
      - serious
-     - Core about 1,672 x 1,572 um and die about 3.45 mm, resized from the
-       first synthesis.
-     - ``flow/check_floorplan.py`` at placement. Final utilization after
-       routing (not run yet)
+     - Core 1,596.96 x 1,496.88 um, resized from the first synthesis (3,549
+       flops, 382,600 um2 of cells), die 3,381.12 um.
+     - ``flow/check_floorplan.py`` on the placed tile (50%).
+       ``scripts/layout_targets.py`` on the final layout (not run yet)
    * - DR-7. The 20 um channel could not carry the east-edge ports.
      - ``halo_x_`` (64 nets a tile) with ``bist_`` and ``scan_`` put about
        165 nets of two tiles into 82 vertical tracks with no room for
        buffers.
      - serious
      - ``halo_x_`` moves to the spine edge at the inner corner. The channel
-       carries 38 nets in each half.
-     - ``flow/check_floorplan.py`` (pin sides). Global route of the top with
-       no channel overflow (routing, not run yet)
+       edges carry 38 nets in each half.
+     - ``flow/check_floorplan.py`` (pin sides). ``flow/top/channel.py``
+       after the top's global route (no overflow)
    * - DR-8. The clock split left less margin than the derate.
      - 1.9 ns at the top and 3.0 ns in the tile give 4.9 ns, 5.145 ns with
        the 5% late derate, over the 5.1 ns cap.
      - serious
      - 1.7 ns top and 3.1 ns tile (5.04 ns derated), tile spread 0.3 ns, tile
        pins within 0.1 ns.
-     - clock tree script over both levels on the final layout (not run yet)
+     - ``scripts/clock_tree.py`` over both levels on the final layout (not
+       run yet)
    * - DR-9. ``scan_en`` was constant in every mode.
      - Shift-to-capture paths and clock-gate test enables were never timed,
        and an inserted enable with one value in every mode fails sign-off.
      - serious
      - ``shift`` sets ``scan_mode`` only and leaves ``scan_en`` free.
-     - timing runs of both levels in ``shift``
+     - timing of both levels in ``shift`` at placement and after the clock
+       tree
    * - DR-10. ``tdo`` could not meet 20 ns at the shift rate.
      - At 40 ns the falling-edge launch is at 20 ns, and a 20 ns output
        delay requires 19.7 ns, so about -1.3 ns of slack.
      - serious
      - 20 ns holds in ``func`` and ``tap``. ``tdo`` and ``tdo_en`` get
        10 ns in ``shift``.
-     - timing run of the top in ``shift``
+     - timing of the top in ``shift`` at placement and after the clock tree
+   * - DR-11. The plan's clock trunks ran on TopMetal1.
+     - The locked routing limits allow signal and clock wires on Metal1 to
+       Metal5 only, so a TopMetal1 trunk fails the routing check.
+     - serious
+     - Trunks run on Metal5 and Metal4, with a double-width,
+       double-spacing rule on the tile's trunk nets. TopMetal1 carries
+       supply only.
+     - ``flow/check_floorplan.py`` (routing layers). Sign-off routing check
+       (not run yet)
+   * - DR-12. The plan's 220 um spine was too small.
+     - The top's floorplan holds 21,062 cells of 469,305 um2, which would
+       fill 68% of a 220 um spine's rows before the clock tree and repair.
+     - serious
+     - Spine of 260 um (57.8%). The die is square at its height, 3,381.12 um,
+       and the spare width goes to the side margins, so the tile keeps its
+       shape.
+     - the top's floorplan, which stops above 60%. Placement of the top
+   * - DR-13. n of the projection can reach exactly 2^31.
+     - q1 = q2 = -131072 gives h1 = h2 = -32768 and n = 2^31, one bit above
+       a 31-bit sum and outside a leading-one search over k = 24 to 30.
+     - serious
+     - n is 32 bits wide and the search covers bit 31 (k = 31, E = 6,
+       i = 64).
+     - model test (``test_largest_sum``, and the edge case's coverage of
+       n = 2^31), ``+test=edge``
    * - SRAM capture clock.
      - The plan let the capture register's clock arrive earlier than the
        SRAM's, which takes setup margin from the read path.
      - minor
      - The capture clock arrives no earlier than the SRAM's. The read path
        keeps 1.93 ns before wire, setup and derate (recomputed).
-     - timing runs of the tile at the slow corner, clock tree script (not run
-       yet)
+     - timing of the tile at the slow corner at placement.
+       ``scripts/clock_tree.py`` on the final layout (not run yet)
    * - Four clock pins per macro.
      - A tile has twelve SRAM clock sinks, and the Liberty times ``DOUT``
        only from ``A_CLK`` and ``B_CLK``. ``BIST_EN`` changes need idle
        cycles around them.
      - minor
-     - BIST clock pins share the functional clock pins' leaf net. ``MEN``
-       is low for a cycle around each ``BIST_EN`` change.
-     - ``+test=mbist``. MBIST on the final netlist (sign-off, not run yet)
+     - BIST clock pins share the functional clock pins' leaf net. All
+       enables are 0 in the cycles on either side of each ``BIST_EN``
+       change.
+     - ``+test=mbist``, assertion ``bist_switch_idle``.
+       ``scripts/mbist_netlist.py`` on the final netlists (not run yet)
+   * - Reset during MBIST.
+     - ``rst_n`` during a test drops ``BIST_EN`` at once, with the memory
+       enables still high, against the datasheet's idle cycles.
+     - minor
+     - Accepted, because the contents are never read again before a load.
+       ``bist_switch_idle`` is skipped while reset is asserted.
+     - ``+test=reset_sweep`` (``rst_n`` in each cycle of a request's
+       crossing)
    * - Tile width.
      - Only 16 and 32 of the range 16 to 32 divide 1024.
      - minor
-     - ``TILE_COLS`` is 16 or 32.
-     - model test (``tests/test_model.py``) and its W = 16 case
+     - ``TILE_COLS`` is 16 or 32, and 32 is the nearer to the tile estimate
+       (15,317 cells against 14,431 at W = 16).
+     - model test and its W = 16 case, flow synthesis at both widths
    * - Registers on pass-through tile ports.
      - A register on ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` or the
        straps delays a reset or a capture by a cycle.
      - minor
      - Those ports have no register. The tile releases ``rst_n`` through its
        own synchronizer, which ``scan_mode`` bypasses.
-     - ``+test=resets``, scan shift simulation
+     - ``+test=resets`` (also with ``scan_mode`` = 1),
+       ``scripts/scan_shift.py``
+   * - Strap paths.
+     - The straps have no register, and their mapping reaches deep into the
+       dual update, beyond one cycle.
+     - minor
+     - The tile SDC times paths from the straps as two-cycle paths, and an
+       assertion holds the straps constant after reset.
+     - strap check in ``tvd_tile``, active in every bench run
+   * - ``tck`` chain length.
+     - The last two flops of the ``tck`` chain (the TAP's ``tdo`` stage)
+       clock on the falling edge, so its 92 flops shift in 91 cycles. A
+       tester that shifts one cycle per flop misaligns the chain.
+     - minor
+     - The specification gives 91 shift cycles, and ``scan_en`` keeps 25%
+       of the shift period for the falling-edge capture.
+     - ``scripts/scan_shift.py``, which derives each chain's shift from its
+       flops' edges
    * - Overlap 4.
      - After eight iterations a group edge still moves pixels 4 places in by
        about 1 count, which leaves a seam.
      - minor
      - Default overlap 8, 242 groups a half frame, at most 14,187 cycles a
        group at 30 frames/s.
-     - model's full-frame test (``tests/test_model.py``)
+     - model's full-frame test
    * - Weight table on f[15:12].
      - Every pixel under 4,096 counts falls on one straight segment.
      - minor
@@ -146,13 +207,13 @@ or run that covers it.
        group.
      - minor
      - 1% is a floor, and the groups are sized by the 150 um rule.
-     - spare-cell check on the final layout (not run yet)
+     - ``scripts/layout_targets.py`` on the final layout (not run yet)
    * - Power window.
      - The workload's average includes load passes, which draw about 7%
        less, and dilutes the figure.
      - minor
      - The power window covers iteration passes only.
-     - IR-drop sign-off (not run yet)
+     - window printed by ``+test=workload``. IR-drop sign-off (not run yet)
    * - Stream delays from the clock pin.
      - Input and output delays set against ``clk`` with no latency outside
        give every input path the block's insertion delay as free margin.
@@ -161,18 +222,19 @@ or run that covers it.
      - serious
      - The port budgets count from the mean clock arrival at the port
        registers (``at_mean_arrival`` in the SDC).
-     - timing runs of the top. Port budgets in sign-off (not run yet)
+     - timing of the top at placement. Port budgets in sign-off (not run
+       yet)
    * - Pixels outside the half frame.
      - The plan did not say what the first and last groups of a row or
        column read beyond the half frame, so their output was undefined.
      - serious
      - Groups start at minus the overlap. The DMA mirrors the panel's border
        and sends the other half's real pixels at the seam.
-     - model's full-frame test (``tests/test_model.py``)
+     - model's full-frame test
    * - Scan capture on both clocks.
      - A capture cycle that pulses ``clk`` and ``tck`` together races through
        the synchronizers between them, where hold is not timed.
      - serious
      - Each capture cycle pulses one clock only (specification, Test, and
        the integration notes).
-     - no test yet. The scan shift simulation shifts only
+     - no test yet. ``scripts/scan_shift.py`` shifts only

@@ -37,8 +37,8 @@ given as one figure is the maximum input or output delay, with a minimum of
      - in
      - 1
      - none
-     - asynchronous, 9.708 ns to the reset synchronizers. In ``shift``, 10 ns
-       against ``clk``
+     - asynchronous, 5.0 ns from the pin to every flop it reaches, no
+       removal check. Held 0 in ``tap``
      - core reset, active low
    * - ``tck``
      - in
@@ -50,7 +50,8 @@ given as one figure is the maximum input or output delay, with a minimum of
      - in
      - 1
      - ``tck``
-     - asserts asynchronously. Release 20 ns, 10 ns in ``shift``
+     - asynchronous, 5.0 ns from the pin to every flop it reaches, no
+       removal check
      - TAP reset, active low
    * - ``s_axis_tdata``
      - in
@@ -118,13 +119,13 @@ given as one figure is the maximum input or output delay, with a minimum of
      - in
      - 1
      - ``tck``
-     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - 20 ns in every mode
      - TAP mode select
    * - ``tdi``
      - in
      - 1
      - ``tck``
-     - 20 ns in ``func`` and ``tap``, 10 ns in ``shift``
+     - 20 ns in every mode
      - TAP data in
    * - ``tdo``
      - out
@@ -142,7 +143,8 @@ given as one figure is the maximum input or output delay, with a minimum of
      - in
      - 1
      - ``clk``, ``tck``
-     - 10 ns in ``shift``. Held 0 in ``func`` and ``tap``
+     - 25% of the period, 10 ns, in ``shift``. Held 0 in ``func`` and
+       ``tap``
      - scan shift enable, opens every clock gate
    * - ``scan_mode``
      - in
@@ -154,33 +156,38 @@ given as one figure is the maximum input or output delay, with a minimum of
      - in
      - 19
      - ``clk``
-     - 10 ns in ``shift``, 4.4 ns in ``func`` and ``tap``
+     - 40% of the period: 16 ns in ``shift``, 3.88 ns in ``func`` and
+       ``tap``
      - chain inputs: [15:0] tiles, [18:16] top
    * - ``scan_in[19]``
      - in
      - 1
      - ``tck``
-     - 10 ns in ``shift``, 20 ns in ``func`` and ``tap``
+     - 40% of the period: 16 ns in ``shift``, 20 ns in ``func`` and ``tap``
      - chain input of the top's ``tck`` chain
    * - ``scan_out[18:0]``
      - out
      - 19
      - ``clk``
-     - 10 ns in ``shift``, 3.9 ns in ``func`` and ``tap``
+     - 40% of the period: 16 ns in ``shift``, 3.88 ns in ``func`` and
+       ``tap``
      - chain outputs, as ``scan_in``
    * - ``scan_out[19]``
      - out
      - 1
      - ``tck``
-     - 10 ns in ``shift``, 20 ns in ``func`` and ``tap``
-     - chain output of the top's ``tck`` chain
+     - 40% of the period: 16 ns in ``shift``, 20 ns in ``func`` and ``tap``
+     - chain output of the top's ``tck`` chain, which shifts in 91 cycles
+       for its 92 flops
 
 Tile i, in the order NW, NE, SW, SE, takes ``scan_in[4i+3:4i]`` and drives
 ``scan_out[4i+3:4i]``. The scan data ports carry no function in ``func`` and
 ``tap``, and the budgets given there keep their paths constrained. In
 ``shift`` a ``tdo`` launch at the falling edge (20 ns) must reach the port by
 40 - 0.3 - 10 = 29.7 ns, which leaves 9.7 ns for the clock tree, the register
-and the output buffer (computed).
+and the output buffer (computed). ``scan_en`` keeps 25% rather than 40%,
+because it also reaches the TAP's falling-edge flops, which capture half a
+period after the edge that its budget counts from.
 
 Stream behaviour
 ----------------
@@ -200,189 +207,89 @@ Tile ports
 
 Every data and control input has a register just inside the tile edge, and
 every output comes from a register. ``clk``, ``rst_n``, ``mirror_`` and
-``scan_`` have none. The clocked ports have 5.8 ns of the period outside the
-tile in each direction, which leaves the tile 9.708 - 0.3 - 5.8 = 3.6 ns
-from pin to port register and from port register to pin (computed). Widths
-are for ``TILE_COLS`` = 32.
+``scan_`` have none. Every port but ``clk`` and ``rst_n`` has 6.0 ns of the
+period outside the tile in each direction, counted from the mean clock
+arrival at the tile's registers, which leaves the tile
+9.708 - 0.3 - 6.0 = 3.4 ns from pin to port register and from port register
+to pin (computed). The same 6.0 ns hold for the scan ports in ``shift``.
+``rst_n`` is bounded at 8.0 ns from the pin without clock latency and has no
+removal check. The straps take 6.0 ns as well, and their paths are timed as
+two-cycle paths, because the top ties them to constants. Every port is
+driven by ``sg13g2_buf_4`` and loaded with 10 fF. Widths are for
+``TILE_COLS`` = 32.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 6 6 8 22 40
-
-   * - port
-     - dir
-     - width
-     - clock
-     - budget
-     - meaning
-   * - ``clk``
-     - in
-     - 1
-     -
-     - as the top
-     - core clock
-   * - ``rst_n``
-     - in
-     - 1
-     - none
-     - asynchronous, as the top
-     - reset, released through the tile's own ``tvd_reset_sync``
-   * - ``mirror_x``, ``mirror_y``
-     - in
-     - 1 each
-     - static
-     - tied in the top
-     - straps (NW 1,1, NE 0,1, SW 1,0, SE 0,0)
-   * - ``scan_en``
-     - in
-     - 1
-     - ``clk``
-     - 10 ns in ``shift``
-     - scan shift enable
-   * - ``scan_mode``
-     - in
-     - 1
-     - static
-     - as the top
-     - test mode
-   * - ``scan_in``
-     - in
-     - 4
-     - ``clk``
-     - 10 ns in ``shift``
-     - chain inputs, stitched by the flow
-   * - ``scan_out``
-     - out
-     - 4
-     - ``clk``
-     - 10 ns in ``shift``
-     - chain outputs, tied 0 in the RTL
-   * - ``ctl_start``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - one-cycle pulse, starts a pass of kind ``ctl_kind``
-   * - ``ctl_kind``
-     - in
-     - 2
-     - ``clk``
-     - 5.8 ns
-     - 0 LOAD, 1 ITER, 2 LOAD_UNLOAD, 3 UNLOAD
-   * - ``ctl_first``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - the ITER pass is the group's first (u = ubar = f, p = 0)
-   * - ``ctl_sigma_shift``
-     - in
-     - 4
-     - ``clk``
-     - 5.8 ns
-     - s_eff, clamped by the top
-   * - ``ctl_tau_shift``
-     - in
-     - 4
-     - ``clk``
-     - 5.8 ns
-     - t_eff, clamped by the top
-   * - ``ctl_busy``
-     - out
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - 1 from the registered start until every access of the pass has
-       landed
-   * - ``ld_valid``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - a load pair this cycle
-   * - ``ld_data_a``
-     - in
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {a, f} of the pair's left pixel (even xq)
-   * - ``ld_data_b``
-     - in
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {a, f} of the pair's right pixel
-   * - ``ul_req``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - read the next unload pair
-   * - ``ul_valid``
-     - out
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - a returned pair, a fixed latency (about 4 cycles) after ``ul_req``
-   * - ``ul_data_a``, ``ul_data_b``
-     - out
-     - 16 each
-     - ``clk``
-     - 5.8 ns
-     - u of the pair's left and right pixel
-   * - ``halo_x_out``
-     - out
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {p1_new, ubar} toward the x neighbour
-   * - ``halo_x_in``
-     - in
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {p1_new, ubar} from the x neighbour
-   * - ``halo_y_out``
-     - out
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {p2_new, ubar} toward the y neighbour
-   * - ``halo_y_in``
-     - in
-     - 32
-     - ``clk``
-     - 5.8 ns
-     - {p2_new, ubar} from the y neighbour
-   * - ``bist_start``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - level, runs the March while 1 and not done
-   * - ``bist_inject``
-     - in
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - inverts the compare data of ``u_mem_u`` port A
-   * - ``bist_done``
-     - out
-     - 1
-     - ``clk``
-     - 5.8 ns
-     - March finished, held until ``bist_start`` falls
-   * - ``bist_fail``
-     - out
-     - 6
-     - ``clk``
-     - 5.8 ns
-     - {f_B, f_A, p_B, p_A, u_B, u_A}, bit 0 is u_A, valid with
-       ``bist_done``
+============================  ===  =======  ======================================================================
+port                          dir  width    meaning
+============================  ===  =======  ======================================================================
+``clk``                       in   1        core clock
+``rst_n``                     in   1        asynchronous reset, released through the tile's ``tvd_reset_sync``
+``mirror_x``, ``mirror_y``    in   1 each   straps (NW 1,1, NE 0,1, SW 1,0, SE 0,0)
+``scan_en``                   in   1        scan shift enable, held 0 in ``func``
+``scan_mode``                 in   1        test mode, 1 in ``shift`` and 0 in ``func``
+``scan_in``                   in   4        chain inputs, stitched by the flow
+``scan_out``                  out  4        chain outputs, tied 0 in the RTL
+``ctl_start``                 in   1        one-cycle pulse, starts a pass of kind ``ctl_kind``
+``ctl_kind``                  in   2        0 LOAD, 1 ITER, 2 LOAD_UNLOAD, 3 UNLOAD
+``ctl_first``                 in   1        the ITER pass is the group's first (u = ubar = f, p = 0)
+``ctl_sigma_shift``           in   4        s_eff, clamped by the top
+``ctl_tau_shift``             in   4        t_eff, clamped by the top
+``ctl_busy``                  out  1        1 while the pass runs (Tile port timing)
+``ld_valid``                  in   1        a load pair this cycle
+``ld_data_a``                 in   32       {a, f} of the pair's left pixel (even xq)
+``ld_data_b``                 in   32       {a, f} of the pair's right pixel
+``ul_req``                    in   1        read the next unload pair
+``ul_valid``                  out  1        a returned pair, exactly 4 cycles after ``ul_req``
+``ul_data_a``, ``ul_data_b``  out  16 each  u of the pair's left and right pixel
+``halo_x_out``                out  32       {p1_new, ubar} toward the x neighbour
+``halo_x_in``                 in   32       {p1_new, ubar} from the x neighbour
+``halo_y_out``                out  32       {p2_new, ubar} toward the y neighbour
+``halo_y_in``                 in   32       {p2_new, ubar} from the y neighbour
+``bist_start``                in   1        level, runs the March while 1 and not done
+``bist_inject``               in   1        inverts the compare data of ``u_mem_u`` port A
+``bist_done``                 out  1        March finished, held until ``bist_start`` falls
+``bist_fail``                 out  6        {f_B, f_A, p_B, p_A, u_B, u_A}, bit 0 is u_A, valid with ``bist_done``
+============================  ===  =======  ======================================================================
 
 A tile counts its load and unload pairs itself from ``ctl_start`` (512 of
 each in a pass). The outer edges have no neighbour, and the tile ignores
-``halo_*_in`` there by the edge rules of the arithmetic.
+``halo_*_in`` there by the edge rules of the arithmetic. The halo's timing is
+in the specification (Tile pipeline).
+
+Tile port timing
+----------------
+
+S is the cycle in which ``ctl_start`` is 1 at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - timing
+   * - ``ctl_busy`` rises
+     - S + 2
+   * - ITER pass
+     - reads address n in S + 2 + n. ``ctl_busy`` falls at S + W + 1044
+       (S + 1076 at W = 32), the cycle after the last write-back.
+       ``ctl_first``, ``ctl_sigma_shift`` and ``ctl_tau_shift`` are taken
+       at each ITER start
+   * - next ITER ``ctl_start``
+     - S + 1024 or later. ``ctl_busy`` stays 1 across back-to-back ITER
+       passes
+   * - load
+     - ``ld_valid`` is taken from cycle S on. A pair with ``ld_valid`` in
+       cycle L is written at the end of L + 1, and ``ctl_busy`` falls at
+       L + 2 after the last pair
+   * - unload
+     - ``ul_req`` is taken from cycle S on. ``ul_valid``, ``ul_data_a`` and
+       ``ul_data_b`` follow ``ul_req`` by exactly 4 cycles, and ``ctl_busy``
+       falls in the cycle after the last ``ul_valid``
+   * - LOAD_UNLOAD
+     - ``ctl_busy`` falls when both the load and the unload have ended
+   * - MBIST
+     - ``bist_done`` rises 10,246 cycles after ``bist_start`` rises.
+       ``bist_fail`` is cleared when a run starts and held until the next
+       one starts
 
 Configuration
 =============
@@ -555,12 +462,15 @@ MBIST_STATUS is read-only and loaded at Capture-DR:
      - 0
      -
 
-The request crosses to ``clk`` through ``tvd_sync``, and done and busy come
-back through ``tvd_sync``. The fail bits cross as data qualified by the
-synchronized done, so Capture-DR loads them while done reads 1 and zeros
-otherwise. They stay unchanged from done rising until the next test starts.
+The request crosses to ``clk`` through ``tvd_sync``, and done, busy and the
+framing error flag come back through ``tvd_sync``. The fail bits cross as
+data qualified by the synchronized done, so Capture-DR loads them while done
+reads 1 and zeros otherwise. Done waits one ``tck`` cycle after its
+synchronizer, so that done and the fail bits appear in the same capture.
 Inject is used as data qualified by the synchronized request, and a test
-keeps the inject value that it started with.
+keeps the inject value that it started with. A test with inject reads
+0x041041 in bits 25:2 (u_A of every tile, bits 2, 8, 14 and 20), and
+0x0104105 in the whole register.
 
 A test starts when the synchronized request is 1 and no result is held. The
 result (done and the fail bits) is held until the request falls, and a new
@@ -591,9 +501,11 @@ Requests that meet
    * - two writes to one register
      - the later beat in stream order wins
    * - MBIST request while a group is in flight
-     - no beat is accepted from the cycle MBIST is pending. The group in
-       flight finishes its iterations and leaves by UNLOAD, then the test
-       runs. Groups waiting at the input start after the test, with a LOAD
+     - the input closes in the cycle MBIST is pending, or, if a group's
+       load has started and still needs beats, right after that group's
+       last beat. The group in flight finishes its iterations and leaves by
+       UNLOAD, then the test runs. Groups waiting at the input start after
+       the test, with a LOAD
    * - MBIST request as the next group's first beat arrives
      - order free. The request is seen 2 or 3 ``clk`` cycles after
        Update-DR, and the group either starts before the test (and leaves
@@ -637,9 +549,11 @@ Resets
 
 ``rst_n`` and ``trst_n`` are independent, and each may be asserted alone.
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low and for
-the synchronizer's cycles after it rises (about 2 to 3 ``clk`` cycles), and
-the TAP stays in Test-Logic-Reset while ``trst_n`` is low.
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low and
+after it rises until the two flops of the reset synchronizer and the port
+register have passed the release: ``s_axis_tready`` can rise at the third
+rising edge of ``clk`` after ``rst_n`` rises, or the fourth if the first flop
+resolves late. The TAP stays in Test-Logic-Reset while ``trst_n`` is low.
 
 ``rst_n``
 ---------
@@ -675,8 +589,9 @@ rises.
 ``trst_n`` asserts asynchronously and clears the TAP: the controller enters
 Test-Logic-Reset, the instruction becomes IDCODE, MBIST_CTRL becomes 0
 (request and inject fall), and ``tdo_en`` is 0. ``clk`` state is kept, and
-the ``tck`` side of the status synchronizers keeps following it. ``tms`` must be 1 while ``trst_n`` rises, and
-the TAP works from the first rising edge of ``tck`` after it.
+the ``tck`` side of the status synchronizers keeps following it. ``tms``
+must be 1 while ``trst_n`` rises, and the TAP works from the first rising
+edge of ``tck`` after it.
 
 ``trst_n`` must be low for at least 2 ``tck`` cycles. In that time the
 two-flop status synchronizers pass the current done and busy levels, even

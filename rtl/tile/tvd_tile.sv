@@ -448,11 +448,11 @@ module tvd_tile #(
   logic [1:0] strap_at_reset;
 
   always @(posedge clk) begin
-    if (!rst_sync_n) begin
-      strap_at_reset <= {mirror_y, mirror_x};
+    if (rst_sync_n === 1'b1) begin
+      assert ({mirror_y, mirror_x} == strap_at_reset) else $error("mirror strap changed after reset");
     end
     else begin
-      assert ({mirror_y, mirror_x} == strap_at_reset) else $error("mirror strap changed after reset");
+      strap_at_reset <= {mirror_y, mirror_x};
     end
   end
 
