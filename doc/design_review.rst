@@ -70,7 +70,7 @@ run yet" wait for the final layouts.
        0.79 mm2 of macros fill 60% of a 1,556 x 1,471 um core.
      - serious
      - Core 1,596.96 x 1,496.88 um, resized from the first synthesis (3,549
-       flops, 382,600 um2 of cells), die 3,381.12 um.
+       flops, 382,600 um2 of cells), die 3,401.28 um.
      - ``flow/check_floorplan.py`` on the placed tile (50%).
        ``scripts/layout_targets.py`` on the final layout (not run yet)
    * - DR-7. The 20 um channel could not carry the east-edge ports.
@@ -117,9 +117,10 @@ run yet" wait for the final layouts.
      - The top's floorplan holds 21,062 cells of 469,305 um2, which would
        fill 68% of a 220 um spine's rows before the clock tree and repair.
      - serious
-     - Spine of 260 um (57.8%). The die is square at its height, 3,381.12 um,
-       and the spare width goes to the side margins, so the tile keeps its
-       shape.
+     - Spine of 260 um (57.8%), then 280 um (55.9%) once the weight unit's
+       lookup took a stage of its own. The die is square at its height,
+       3,401.28 um, and the spare width goes to the side margins, so the tile
+       keeps its shape.
      - the top's floorplan, which stops above 60%. Placement of the top
    * - DR-13. n of the projection can reach exactly 2^31.
      - q1 = q2 = -131072 gives h1 = h2 = -32768 and n = 2^31, one bit above

@@ -68,9 +68,10 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 [power]
+# taps from the floorplan report build/tvd_top/reports/power_sources.txt
 mode = "func"
 workload = "test=workload"
 from_ns = "iter_start_ns"
 to_ns = "iter_end_ns"
-sources.VDD = [["TopMetal2", 578.920, 1.000], ["TopMetal2", 578.920, 3380.120], ["TopMetal2", 1637.320, 1.000], ["TopMetal2", 1637.320, 3380.120], ["TopMetal2", 2803.160, 1.000], ["TopMetal2", 2803.160, 3380.120]]
-sources.VSS = [["TopMetal2", 541.120, 1.000], ["TopMetal2", 541.120, 3380.120], ["TopMetal2", 1599.520, 1.000], ["TopMetal2", 1599.520, 3380.120], ["TopMetal2", 2840.960, 1.000], ["TopMetal2", 2840.960, 3380.120]]
+sources.VDD = [["TopMetal2", 589.000, 1.000], ["TopMetal2", 589.000, 3400.280], ["TopMetal2", 1647.400, 1.000], ["TopMetal2", 1647.400, 3400.280], ["TopMetal2", 2813.240, 1.000], ["TopMetal2", 2813.240, 3400.280]]
+sources.VSS = [["TopMetal2", 551.200, 1.000], ["TopMetal2", 551.200, 3400.280], ["TopMetal2", 1609.600, 1.000], ["TopMetal2", 1609.600, 3400.280], ["TopMetal2", 2851.040, 1.000], ["TopMetal2", 2851.040, 3400.280]]

@@ -14,6 +14,7 @@ set THREADS 4
 # tile views
 set TILE_VIEWS build/tvd_tile/views
 set TILE_LEF $TILE_VIEWS/tvd_tile.lef
+set TILE_GDS build/tvd_tile/6_final.gds
 proc tile_lib {corner} {
     return $::TILE_VIEWS/tvd_tile_$corner.lib
 }
@@ -31,8 +32,8 @@ set FP_TILES {
     u_tile_ne R180
 }
 set FP_CHANNEL 20.0
-# spine rows sized for the first synthesis at 55% cell area
-set FP_SPINE 260.0
+# spine rows sized for the synthesis with the five-stage weight unit at 56% cell area
+set FP_SPINE 280.0
 set FP_SPINE_UTIL_MAX 0.60
 # the north and south margins hold two supply feed bars each, 1 + 18 + 2 + 18 + 2 um
 set FP_MARGIN 41.0
@@ -52,6 +53,34 @@ set FP_PIN_GROUPS {
 
 # scan
 set SCAN_ENABLE scan_en
+set SCAN_IN scan_in
+set SCAN_OUT scan_out
+set SCAN_CLK_CHAINS {16 17 18}
+set SCAN_TCK_CHAINS {19}
+set SCAN_NOT_LAST {*.stage1_q*}
+set SCAN_BAND_ROWS 4
+
+# spare cells
+# two lines of 13 groups put every spine cell within 140 um of a group centre
+set SPARE_GROUPS_X 13
+set SPARE_GROUPS_Y 2
+set SPARE_CELLS {
+    sg13g2_sdfrbp_1 1
+    sg13g2_inv_2 2
+    sg13g2_buf_2 1
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_mux2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+}
+set SPARE_TIE sg13g2_tielo
+set SPARE_TIE_FANOUT 8
+set SPARE_DISTANCE 150.0
+set SPARE_SHARE 1.0
 
 # power grid
 set PDN_TILE_LAYER TopMetal1
@@ -80,3 +109,57 @@ set PLACE_HOLD_MARGIN 0.02
 set PLACE_SIGNAL_LAYER Metal3
 set PLACE_CLOCK_LAYER Metal5
 set PLACE_IMAGE_WIDTH 480
+
+# clock tree
+set CTS_TILE_PIN clk
+set CTS_PORT_BUFFER sg13g2_buf_16
+set CTS_ROOT_BUFFER sg13g2_buf_16
+set CTS_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_BUFFER_DISTANCE 400
+set CTS_TRUNK_BUFFER sg13g2_buf_16
+set CTS_TRUNK_STEP 400.0
+set CTS_PAD_CELLS {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set CTS_BALANCE_TOLERANCE 0.05
+set CTS_BRANCH_TOLERANCE 0.1
+set CTS_TILE_PIN_LIMIT 1.7
+# the tile's budget and planned mean sink latency, used while its view comes from a database without a tree
+set CTS_TILE_LATENCY_LIMIT 3.1
+set CTS_TILE_LATENCY_PLAN 2.95
+set CTS_SETUP_MARGIN 0.05
+set CTS_HOLD_MARGIN 0.05
+
+# routing
+set ROUTE_SIGNAL_LAYERS Metal2-Metal5
+set ROUTE_CLOCK_LAYERS Metal2-Metal5
+set ANTENNA_CELL sg13g2_antennanp
+set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
+set DECAP_SHARE 5.0
+set GRT_ADJUSTMENTS {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set GRT_CHANNEL_SLACK 20.0
+set GRT_SETUP_MARGIN 0.0
+set GRT_HOLD_MARGIN 0.05
+set GRT_ANTENNA_MARGIN 30
+set DRT_END_ITERATION 64
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# the kit's rules are nominal, so the slow corner takes 12% more capacitance and the fast one 12% less
+set RCX_CAPACITANCE_SCALE {slow 1.12 typ 1.0 fast 0.88}
+set IMAGE_WIDTH 900
+
+# stream-out fill, outside the tiles, which carry their own: TRANS keep-out, die edge keep-out and the
+# cells skipped; Activ square size, pitch and keep-out; then for each metal its name, GDS layer, square
+# size, pitch, keep-out from drawn metal and whether the tiles are skipped (all in um)
+set METAL_FILL {
+    5.0 1.0 tvd_tile
+    4.6 5.2 1.6
+    Metal1 8 2.0 2.5 0.45 1
+    Metal2 10 2.0 2.6 0.5 1
+    Metal3 30 2.0 2.6 0.5 1
+    Metal4 50 2.0 2.6 0.5 1
+    Metal5 67 3.0 4.5 0.6 1
+    TopMetal1 126 6.0 9.5 3.5 1
+}

@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner in
+``func`` for setup (WNS, TNS) and at the fast corner for hold, with 5% OCV and
+0.3 ns setup uncertainty. Area is standard-cell area without macros. Runs before
+the clock tree use ideal clocks and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells / area (um2)
+   * - first synthesis (W = 32)
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,437 cells (14,698 without buffers), 3,552 flops
+   * - first synthesis
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,353 cells without buffers, 4,243 flops
+   * - tile placement (record ``2026-12-25-placement.rst``)
+     - tile
+     - placement
+     - +0.139
+     - 0
+     - +0.050
+     - 
+     - 
+     - 20,621 / 402,860
+   * - top placement (same record)
+     - top
+     - placement
+     - -0.14
+     - -0.14
+     - +0.14
+     - 
+     - 
+     - 25,841 / 499,786
+   * - top global route (record ``2026-12-25-top-weight.rst``)
+     - top
+     - global route
+     - -1.178
+     - -4.070
+     - +0.006
+     - 0
+     - 
+     - 
+   * - top placement after the weight-unit stage split
+     - top
+     - placement
+     - +0.04
+     - 0
+     - +0.13
+     - 
+     - 
+     - 21,567 cells at floorplan, 55.9% of the spine rows
+   * - tile sign-off, first whole run (record ``2026-12-25-tile-signoff.rst``)
+     - tile
+     - routed, GDS
+     - +0.724
+     - 0
+     - -0.005
+     - 0
+     - 43 (fill spacing, TopMetal2 density)
+     - 22,786 / 460,141
