@@ -27,3 +27,7 @@ ci-flow: tile-place-global
 early: tile-place-global top-synth
 	signoff run signoff/tvd_tile.toml --early $(BUILD)/tvd_tile/3_1_gpl.odb --out $(BUILD)/ci/tile_early
 	signoff run signoff/tvd_top.toml --early $(BUILD)/tvd_top/1_synth.v --out $(BUILD)/ci/top_early
+
+# every level from a clean checkout to GDS, the sign-off command at each, then the own checks
+signoff: tile-signoff top-signoff
+	$(MAKE) own-checks

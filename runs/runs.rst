@@ -19,7 +19,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - overflow
      - DRC
      - cells / area (um2)
-   * - first synthesis (W = 32)
+   * - R1 first synthesis (W = 32)
      - tile
      - synthesis
      - 
@@ -28,7 +28,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 15,437 cells (14,698 without buffers), 3,552 flops
-   * - first synthesis
+   * - R2 first synthesis
      - top
      - synthesis
      - 
@@ -37,7 +37,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 18,353 cells without buffers, 4,243 flops
-   * - tile placement (record ``2026-12-25-placement.rst``)
+   * - R3 tile placement (record ``2026-12-25-placement.rst``)
      - tile
      - placement
      - +0.139
@@ -46,7 +46,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 20,621 / 402,860
-   * - top placement (same record)
+   * - R4 top placement (same record)
      - top
      - placement
      - -0.14
@@ -55,7 +55,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 25,841 / 499,786
-   * - top global route (record ``2026-12-25-top-weight.rst``)
+   * - R5 top global route (record ``2026-12-25-top-weight.rst``)
      - top
      - global route
      - -1.178
@@ -64,7 +64,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 
      - 
-   * - top placement after the weight-unit stage split
+   * - R6 top placement after the weight-unit stage split
      - top
      - placement
      - +0.04
@@ -73,7 +73,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 21,567 cells at floorplan, 55.9% of the spine rows
-   * - tile sign-off, first whole run (record ``2026-12-25-tile-signoff.rst``)
+   * - R7 tile sign-off, first whole run (record ``2026-12-25-tile-signoff.rst``)
      - tile
      - routed, GDS
      - +0.724

@@ -1,0 +1,43 @@
+=================================
+First whole sign-off of the tile
+=================================
+
+``signoff run signoff/tvd_tile.toml -j 4`` on the tile's first routed
+database and GDS (``make tile-gds``; RTL of commit "RTL of tvd_tile and
+tvd_top"). Verdict SIGNOFF FAIL. Passed: lock, design, bench, coverage (100%
+lines, 98.3% branches), mutants (28 of 30 and 18 of 20), gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing (0 router
+violations), antenna, lvs, corners, clocks, sdc, constrained, exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - tool's line
+     - cause and next step
+   * - slack
+     - ``hold_slack_func_fast_1p32V_m40C_ns: -0.004866``
+     - hold repair after routing left 5 ps; the repair margin goes up
+   * - drc
+     - ``40 of 'Min. Metal2:filler space = 0.42'``, ``2 of 'Min. Metal3:filler
+       space = 0.42'``, ``1 of 'TM2.c: Min. global TopMetal2 density [%]: 25.00.'``
+     - the metal fill is too close to wires on Metal2 and Metal3, and the tile
+       has no TopMetal2 fill although the deck reads TopMetal2 density on the
+       tile alone
+   * - electrical
+     - ``worst clkbuf_0_load_clk/X 16 (at most 8)``
+     - one root buffer of the load path's gated clock drives 16 pins
+   * - parasitics, power, ir
+     - ``96 of 22805 loaded nets have no or partial parasitics ... halo_y_out[21]``
+       and ``the parasitics do not fit the layout (pin halo_x_out[4]:8 not found)``
+     - the port registers carry the names of their output nets, so the SPEF
+       reader takes a net's inner node for an instance pin; the flow renames
+       those registers apart from their nets
+   * - record
+     - ``runs/signoff.csv has no row for tvd_tile``
+     - recorded once the tile passes
+
+Figures of the run: setup +0.724 ns (slow, func), hold -0.005 ns (fast),
+utilization 52.4%, 22,786 placed cells, 460,141 um2 of cells, clock latency
+1.78 ns and skew 0.28 ns at the slow corner, clock slew 75 ps, wire length
+1.05 m, 43 DRC markers.
