@@ -46,5 +46,21 @@ and 5, run outside the repository). None changes a port in a reachable state.
      - the east half's first pair of a row always arrives before the west
        half's last, so the term never decides
 
-The design is not changed to remove these sites. The miss stands in
-``signoff/pending`` as ``tvd_top:mutants:all``.
+The design was not changed to remove these sites, and the miss was listed in
+``signoff/pending``.
+
+Later run
+---------
+
+The weight unit's lookup later got a stage of its own to fix the top's worst
+path (record ``2026-12-25-top-weight.rst``). That rewrote the expressions of
+its lanes, so the draw changed with them, and survivor 10's site is no longer
+drawn. CI's run on that RTL (``make test`` on a clean clone) reads::
+
+    all pass 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
+    control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Survivors 4, 8, 18 and 22 remain, with the reasons above, and the control
+draw's survivors 92 and 99 (the first-iteration flag that is never reset, read
+only when the start register, which is reset, is set). The pending row is
+removed.

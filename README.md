@@ -40,7 +40,7 @@ its detailed routing has not converged.
 | DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 43 (fill spacing, TopMetal2 density); top: no GDS | R7 |
 | MBIST on both ports of all twelve macros | pass | passes in RTL simulation (`+test=mbist`); netlist run open | bench |
 | line and branch coverage | 90% | 100% lines, 98.3% branches | tile sign-off run R7 |
-| mutants (all / control) | 85% / 70% | top: 83.3% / 85%; tile: 93.3% / 90% | runs/2026-12-25-mutants.rst, R7 |
+| mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R7 |
 
 Run names refer to `runs/runs.rst`. R7 is the first whole `signoff run` of the
 tile, on the RTL of commit "RTL of tvd_tile and tvd_top" and the flow scripts
@@ -64,8 +64,6 @@ Closed:
   and `signoff run --early` on both levels.
 
 Open (each in `signoff/pending` once a whole run lists it):
-- mutants of the top bench: 25 of 30 (26 needed); the five survivors are
-  unobservable at the ports (`runs/2026-12-25-mutants.rst`);
 - the tile's sign-off: hold at the fast corner (-0.005 ns), metal fill
   spacing and TopMetal2 density, one clock buffer over the fanout limit of 8,
   parasitics and power that do not match port-register nets;
