@@ -41,3 +41,47 @@ Figures of the run: setup +0.724 ns (slow, func), hold -0.005 ns (fast),
 utilization 52.4%, 22,786 placed cells, 460,141 um2 of cells, clock latency
 1.78 ns and skew 0.28 ns at the slow corner, clock slew 75 ps, wire length
 1.05 m, 43 DRC markers.
+
+Second run
+----------
+
+The flow then renamed the 96 port registers apart from their output nets
+(``registers renamed apart from their port nets: 96`` in its spare-cell
+report), and its route, fill and finish stages were reworked for the hold,
+fanout and fill-spacing misses. The second whole run, on the RTL of commit "Spine 280 um for
+the five-stage weight unit" (the same tile RTL and SDC), passed every check
+but two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - setup WNS, slow (ns)
+     - +0.724
+     - +0.710
+   * - hold WNS, fast (ns)
+     - -0.005
+     - +0.009
+   * - DRC markers
+     - 43
+     - 1
+   * - power, workload's iteration window (mW)
+     - not run
+     - 65.1
+   * - static IR drop (limit 1.0%)
+     - not run
+     - 0.083% (1.0 mV)
+   * - clock latency, skew at the slow corner (ns)
+     - 1.78, 0.28
+     - 1.79, 0.29
+   * - utilization
+     - 52.4%
+     - 52.6%
+
+The two open items are ``rule/TM2.c`` (TopMetal2 density 0% against 25%: the
+tile carries no TopMetal2, since the top's straps run over its TopMetal1
+straps, and fill there would touch them) and ``record`` (no row in
+``runs/signoff.csv`` until the tile's figures settle). Both stand in
+``signoff/pending``.

@@ -82,3 +82,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 43 (fill spacing, TopMetal2 density)
      - 22,786 / 460,141
+   * - R8 tile sign-off, second whole run (record ``2026-12-25-tile-signoff.rst``)
+     - tile
+     - routed, filled GDS
+     - +0.710
+     - 0
+     - +0.009
+     - 0
+     - 1 (TopMetal2 density)
+     - 22,991 / 463,781

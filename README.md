@@ -11,9 +11,9 @@ configuration decoder and the MBIST behind an IEEE 1149.1 TAP. The tile engine
 holds a 32 x 32 tile in three two-port 1024 x 32 SRAMs and streams one pixel a
 cycle through the dual and primal updates.
 
-![placed tile](runs/tvd_tile_placed.png)
+![routed tile](runs/tvd_tile_routed.png)
 
-The picture is the tile after placement (south macros `u_mem_u` and `u_mem_p`
+The picture is the routed tile (south macros `u_mem_u` and `u_mem_p`
 in MX, `u_mem_f` at the north-west corner, ports on the north and east inner
 edges).
 
@@ -25,28 +25,27 @@ its detailed routing has not converged.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile routed: setup WNS +0.724 ns; top placed: +0.04 ns | tile sign-off run (R7), top placement (R6) |
-| hold, fast corner | >= 0 | tile routed: -0.005 ns; top placed: +0.13 ns | R7, R6 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile routed: setup WNS +0.710 ns; top placed: +0.04 ns | tile sign-off run (R8), top placement (R6) |
+| hold, fast corner | >= 0 | tile routed: +0.009 ns; top placed: +0.13 ns | R8, R6 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.4% | R7 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | 15,317 / 17,551 synthesized, without buffers at the top | R7, top floorplan |
+| tile utilization | 52% | 52.6% | R8 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | 15,365 / 21,567 synthesized with scan (tile 22,991 placed) | R8, R6 |
 | clock insertion, skew over both levels | 5.1 ns, 0.7 ns | not measured on a final layout | `scripts/clock_tree.py` (open) |
-| tile clock latency, skew (tile alone) | 3.1 ns, 0.3 ns | 1.78 ns, 0.28 ns | R7 |
+| tile clock latency, skew (tile alone) | 3.1 ns, 0.3 ns | 1.79 ns, 0.29 ns | R8 |
 | plain channel | < 25 um | 20.16 um, no cells | top floorplan |
-| static IR drop, top / tile | 0.6% / 1.0% | not measured (power check errored) | R7 |
+| static IR drop, top / tile | 0.6% / 1.0% | top not measured; tile 0.083% at 65.1 mW | R8 |
 | decap, tile | >= 4% of free rows | 5.0% | tile route stage |
 | spare cells, tile | >= 1%, every cell within 150 um | 1.41%, 141 um | tile placement stage |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` |
-| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 43 (fill spacing, TopMetal2 density); top: no GDS | R7 |
+| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 (TopMetal2 density, see below); top: no GDS | R8 |
 | MBIST on both ports of all twelve macros | pass | passes in RTL simulation (`+test=mbist`); netlist run open | bench |
-| line and branch coverage | 90% | 100% lines, 98.3% branches | tile sign-off run R7 |
-| mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R7 |
+| line and branch coverage | 90% | 100% lines, 98.3% branches | R8 |
+| mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R8 |
 
-Run names refer to `runs/runs.rst`. R7 is the first whole `signoff run` of the
-tile, on the RTL of commit "RTL of tvd_tile and tvd_top" and the flow scripts
-as committed with this README; R6 is the top's placement after the weight-unit
-stage split (commit "Weight unit: node lookup and difference in separate
-stages").
+Run names refer to `runs/runs.rst`. R8 is the second whole `signoff run` of
+the tile, on the RTL of commit "Spine 280 um for the five-stage weight unit"
+and the tile flow committed with this README; R6 is the top's placement after
+the weight-unit stage split, on the same RTL.
 
 ## What is closed and what is open
 
@@ -57,16 +56,18 @@ Closed:
   cycles a group);
 - both levels placed at 9.708 ns within the -0.49 ns window (tile +0.139 ns,
   top +0.04 ns);
-- the tile routed with no router violations, a GDS, LVS passing, and its
-  hand-off views (LEF, Liberty at slow, typical and fast);
+- the tile routed and filled, with every sign-off check passing but the
+  TopMetal2 density rule and the figure record (R8), and its hand-off views
+  (LEF, Liberty at slow, typical and fast);
 - CI: the model tests, `signoff run --only lock,design,bench,mutants` on the
   top, the tile flow through global placement with `flow/check_floorplan.py`,
   and `signoff run --early` on both levels.
 
 Open (each in `signoff/pending` once a whole run lists it):
-- the tile's sign-off: hold at the fast corner (-0.005 ns), metal fill
-  spacing and TopMetal2 density, one clock buffer over the fanout limit of 8,
-  parasitics and power that do not match port-register nets;
+- the tile's TopMetal2 density (0% against the deck's 25%): the tile has no
+  TopMetal2 because the top's supply straps run over it, so the layer can
+  only be filled and judged with the top; and the tile's row in
+  `runs/signoff.csv`, written once its figures settle;
 - the top: detailed routing, GDS merge with the tiles, sign-off;
 - the project's own checks on final layouts: clock insertion and skew over
   both levels, flat timing, scan shift on the final netlists, MBIST on the
