@@ -45,3 +45,86 @@ $(TILE_STAMPS)/3_2_place: $(TILE_BUILD)/3_1_gpl.odb tile-inputs
 
 $(TILE_BUILD)/3_2_place.odb: $(TILE_STAMPS)/3_2_place
 	@$(TILE_ENV) $(TILE_STAGE) 3_2_place openroad -exit -no_init flow/tile/place.tcl
+
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_SIGNOFF := $(TILE_BUILD)/signoff
+TILE_VALUE := tclsh flow/lib/value.tcl $(TILE_CONFIG)
+TILE_TIMED := CORNERS CLOCK_* SDC* KIT_RC DONT_USE FP_ROUTING_LAYERS PLACE_* CTS_* SPARE_CLOCK_PIN
+
+.PHONY: tile-spares tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-signoff
+
+tile-spares: $(TILE_BUILD)/3_3_spares.odb
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-grt: $(TILE_BUILD)/5_1_grt.odb
+tile-route: $(TILE_BUILD)/5_route.odb
+tile-final: $(TILE_BUILD)/6_final.odb
+tile-gds: $(TILE_BUILD)/6_final.gds
+tile-views: $(TILE_VIEWS)/tvd_tile.lef $(TILE_VIEWS)/tvd_tile_slow.lib $(TILE_VIEWS)/tvd_tile_typ.lib \
+    $(TILE_VIEWS)/tvd_tile_fast.lib
+
+$(TILE_STAMPS)/3_3_spares: $(TILE_BUILD)/3_2_place.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) SPARE_* TIE_*" \
+	    -files "flow/tile/spares.py flow/lib/level.py flow/lib/open.tcl $(TILE_BUILD)/3_2_place.odb"
+
+$(TILE_BUILD)/3_3_spares.odb: $(TILE_STAMPS)/3_3_spares
+	@$(TILE_ENV) $(TILE_STAGE) 3_3_spares openroad -python -exit flow/tile/spares.py
+
+$(TILE_STAMPS)/4_cts: $(TILE_BUILD)/3_3_spares.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED)" \
+	    -files "flow/tile/cts.tcl flow/tile/cts_shift.tcl flow/lib/clock.tcl flow/lib/open.tcl \
+	    $(TILE_BUILD)/3_3_spares.odb" -filevars SDC
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_STAMPS)/4_cts
+	@$(TILE_ENV) $(TILE_STAGE) 4_1_cts openroad -exit -no_init flow/tile/cts.tcl
+	@$(TILE_ENV) $(TILE_STAGE) 4_2_shift openroad -exit -no_init flow/tile/cts_shift.tcl
+
+$(TILE_STAMPS)/5_1_grt: $(TILE_BUILD)/4_cts.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) GRT_* DECAP_*" \
+	    -files "flow/tile/global_route.tcl flow/lib/open.tcl $(TILE_BUILD)/4_cts.odb" -filevars SDC
+
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_STAMPS)/5_1_grt
+	@$(TILE_ENV) $(TILE_STAGE) 5_1_grt openroad -exit -no_init flow/tile/global_route.tcl
+
+$(TILE_STAMPS)/5_route: $(TILE_BUILD)/5_1_grt.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) GRT_ANTENNA_* DRT_*" \
+	    -files "flow/tile/detail_route.tcl flow/lib/open.tcl $(TILE_BUILD)/5_1_grt.odb" -filevars SDC
+
+$(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/5_route
+	@$(TILE_ENV) $(TILE_STAGE) 5_2_route openroad -exit -no_init flow/tile/detail_route.tcl
+
+$(TILE_STAMPS)/6_final: $(TILE_BUILD)/5_route.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) FILL_* RCX_* FINAL_*" \
+	    -files "flow/tile/final.tcl flow/lib/clock.tcl flow/lib/open.tcl $(TILE_BUILD)/5_route.odb" -filevars SDC
+
+$(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/6_final
+	@$(TILE_ENV) $(TILE_STAGE) 6_final openroad -exit -no_init flow/tile/final.tcl
+
+# stream-out, with the kit's cell and macro layouts merged in and metal fill in the top cell
+$(TILE_STAMPS)/6_final_gds: $(TILE_BUILD)/6_final.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) CELL_GDS KLAYOUT_* GDS_* METAL_FILL*" \
+	    -files "flow/tile/gds.py $(TILE_BUILD)/6_final.def"
+
+$(TILE_BUILD)/6_final.gds: $(TILE_STAMPS)/6_final_gds
+	@$(TILE_ENV) $(TILE_STAGE) 7_gds klayout -zz -r flow/tile/gds.py \
+	    -rd design=$(shell $(TILE_VALUE) 'set DESIGN') \
+	    -rd def_file=$(TILE_BUILD)/6_final.def -rd out_file=$@ \
+	    -rd tech_file=$(shell $(TILE_VALUE) 'set KLAYOUT_TECH') -rd map_file=$(shell $(TILE_VALUE) 'set KLAYOUT_MAP') \
+	    -rd lef_files="$(shell $(TILE_VALUE) 'concat $$TECH_LEF $$CELL_LEF [lmap macro $$MACROS {macro_lef $$macro}]')" \
+	    -rd gds_files="$(shell $(TILE_VALUE) 'concat $$CELL_GDS [lmap macro $$MACROS {macro_gds $$macro}]')" \
+	    -rd allow_empty='$(shell $(TILE_VALUE) 'set GDS_ALLOW_EMPTY')' \
+	    -rd fill="$(shell $(TILE_VALUE) 'set METAL_FILL')"
+
+# hand-off views from the final database, one corner per session
+$(TILE_STAMPS)/views: $(TILE_BUILD)/6_final.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) SDC*" \
+	    -files "flow/tile/views.tcl $(TILE_BUILD)/6_final.odb" -filevars SDC
+
+$(TILE_VIEWS)/tvd_tile_slow.lib $(TILE_VIEWS)/tvd_tile_typ.lib $(TILE_VIEWS)/tvd_tile_fast.lib: \
+    $(TILE_VIEWS)/tvd_tile_%.lib: $(TILE_STAMPS)/views
+	@VIEW_CORNER=$* $(TILE_ENV) $(TILE_STAGE) 8_views_$* openroad -exit -no_init flow/tile/views.tcl
+
+$(TILE_VIEWS)/tvd_tile.lef: $(TILE_VIEWS)/tvd_tile_typ.lib
+
+# sign-off of the whole tile; it judges and builds nothing, so it runs on every call
+tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v
+	signoff run signoff/tvd_tile.toml --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS')

@@ -1,48 +1,73 @@
 TOP_BUILD := build/tvd_top
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_TILE_VIEWS := build/tvd_tile/views
 
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
-TOP_TILE_ODB ?= $(firstword $(wildcard build/tvd_tile/3_2_place.odb build/tvd_tile/2_floorplan.odb))
-TOP_TILE_SDC ?= constraints/tvd_tile.sdc
+TOP_TILE_GDS := build/tvd_tile/6_final.gds
 TOP_CPUS ?= 0-3
 
 TOP_CONFIG := flow/top/config.tcl
+TOP_VALUE := tclsh flow/lib/value.tcl $(TOP_CONFIG)
+TOP_STAMP := tclsh flow/lib/stamp.tcl
+TOP_KIT_VARS := KIT_DIR TECH_LEF CELL_LEF CELL_LIB DESIGN TILE THREADS
+TOP_TIMED_VARS := CORNERS SDC* CLOCK_PERIOD KIT_RC DONT_USE TILE_* PLACE_*
+TOP_TIMED_FILES := constraints/tvd_top.sdc flow/top/open.tcl flow/top/report.tcl $(TOP_TILE_VIEWS)/tvd_tile_slow.lib \
+    $(TOP_TILE_VIEWS)/tvd_tile_fast.lib $(TOP_TILE_VIEWS)/tvd_tile.lef
 
 # each step pinned to its cores and timed under its own name
 top_run = /usr/bin/time -f "$(1) %e s" -a -o $(TOP_REPORTS)/stage_times.txt taskset -c $(TOP_CPUS)
 top_openroad = $(call top_run,$(1)) openroad -no_init -no_splash -exit
 top_python = $(call top_run,$(1)) openroad -python -exit
 
-.PHONY: top-synth top-floorplan top-place tile-views
+# reports of one stage in every mode at both corners, with extracted parasitics where given
+define top_reports
+	REPORT_STAGE=$(1) REPORT_CORNER=slow $(2) \
+	    $(call top_openroad,$(1)_report_slow) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_slow.log 2>&1
+	REPORT_STAGE=$(1) REPORT_CORNER=fast $(2) \
+	    $(call top_openroad,$(1)_report_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_fast.log 2>&1
+	SIGNOFF_MODE=shift REPORT_STAGE=$(1) REPORT_CORNER=slow $(2) \
+	    $(call top_openroad,$(1)_report_shift_slow) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_slow.log 2>&1
+	SIGNOFF_MODE=shift REPORT_STAGE=$(1) REPORT_CORNER=fast $(2) \
+	    $(call top_openroad,$(1)_report_shift_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_fast.log 2>&1
+endef
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-signoff top-inputs
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_2_place.odb
-tile-views: $(TOP_TILE_VIEWS)/tvd_tile.lef $(TOP_TILE_VIEWS)/tvd_tile_slow.lib $(TOP_TILE_VIEWS)/tvd_tile_typ.lib $(TOP_TILE_VIEWS)/tvd_tile_fast.lib
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 
 $(TOP_LOGS) $(TOP_REPORTS):
 	mkdir -p $@
 
-# tile views, one corner per session
-$(TOP_TILE_VIEWS)/tvd_tile_%.lib: $(TOP_TILE_ODB) $(TOP_TILE_SDC) flow/top/tile_views.tcl $(TOP_CONFIG) | $(TOP_LOGS) $(TOP_REPORTS)
-	@test -n "$(TOP_TILE_ODB)" || { echo "tile-views: no tile database in build/tvd_tile"; exit 1; }
-	VIEW_CORNER=$* TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_TILE_SDC) \
-	    $(call top_openroad,tile_views_$*) flow/top/tile_views.tcl > $(TOP_LOGS)/tile_views_$*.log 2>&1
-
-$(TOP_TILE_VIEWS)/tvd_tile.lef: $(TOP_TILE_VIEWS)/tvd_tile_typ.lib
+# Each stage reruns when the digest of its settings and input files changes, never on a date alone.
+# The tile's views and layout enter by content only, so that no top target rebuilds the tile.
 
 # synthesis
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_TILE_RTL) flow/top/synth.tcl $(TOP_CONFIG) | $(TOP_LOGS) $(TOP_REPORTS)
+$(TOP_STAMPS)/1_synth: top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) CLOCK_PERIOD SYNTH_* DONT_USE* TIE_* BUFFER_CELL" \
+	    -files "flow/top/synth.tcl $(TOP_RTL) $(TOP_TILE_RTL)"
+
+$(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth | $(TOP_LOGS) $(TOP_REPORTS)
 	TMPDIR=/tmp TOP_RTL="$(TOP_RTL)" TILE_RTL="$(TOP_TILE_RTL)" \
 	    $(call top_run,1_synth) yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/top/synth.tcl
 
 # floorplan, scan flops and power grid
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEWS)/tvd_tile.lef $(TOP_TILE_VIEWS)/tvd_tile_slow.lib \
-		flow/top/floorplan.tcl flow/top/floorplan.py flow/top/power.py flow/top/power.tcl \
-		flow/top/check_tm2_spacing.py $(TOP_CONFIG) | $(TOP_LOGS) $(TOP_REPORTS)
+$(TOP_STAMPS)/2_floorplan: $(TOP_BUILD)/1_synth.v top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) TILE_* FP_* PDN_* SCAN_ENABLE SCAN_TWIN SITE* ROW_HEIGHT MFG_GRID TIE_*" \
+	    -files "flow/top/floorplan.tcl flow/top/floorplan.py flow/top/power.py flow/top/power.tcl \
+	    flow/top/check_tm2_spacing.py flow/lib/level.py flow/lib/pins.py flow/lib/scan.py $(TOP_BUILD)/1_synth.v \
+	    $(TOP_TILE_VIEWS)/tvd_tile.lef $(TOP_TILE_VIEWS)/tvd_tile_slow.lib"
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,2_1_link) flow/top/floorplan.tcl > $(TOP_LOGS)/2_1_link.log 2>&1
 	$(call top_python,2_2_floorplan) flow/top/floorplan.py $(TOP_BUILD)/2_1_link.odb $(TOP_BUILD)/2_2_floorplan.odb \
 	    > $(TOP_LOGS)/2_2_floorplan.log 2>&1
@@ -53,14 +78,83 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEWS)/tvd_tile.
 	    > $(TOP_LOGS)/2_5_tm2_spacing.log 2>&1
 	cp $(TOP_BUILD)/2_4_pdn.odb $@
 
-# placement and timing repair
-$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEWS)/tvd_tile_slow.lib $(TOP_TILE_VIEWS)/tvd_tile_fast.lib \
-		constraints/tvd_top.sdc flow/top/place.tcl flow/top/report.tcl flow/top/image.tcl $(TOP_CONFIG) | $(TOP_LOGS) $(TOP_REPORTS)
-	$(call top_openroad,3_place) flow/top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1
-	REPORT_STAGE=3_2_place REPORT_CORNER=slow \
-	    $(call top_openroad,3_3_report_slow) flow/top/report.tcl > $(TOP_LOGS)/3_3_report_slow.log 2>&1
-	REPORT_STAGE=3_2_place REPORT_CORNER=fast \
-	    $(call top_openroad,3_3_report_fast) flow/top/report.tcl > $(TOP_LOGS)/3_3_report_fast.log 2>&1
-	SIGNOFF_MODE=shift REPORT_STAGE=3_2_place REPORT_CORNER=slow \
-	    $(call top_openroad,3_3_report_shift) flow/top/report.tcl > $(TOP_LOGS)/3_3_report_shift.log 2>&1
+# global placement, scan chains by location, spare cells, then repair
+$(TOP_STAMPS)/3_2_place: $(TOP_BUILD)/2_floorplan.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) SCAN_* SPARE_* ROW_HEIGHT" \
+	    -files "flow/top/place_global.tcl flow/top/scan_chains.py flow/top/spare_cells.py flow/lib/scan.py \
+	    flow/lib/level.py flow/top/place.tcl flow/top/image.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/2_floorplan.odb"
+
+$(TOP_BUILD)/3_2_place.odb: $(TOP_STAMPS)/3_2_place | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,3_1_gpl) flow/top/place_global.tcl > $(TOP_LOGS)/3_1_gpl.log 2>&1
+	$(call top_python,3_1_scan) flow/top/scan_chains.py $(TOP_BUILD)/3_1_gpl.odb $(TOP_BUILD)/3_1_scan.odb \
+	    > $(TOP_LOGS)/3_1_scan.log 2>&1
+	$(call top_python,3_1_spares) flow/top/spare_cells.py insert $(TOP_BUILD)/3_1_scan.odb $(TOP_BUILD)/3_1_spares.odb \
+	    > $(TOP_LOGS)/3_1_spares.log 2>&1
+	$(call top_openroad,3_2_place) flow/top/place.tcl > $(TOP_LOGS)/3_2_place.log 2>&1
+	$(call top_reports,3_2_place)
 	IMAGE_STAGE=3_2_place $(call top_openroad,3_4_image) flow/top/image.tcl > $(TOP_LOGS)/3_4_image.log 2>&1
+
+
+# clock trees, the tile trunk and balance, repair at both corners and in shift mode
+$(TOP_STAMPS)/4_cts: $(TOP_BUILD)/3_2_place.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) CTS_* ROUTE_*" \
+	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,4_1_tree) flow/top/cts.tcl > $(TOP_LOGS)/4_1_tree.log 2>&1
+	$(call top_openroad,4_2_balance) flow/top/cts_balance.tcl > $(TOP_LOGS)/4_2_balance.log 2>&1
+	$(call top_openroad,4_3_shift) flow/top/cts_shift.tcl > $(TOP_LOGS)/4_3_shift.log 2>&1
+	$(call top_reports,4_cts)
+
+# tile-edge diodes, decap, global route, antenna repair; the router's congestion and the channel reported
+$(TOP_STAMPS)/5_1_grt: $(TOP_BUILD)/4_cts.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* ANTENNA_* DECAP_* GRT_* FILL_CELLS" \
+	    -files "flow/top/global_route.tcl flow/top/channel.py $(TOP_TIMED_FILES) $(TOP_BUILD)/4_cts.odb"
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,5_1_grt) flow/top/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
+	$(call top_python,5_1_channel) flow/top/channel.py $@ > $(TOP_LOGS)/5_1_channel.log 2>&1
+
+$(TOP_STAMPS)/5_2_route: $(TOP_BUILD)/5_1_grt.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_*" \
+	    -files "flow/top/detail_route.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_1_grt.odb"
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,5_2_route) flow/top/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
+
+# fill cells, final database, DEF, netlist and parasitics, then the final reports
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_2_route.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
+	    -files "flow/top/final.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
+	$(call top_reports,6_final,REPORT_EXTRACTED=1)
+	REPORT_CORNER=slow $(call top_openroad,6_clock_slow) flow/top/clock_report.tcl > $(TOP_LOGS)/6_clock_slow.log 2>&1
+	REPORT_CORNER=fast $(call top_openroad,6_clock_fast) flow/top/clock_report.tcl > $(TOP_LOGS)/6_clock_fast.log 2>&1
+	$(call top_python,6_spares) flow/top/spare_cells.py report $@ $(TOP_REPORTS)/spare_cells.txt \
+	    > $(TOP_LOGS)/6_spares.log 2>&1
+	IMAGE_STAGE=6_final IMAGE_NAME=tvd_top_routed $(call top_openroad,6_image) flow/top/image.tcl \
+	    > $(TOP_LOGS)/6_image.log 2>&1
+
+# stream-out with the kit's cells and the tile's layout merged in, metal fill in the top cell only
+$(TOP_STAMPS)/6_final_gds: $(TOP_BUILD)/6_final.odb top-inputs
+	@test -f $(TOP_TILE_GDS) || { echo "top-gds: $(TOP_TILE_GDS) does not exist yet"; exit 1; }
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) TILE_* CELL_GDS KLAYOUT_* GDS_* METAL_FILL" \
+	    -files "flow/tile/gds.py $(TOP_BUILD)/6_final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/tvd_tile.lef"
+
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds | $(TOP_LOGS) $(TOP_REPORTS)
+	GDS_ALLOW_EMPTY='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' $(call top_run,7_gds) klayout -zz -r flow/tile/gds.py \
+	    -rd design=$(shell $(TOP_VALUE) 'set DESIGN') \
+	    -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@ \
+	    -rd tech_file=$(shell $(TOP_VALUE) 'set KLAYOUT_TECH') -rd map_file=$(shell $(TOP_VALUE) 'set KLAYOUT_MAP') \
+	    -rd lef_files="$(shell $(TOP_VALUE) 'concat $$TECH_LEF $$CELL_LEF $$TILE_LEF')" \
+	    -rd gds_files="$(shell $(TOP_VALUE) 'concat $$CELL_GDS $$TILE_GDS')" \
+	    -rd allow_empty='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' \
+	    -rd fill="$(shell $(TOP_VALUE) 'set METAL_FILL')" > $(TOP_LOGS)/7_gds.log 2>&1
+
+# the whole sign-off of the top; it builds nothing, so it runs on every call
+top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v
+	signoff run signoff/tvd_top.toml --out $(TOP_BUILD)/signoff -j 4
+

@@ -73,5 +73,5 @@ mode = "func"
 workload = "test=workload"
 from_ns = "iter_start_ns"
 to_ns = "iter_end_ns"
-sources.VDD = [["TopMetal2", 589.000, 1.000], ["TopMetal2", 589.000, 3400.280], ["TopMetal2", 1647.400, 1.000], ["TopMetal2", 1647.400, 3400.280], ["TopMetal2", 2813.240, 1.000], ["TopMetal2", 2813.240, 3400.280]]
-sources.VSS = [["TopMetal2", 551.200, 1.000], ["TopMetal2", 551.200, 3400.280], ["TopMetal2", 1609.600, 1.000], ["TopMetal2", 1609.600, 3400.280], ["TopMetal2", 2851.040, 1.000], ["TopMetal2", 2851.040, 3400.280]]
+sources.VDD = [["TopMetal2", 543.640, 1.000], ["TopMetal2", 543.640, 3460.760], ["TopMetal2", 1677.640, 1.000], ["TopMetal2", 1677.640, 3460.760], ["TopMetal2", 2919.080, 1.000], ["TopMetal2", 2919.080, 3460.760]]
+sources.VSS = [["TopMetal2", 581.440, 1.000], ["TopMetal2", 581.440, 3460.760], ["TopMetal2", 1639.840, 1.000], ["TopMetal2", 1639.840, 3460.760], ["TopMetal2", 2881.280, 1.000], ["TopMetal2", 2881.280, 3460.760]]

@@ -49,3 +49,14 @@ proc macro_lib {name corner} {
 
 # wire parasitics of the kit's reference flow, correlated with its extraction rules
 set KIT_RC $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# layout views and the stream-out technology
+set CELL_GDS $KIT_DIR/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set KLAYOUT_TECH $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+set KLAYOUT_MAP $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# the SRAM layouts hold empty bit-cell wrappers
+set GDS_ALLOW_EMPTY {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+proc macro_gds {name} {
+    return $::KIT_DIR/sg13g2_sram/gds/$name.gds
+}

@@ -74,3 +74,89 @@ set PLACE_CAP_MARGIN 20
 set PLACE_PORT_BUFFER sg13g2_buf_4
 set PLACE_CASE_PORTS {scan_en scan_mode}
 set PLACE_IMAGE_WIDTH 500
+
+# spare cells
+# Grid cells of at most 200 x 190 um keep all of their logic within 150 um of the group near their centre.
+set SPARE_PREFIX spare_
+set SPARE_RADIUS 150.0
+set SPARE_PITCH {200.0 190.0}
+set SPARE_GROUP {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
+set SPARE_EXTRA {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
+# the tree, repair and port buffers still add cells, so the spares are sized above the 1% floor
+set SPARE_SHARE 1.25
+set SPARE_CLOCK_PIN CLK
+
+# clock tree
+set CTS_ROOT_BUFFER sg13g2_buf_16
+set CTS_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the kit's fanout limit of 8 binds the tree too
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+# one leaf for the four clock pins of each macro
+set CTS_MACRO_CLUSTER_SIZE 4
+set CTS_BUFFER_DISTANCE 300
+set CTS_LAYERS {Metal2 Metal5}
+set CTS_MACRO_CLOCK_PINS *CLK
+set CTS_SKEW_BUFFER sg13g2_buf_4
+set CTS_PAD_BUFFER sg13g2_buf_1
+# A macro's branch loses a delay buffer (about 0.1 ns) while the macro is clocked more than the lag after
+# its earliest capture register, and the capture registers still less than the lead behind it then get a
+# buffer. The lead covers the 0.02 to 0.04 ns that macros drift later against their registers once routed.
+set CTS_MACRO_LEAD 0.06
+set CTS_MACRO_LAG 0.05
+set CTS_DELAY_BUFFERS delaybuf_*
+# Register branches more than this behind the median lose a delay buffer. It is tighter than the early
+# window, since the tree builder's delay chains carry little wire and keep their delay after extraction,
+# while the wired branches come out about 0.1 ns faster.
+set CTS_LATE_WINDOW 0.05
+# sinks more than this ahead of the median get a buffer, since a sink hung one level up the tree arrives
+# about 0.1 ns early and widens the spread
+set CTS_EARLY_WINDOW 0.06
+set CTS_SETUP_MARGIN 0.05
+set CTS_HOLD_MARGIN 0.1
+set CTS_HOLD_PAD_MARGIN 0.35
+set CTS_HOLD_PAD_CELL sg13g2_dlygate4sd1_1
+
+# global routing
+set GRT_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set GRT_CONGESTION_ITERATIONS 50
+set GRT_SETUP_MARGIN 0.0
+# extraction reads up to 0.26 ns less hold slack than the global routes, at SRAM inputs above all
+set GRT_HOLD_MARGIN 0.15
+set GRT_ANTENNA_DIODE sg13g2_antennanp
+set GRT_ANTENNA_ITERATIONS 5
+set GRT_ANTENNA_MARGIN 10
+
+# decap, inserted before detailed routing so that the router sees it
+set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
+set DECAP_SHARE 5.0
+set DECAP_SHARE_FLOOR 4.0
+set DECAP_SUPPLY 1.08
+
+# detailed routing
+set DRT_END_ITERATION 64
+set DRT_ANTENNA_ROUNDS 3
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# the kit's extraction rules are nominal, so the slow corner takes 12% more capacitance and the fast one 12% less
+set RCX_CAPACITANCE_SCALE {slow 1.12 typ 1.0 fast 0.88}
+set FINAL_IMAGE_WIDTH 360
+set FINAL_IMAGE_HIDDEN {Metal1 Via1 Metal2 Via2}
+
+# fill in the stream-out: TRANS keep-out, die edge keep-out and the macro cells; Activ square size, pitch
+# and keep-out (it stays off every cell outline); then for each metal its name, GDS layer, square size,
+# pitch, keep-out from drawn metal and whether macros are skipped (all in um). Metal1 follows the rows
+# (pitch across, row height, offset up), so that a square fits between the rails of every empty row.
+# TopMetal2 is left empty, since the top runs its 20 um straps over every TopMetal1 strap of the tile.
+set METAL_FILL {
+    5.0 1.0 RM_IHPSG13_.*
+    4.6 5.1 1.45
+    Metal1 8 2.0 2.5/3.78/0.89 0.45 1
+    Metal2 10 2.0 2.5 0.45 1
+    Metal3 30 2.0 2.6 0.5 1
+    Metal4 50 2.0 2.6 0.5 1
+    Metal5 67 3.0 4.5 0.6 0
+    TopMetal1 126 6.0 9.5 3.5 0
+}

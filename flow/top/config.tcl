@@ -32,8 +32,11 @@ set FP_TILES {
     u_tile_ne R180
 }
 set FP_CHANNEL 20.0
-# spine rows sized for the synthesis with the five-stage weight unit at 56% cell area
-set FP_SPINE 280.0
+# The spine rows hold the synthesis at about 46% cell area. The tree, repair, hold buffers and tile-edge
+# diodes add some 15 points, and every TopMetal1 spine strap blocks a 6 um column of Metal2 to Metal5
+# with its via stacks: a 260 um spine, 62% full at the floorplan, still had 22,700 detailed-routing
+# violations after three passes.
+set FP_SPINE 340.0
 set FP_SPINE_UTIL_MAX 0.60
 # the north and south margins hold two supply feed bars each, 1 + 18 + 2 + 18 + 2 um
 set FP_MARGIN 41.0
@@ -136,7 +139,7 @@ set ROUTE_CLOCK_LAYERS Metal2-Metal5
 set ANTENNA_CELL sg13g2_antennanp
 set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
 set DECAP_SHARE 5.0
-set GRT_ADJUSTMENTS {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set GRT_CHANNEL_SLACK 20.0
 set GRT_SETUP_MARGIN 0.0
 set GRT_HOLD_MARGIN 0.05

@@ -1,6 +1,6 @@
-source flow/top/config.tcl
+source flow/top/open.tcl
 set_thread_count $THREADS
-read_db $BUILD_DIR/2_floorplan.odb
+read_db $BUILD_DIR/3_1_spares.odb
 
 # corners: kit cells and the tile's views
 define_corners {*}$CORNERS
@@ -12,29 +12,20 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set ::env(SIGNOFF_MODE) $SDC_MODE
 }
 read_sdc $SDC
+source $KIT_RC
 set_wire_rc -signal -layer $PLACE_SIGNAL_LAYER
 set_wire_rc -clock -layer $PLACE_CLOCK_LAYER
 set_dont_use $DONT_USE
 
-# a buffer at every port, the scan controls too, which buffer_ports leaves out under case analysis
-buffer_ports -inputs -outputs -buffer_cell $PLACE_PORT_BUFFER
-foreach port $PLACE_CASE_PORTS {
-    insert_buffer -buffer_cell $PLACE_PORT_BUFFER -net [get_nets $port] -buffer_name ${port}_port_buffer
-}
-
 # slew, capacitance, fanout and hold must hold in every mode, so the scan controls stay free here
 unset_case_analysis [get_ports $PLACE_CASE_PORTS]
-
-# global placement in the spine
-global_placement -density $PLACE_DENSITY -timing_driven -skip_io
-write_db $BUILD_DIR/3_1_gpl.odb
 
 # electrical repair, legal placement, timing repair at both corners
 estimate_parasitics -placement
 repair_design -slew_margin $PLACE_SLEW_MARGIN -cap_margin $PLACE_CAP_MARGIN
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN -repair_tns 100
+repair_setup $PLACE_SETUP_MARGIN
 repair_timing -hold -hold_margin $PLACE_HOLD_MARGIN
 detailed_placement
 check_placement -verbose

@@ -10,14 +10,28 @@ read_liberty [tile_lib $corner]
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set ::env(SIGNOFF_MODE) $SDC_MODE
 }
+
+# from the clock tree on, clocks are propagated, and the final database is timed from its extracted parasitics
+set clocks "ideal clocks"
+if {![regexp {^[123]_} $stage]} {
+    set ::clock_tree_built 1
+    set clocks "propagated clocks"
+}
 read_sdc $SDC
-set_wire_rc -signal -layer $PLACE_SIGNAL_LAYER
-set_wire_rc -clock -layer $PLACE_CLOCK_LAYER
-estimate_parasitics -placement
+set parasitics "placement parasitics"
+if {[info exists ::env(REPORT_EXTRACTED)]} {
+    read_spef $BUILD_DIR/${stage}_$corner.spef
+    set parasitics "extracted parasitics"
+} else {
+    source $KIT_RC
+    set_wire_rc -signal -layer $PLACE_SIGNAL_LAYER
+    set_wire_rc -clock -layer $PLACE_CLOCK_LAYER
+    estimate_parasitics -placement
+}
 
 set report $REPORTS/${stage}_$::env(SIGNOFF_MODE)_$corner.txt
 set handle [open $report w]
-puts $handle "$stage, mode $::env(SIGNOFF_MODE), corner $corner, placement parasitics, ideal clocks"
+puts $handle "$stage, mode $::env(SIGNOFF_MODE), corner $corner, $parasitics, $clocks"
 close $handle
 foreach command {
     "report_worst_slack -max"

@@ -1,0 +1,3 @@
+lassign $argv config script
+source $config
+puts [eval $script]

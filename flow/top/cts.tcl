@@ -1,0 +1,69 @@
+source flow/top/open.tcl
+open_top 3_2_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# tile clock pins off the net, so that the tree builder sees only the top's own sinks
+set tile_pins [tile_clock_pins]
+foreach iterm $tile_pins {
+    $iterm disconnect
+}
+
+# top trees for clk and tck, fanout 8 at every level as the kit's Liberty demands
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
+    -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -dont_use_dummy_load
+
+# a buffer at each clock port, added after the tree builder, which builds nothing below an existing buffer
+foreach port {clk tck} {
+    set box [[$block findBTerm $port] getBBox]
+    set row_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
+    insert_buffer -buffer_cell $CTS_PORT_BUFFER -net [get_nets $port] -buffer_name ${port}_port_buffer \
+        -net_name ${port}_root -location [list $row_x [expr {[$box yMin] / double($dbu)}]]
+    set port_buffer($port) [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set root_net($port) [[$port_buffer($port) findITerm X] getNet]
+}
+
+set ::clock_tree_built 1
+read_sdc $SDC
+estimate_parasitics -placement
+
+# tile trunk along the spine to the centre of the four tile pins, where one buffer drives all four
+set centre_x [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 0}]]
+set centre_y [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 1}]]
+set start [$port_buffer(clk) getLocation]
+set start_x [expr {[lindex $start 0] / double($dbu)}]
+set start_y [expr {[lindex $start 1] / double($dbu)}]
+set steps [expr {max(1, int(ceil(($centre_x - $start_x) / $CTS_TRUNK_STEP)))}]
+set previous $root_net(clk)
+for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$start_x + ($centre_x - $start_x) * $step / $steps}]
+    set y [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
+    set inst [place_cell $CTS_TRUNK_BUFFER clk_trunk_$step $x $y]
+    [$inst findITerm A] connect $previous
+    set previous [odb::dbNet_create $block clk_trunk_$step]
+    $previous setSigType CLOCK
+    [$inst findITerm X] connect $previous
+}
+foreach iterm $tile_pins {
+    $iterm connect $previous
+}
+global_connect
+estimate_parasitics -placement
+
+save_top 4_1_tree.odb

@@ -43,8 +43,10 @@ its detailed routing has not converged.
 | mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R8 |
 
 Run names refer to `runs/runs.rst`. R8 is the second whole `signoff run` of
-the tile, on the RTL of commit "Spine 280 um for the five-stage weight unit"
-and the tile flow committed with this README; R6 is the top's placement after
+the tile, on the RTL of commit "Spine 280 um for the five-stage weight unit".
+The tile flow committed with this README reworked the route stage after R8,
+and the sign-off run on that reroute had not finished when this was written;
+R6 is the top's placement after
 the weight-unit stage split, on the same RTL.
 
 ## What is closed and what is open
