@@ -70,7 +70,7 @@ run yet" wait for the final layouts.
        0.79 mm2 of macros fill 60% of a 1,556 x 1,471 um core.
      - serious
      - Core 1,596.96 x 1,496.88 um, resized from the first synthesis (3,549
-       flops, 382,600 um2 of cells), die 3,401.28 um.
+       flops, 382,600 um2 of cells), die 3,461.76 um.
      - ``flow/check_floorplan.py`` on the placed tile (50%).
        ``scripts/layout_targets.py`` on the final layout (not run yet)
    * - DR-7. The 20 um channel could not carry the east-edge ports.
@@ -118,8 +118,8 @@ run yet" wait for the final layouts.
        fill 68% of a 220 um spine's rows before the clock tree and repair.
      - serious
      - Spine of 260 um (57.8%), then 280 um (55.9%) once the weight unit's
-       lookup took a stage of its own. The die is square at its height,
-       3,401.28 um, and the spare width goes to the side margins, so the tile
+       lookup took a stage of its own, then 340 um (45.6%) because the 260 um
+       spine did not route. The die is square at its height, 3,461.76 um, and the spare width goes to the side margins, so the tile
        keeps its shape.
      - the top's floorplan, which stops above 60%. Placement of the top
    * - DR-13. n of the projection can reach exactly 2^31.

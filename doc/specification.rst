@@ -639,20 +639,20 @@ Floorplan
 Die and tiles
 -------------
 
-The die is 3,401.28 um square. The four tiles sit 2 x 2 with their inner
+The die is 3,461.76 um square. The four tiles sit 2 x 2 with their inner
 edges toward the center:
 
 =============  ===========  ===========  ======================
 tile           orientation  inner edges  lower-left corner (um)
 =============  ===========  ===========  ======================
-``u_tile_sw``  R0           north, east  (73.92, 41.16)
-``u_tile_nw``  MX           south, east  (73.92, 1840.86)
-``u_tile_se``  MY           north, west  (1711.20, 41.16)
-``u_tile_ne``  R180         south, west  (1711.20, 1840.86)
+``u_tile_sw``  R0           north, east  (104.16, 41.58)
+``u_tile_nw``  MX           south, east  (104.16, 1901.34)
+``u_tile_se``  MY           north, west  (1741.44, 41.58)
+``u_tile_ne``  R180         south, west  (1741.44, 1901.34)
 =============  ===========  ===========  ======================
 
-A horizontal spine of 280 um (280.14 um on the 0.42 um track grid) between
-the north and south tiles holds all top logic in 71 rows, with the top's
+A horizontal spine of 340 um (340.20 um on the 0.42 um track grid) between
+the north and south tiles holds all top logic in 87 rows, with the top's
 pins at its west end. A plain channel of
 20.16 um between the west and east tiles has a hard blockage and no rows, so
 it holds no cell. Only the ``bist_`` and ``scan_`` pins face it.
@@ -669,7 +669,7 @@ macros of 685.49 x 385.37 um, the core needs
 (382,600 x 1.175 + 792,500) / 0.52 = 2.39 mm2. It is 1,596.96 x 1,496.88 um
 (2,390,457 um2), and margins of 10.08 um east and west and 11.34 um north and
 south make the die 1,617.12 x 1,519.56 um. The core is 100 um wider than high
-to suit the plan's 220 um spine, and the top takes the change to 280 um in
+to suit the plan's 220 um spine, and the top takes the change to 340 um in
 its side margins (Main sizes and margins). Cells and macros fill 49.1% of the
 core at the floorplan and 50% after placement.
 
@@ -776,14 +776,17 @@ Main sizes and margins
      - 2 x 1,617.12 + 20 + 2 x 41 = 3,336.24 um of tiles, channel and
        margins
    * - die height
-     - 2 x 1,519.56 + 280 + 2 x 41 = 3,401.12 um of tiles, spine and margins
+     - 2 x 1,519.56 + 340 + 2 x 41 = 3,461.12 um of tiles, spine and margins
    * - die
-     - square at the larger, 3,401.28 um on the grid. The spare width goes to
+     - square at the larger, 3,461.76 um on the grid. The spare width goes to
        the west and east margins
    * - spine
-     - 280 um. At the top's floorplan 21,567 cells of 488,121 um2 (scan flops
-       and tie cells in, five-stage weight unit) fill 55.9% of the 71 spine
-       rows. The plan's 220 um would have filled about 71%, and 260 um filled
+     - 340 um. At the top's floorplan 21,567 cells of 488,121 um2 (scan flops
+       and tie cells in, five-stage weight unit) fill 45.6% of the 87 spine
+       rows. The tree, repair, hold buffers and tile-edge diodes add about 15
+       points, and every TopMetal1 spine strap blocks a 6 um column of Metal2
+       to Metal5 with its via stacks: a 260 um spine, 62% full, still had
+       22,700 detailed-routing violations after three passes. The plan's 220 um would have filled about 71%, and 260 um filled
        60.1% once the weight unit's lookup took a stage of its own; the
        floorplan stops above 60%
    * - north and south margins
@@ -931,8 +934,8 @@ spacing, run on to the die edge as pins 2 um deep:
 ====  ==========================  ================================
 rail  tap x (um)                  tap y (um)
 ====  ==========================  ================================
-VDD   589.00, 1,647.40, 2,813.24  1.0 (south) and 3,400.28 (north)
-VSS   551.20, 1,609.60, 2,851.04  1.0 (south) and 3,400.28 (north)
+VDD   543.64, 1,677.64, 2,919.08  1.0 (south) and 3,460.76 (north)
+VSS   581.44, 1,639.84, 2,881.28  1.0 (south) and 3,460.76 (north)
 ====  ==========================  ================================
 
 Where a TopMetal2 line is wider than 5 um, it keeps 5 um from its neighbour

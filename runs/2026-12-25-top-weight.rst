@@ -42,3 +42,8 @@ build folder:
      - +0.13
 
 The top has not yet been routed with this RTL.
+
+The top's detailed routing on a 260 um spine, 62% full at the floorplan, still
+had about 22,700 violations after three passes, so the spine was widened once
+more, to 340 um (45.6% at the floorplan, die 3,461.76 um). The routing on that
+floorplan had not finished when this record was written.
