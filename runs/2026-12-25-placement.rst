@@ -40,3 +40,5 @@ The tile's worst path ran from ``u_dual.gradient1`` to ``u_dual.q1_pipe``, about
 inside the weight unit, ``u_weight.g_lane[1].octave_1`` to ``delta_2``. Both
 levels are within the -0.49 ns window at placement. The tile picture is
 ``runs/tvd_tile_placed.png``.
+The top's picture, ``runs/tvd_top_placed.png``, is from run R6 of the runs
+table (the 280 um spine after the weight-unit stage split).
