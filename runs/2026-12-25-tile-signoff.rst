@@ -85,3 +85,16 @@ tile carries no TopMetal2, since the top's straps run over its TopMetal1
 straps, and fill there would touch them) and ``record`` (no row in
 ``runs/signoff.csv`` until the tile's figures settle). Both stand in
 ``signoff/pending``.
+
+Third run
+---------
+
+After a full rebuild of every tile stage with the committed flow (390 delay
+cells ahead of the SRAM inputs and input-port registers, since routed hold
+came out up to 0.26 ns below the estimate), the run's verdict is SIGNOFF OPEN:
+27 checks pass, and ``drc`` (``rule/TM2.c``) and ``record`` are open and
+pending. Setup +0.721 ns, hold +0.035 ns, utilization 52.6%, power 65.1 mW,
+IR drop 0.088%, clock latency 1.79 ns and skew 0.22 ns at the slow corner.
+The flow's own clock report reads 2.089 ns of insertion with the 5% late
+derate and 0.230 ns of spread, and no SRAM capture register clocked earlier
+than its SRAM (least margin 0.037 ns).

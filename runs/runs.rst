@@ -91,3 +91,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 1 (TopMetal2 density)
      - 22,991 / 463,781
+   * - R9 tile sign-off, third whole run, after the reroute (SIGNOFF OPEN)
+     - tile
+     - routed, filled GDS, views
+     - +0.721
+     - 0
+     - +0.035
+     - 0
+     - 1 (TopMetal2 density)
+     - 23,123 / 465,610

@@ -25,28 +25,26 @@ its detailed routing has not converged.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile routed: setup WNS +0.710 ns; top placed: +0.04 ns | tile sign-off run (R8), top placement (R6) |
-| hold, fast corner | >= 0 | tile routed: +0.009 ns; top placed: +0.13 ns | R8, R6 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile routed: setup WNS +0.721 ns; top placed: +0.04 ns | tile sign-off run (R9), top placement (R6) |
+| hold, fast corner | >= 0 | tile routed: +0.035 ns; top placed: +0.13 ns | R9, R6 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.6% | R8 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | 15,365 / 21,567 synthesized with scan (tile 22,991 placed) | R8, R6 |
+| tile utilization | 52% | 52.6% | R9 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | 15,365 / 21,567 synthesized with scan (tile 23,123 placed) | R8, R6 |
 | clock insertion, skew over both levels | 5.1 ns, 0.7 ns | not measured on a final layout | `scripts/clock_tree.py` (open) |
-| tile clock latency, skew (tile alone) | 3.1 ns, 0.3 ns | 1.79 ns, 0.29 ns | R8 |
+| tile clock latency, skew (tile alone) | 3.1 ns, 0.3 ns | 1.79 ns, 0.22 ns (flow's report: 2.09 ns derated, 0.23 ns spread) | R9 |
 | plain channel | < 25 um | 20.16 um, no cells | top floorplan |
-| static IR drop, top / tile | 0.6% / 1.0% | top not measured; tile 0.083% at 65.1 mW | R8 |
+| static IR drop, top / tile | 0.6% / 1.0% | top not measured; tile 0.088% at 65.1 mW | R9 |
 | decap, tile | >= 4% of free rows | 5.0% | tile route stage |
 | spare cells, tile | >= 1%, every cell within 150 um | 1.41%, 141 um | tile placement stage |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` |
-| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 (TopMetal2 density, see below); top: no GDS | R8 |
+| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 (TopMetal2 density, see below); top: no GDS | R9 |
 | MBIST on both ports of all twelve macros | pass | passes in RTL simulation (`+test=mbist`); netlist run open | bench |
 | line and branch coverage | 90% | 100% lines, 98.3% branches | R8 |
 | mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R8 |
 
-Run names refer to `runs/runs.rst`. R8 is the second whole `signoff run` of
-the tile, on the RTL of commit "Spine 280 um for the five-stage weight unit".
-The tile flow committed with this README reworked the route stage after R8,
-and the sign-off run on that reroute had not finished when this was written;
-R6 is the top's placement after
+Run names refer to `runs/runs.rst`. R9 is the third whole `signoff run` of
+the tile (verdict SIGNOFF OPEN), on the RTL of commit "Spine 280 um for the
+five-stage weight unit" and the tile flow committed with this README; R6 is the top's placement after
 the weight-unit stage split, on the same RTL.
 
 ## What is closed and what is open
@@ -58,8 +56,9 @@ Closed:
   cycles a group);
 - both levels placed at 9.708 ns within the -0.49 ns window (tile +0.139 ns,
   top +0.04 ns);
-- the tile routed and filled, with every sign-off check passing but the
-  TopMetal2 density rule and the figure record (R8), and its hand-off views
+- the tile routed and filled, SIGNOFF OPEN: every sign-off check passes but
+  the TopMetal2 density rule and the figure record, both pending (R9), and its
+  hand-off views
   (LEF, Liberty at slow, typical and fast);
 - CI: the model tests, `signoff run --only lock,design,bench,mutants` on the
   top, the tile flow through global placement with `flow/check_floorplan.py`,
