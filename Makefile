@@ -18,7 +18,7 @@ help:
 test: model-test ci-signoff ci-flow early
 
 ci-signoff:
-	signoff run signoff/tvd_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/top_function
+	signoff run signoff/tvd_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/top_function
 	signoff run signoff/tvd_tile.toml --only lock,design --out $(BUILD)/ci/tile_function
 
 ci-flow: tile-place-global

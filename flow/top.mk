@@ -7,7 +7,7 @@ TOP_TILE_VIEWS := build/tvd_tile/views
 TOP_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
 TOP_TILE_GDS := build/tvd_tile/6_final.gds
-TOP_CPUS ?= 0-3
+TOP_CPUS ?= 0-7
 
 TOP_CONFIG := flow/top/config.tcl
 TOP_VALUE := tclsh flow/lib/value.tcl $(TOP_CONFIG)
@@ -34,7 +34,7 @@ define top_reports
 	    $(call top_openroad,$(1)_report_shift_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_fast.log 2>&1
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-signoff top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-final top-gds top-signoff top-inputs
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -42,6 +42,7 @@ top-place: $(TOP_BUILD)/3_2_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-fix: $(TOP_BUILD)/5_3_fix.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -122,11 +123,19 @@ $(TOP_STAMPS)/5_2_route: $(TOP_BUILD)/5_1_grt.odb top-inputs
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,5_2_route) flow/top/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
 
+# the router's last markers and antenna nets routed again on the routed database
+$(TOP_STAMPS)/5_3_fix: $(TOP_BUILD)/5_2_route.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* ANTENNA_* GRT_ANTENNA_*" \
+	    -files "flow/top/route_fix.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
+
+$(TOP_BUILD)/5_3_fix.odb: $(TOP_STAMPS)/5_3_fix | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,5_3_fix) flow/top/route_fix.tcl > $(TOP_LOGS)/5_3_fix.log 2>&1
+
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_2_route.odb top-inputs
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_3_fix.odb top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
 	    -files "flow/top/final.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_3_fix.odb"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
@@ -149,8 +158,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds | $(TOP_LOGS) $(TOP_REPORTS)
 	    -rd design=$(shell $(TOP_VALUE) 'set DESIGN') \
 	    -rd def_file=$(TOP_BUILD)/6_final.def -rd out_file=$@ \
 	    -rd tech_file=$(shell $(TOP_VALUE) 'set KLAYOUT_TECH') -rd map_file=$(shell $(TOP_VALUE) 'set KLAYOUT_MAP') \
-	    -rd lef_files="$(shell $(TOP_VALUE) 'concat $$TECH_LEF $$CELL_LEF $$TILE_LEF')" \
-	    -rd gds_files="$(shell $(TOP_VALUE) 'concat $$CELL_GDS $$TILE_GDS')" \
+	    -rd lef_files="$(shell $(TOP_VALUE) 'concat $$TECH_LEF $$CELL_LEF [file normalize $$TILE_LEF]')" \
+	    -rd gds_files="$(shell $(TOP_VALUE) 'concat $$CELL_GDS [file normalize $$TILE_GDS]')" \
 	    -rd allow_empty='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' \
 	    -rd fill="$(shell $(TOP_VALUE) 'set METAL_FILL')" > $(TOP_LOGS)/7_gds.log 2>&1
 

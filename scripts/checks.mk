@@ -1,13 +1,14 @@
 CHECKS_BUILD ?= $(or $(BUILD),build)
-CHECKS_SIGNOFF ?= $(CHECKS_BUILD)/signoff
 CHECKS_WORK ?= $(CHECKS_BUILD)/own_checks
-CHECKS_TILE_NETLIST ?= $(CHECKS_SIGNOFF)/tvd_tile/layout/final.v
-CHECKS_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/tvd_top/layout/final.v
+CHECKS_TILE_SIGNOFF ?= $(CHECKS_BUILD)/tvd_tile/signoff
+CHECKS_TOP_SIGNOFF ?= $(CHECKS_BUILD)/tvd_top/signoff
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_SIGNOFF)/layout/final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_SIGNOFF)/layout/final.v
 CHECKS_TILE_ODB ?= $(CHECKS_BUILD)/tvd_tile/6_final.odb
 CHECKS_TOP_ODB ?= $(CHECKS_BUILD)/tvd_top/6_final.odb
 CHECKS_TILE_CHAINS ?= $(CHECKS_BUILD)/tvd_tile/reports/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
-CHECKS := scan-shift-tile scan-shift-top four-state flat-timing clock-tree layout-targets tm2-spacing mbist-netlist
+CHECKS := scan-shift-tile scan-shift-top four-state flat-timing clock-tree layout-targets tm2-spacing mbist-netlist antenna-strict-tile antenna-strict-top
 
 .PHONY: own-checks $(CHECKS)
 
@@ -32,10 +33,12 @@ four-state:
 	python3 scripts/four_state.py --work $(CHECKS_WORK)/four_state
 
 flat-timing:
-	python3 scripts/flat_timing.py --signoff $(CHECKS_SIGNOFF) --work $(CHECKS_WORK)/flat_timing
+	python3 scripts/flat_timing.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	    --work $(CHECKS_WORK)/flat_timing
 
 clock-tree:
-	python3 scripts/clock_tree.py --signoff $(CHECKS_SIGNOFF) --work $(CHECKS_WORK)/clock_tree
+	python3 scripts/clock_tree.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	    --work $(CHECKS_WORK)/clock_tree
 
 layout-targets:
 	openroad -python -exit scripts/layout_targets.py --tile $(CHECKS_TILE_ODB) --top $(CHECKS_TOP_ODB)
@@ -46,3 +49,25 @@ tm2-spacing:
 mbist-netlist:
 	python3 scripts/mbist_netlist.py --top-netlist $(CHECKS_TOP_NETLIST) --tile-netlist $(CHECKS_TILE_NETLIST) \
 	    --work $(CHECKS_WORK)/mbist_netlist
+
+CHECKS_TILE_GDS ?= $(CHECKS_BUILD)/tvd_tile/6_final.gds
+CHECKS_TOP_GDS ?= $(CHECKS_BUILD)/tvd_top/6_final.gds
+CHECKS_LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+antenna-strict-tile:
+	python3 scripts/antenna_strict.py $(CHECKS_TILE_GDS) --top tvd_tile --work $(CHECKS_WORK)/antenna_strict_tile
+
+antenna-strict-top:
+	python3 scripts/antenna_strict.py $(CHECKS_TOP_GDS) --top tvd_top --work $(CHECKS_WORK)/antenna_strict_top
+
+# the check must fail on the two unprotected gates of this layout and pass its third, diode-protected one
+.PHONY: antenna-strict-bad
+antenna-strict-bad:
+	$(CHECKS_LAYOUT_PYTHON) tests/cases/antenna_bad.py $(CHECKS_WORK)/antenna_bad/antenna_bad.gds
+	@python3 scripts/antenna_strict.py $(CHECKS_WORK)/antenna_bad/antenna_bad.gds --top antenna_bad \
+	    --work $(CHECKS_WORK)/antenna_bad > $(CHECKS_WORK)/antenna_bad/check.out; status=$$?; \
+	cat $(CHECKS_WORK)/antenna_bad/check.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL antenna_strict: .* antenna markers in antenna_bad' $(CHECKS_WORK)/antenna_bad/check.out \
+	    || ! grep -q ' markers at 2 places' $(CHECKS_WORK)/antenna_bad/check.out; then \
+	    echo "FAIL antenna-strict-bad: the strict check did not flag exactly the two unprotected gates"; exit 1; fi; \
+	echo "PASS antenna-strict-bad"

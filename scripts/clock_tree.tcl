@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
-# latest arrival of the clk edge that reaches a pin, less the edge's own time
+# latest arrival of the rising clk edge at a pin, since every clk register and SRAM captures on it
 proc latency {pin} {
     set vertex [lindex [$pin vertices] 0]
     set found ""
@@ -9,9 +9,8 @@ proc latency {pin} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
-            if {$clock ne "clk"} continue
-            set source [expr {$mark eq "^" ? "rise" : "fall"}]
-            set time [expr {([$path arrival] - [[sta::find_clock clk] time $source]) * 1e9}]
+            if {$clock ne "clk" || $mark ne "^"} continue
+            set time [expr {([$path arrival] - [[sta::find_clock clk] time rise]) * 1e9}]
             if {$found eq "" || $time > $found} {
                 set found $time
             }

@@ -28,8 +28,10 @@ estimate_parasitics -placement -spef_file {spef}
 
 
 def add_arguments(parser):
-    parser.add_argument("--signoff", default="build/signoff",
-                        help="the sign-off command's output, with LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
+    parser.add_argument("--tile-signoff", default="build/tvd_tile/signoff",
+                        help="sign-off output of tvd_tile, with layout/final.v and parasitics/CORNER.spef")
+    parser.add_argument("--top-signoff", default="build/tvd_top/signoff",
+                        help="the same for tvd_top")
     parser.add_argument("--placed", nargs=2, metavar=("TILE_ODB", "TOP_ODB"),
                         help="use placed databases with estimated parasitics instead of the final layouts")
     parser.add_argument("--tree", action="store_true",
@@ -42,14 +44,33 @@ def resolve(args, corners, work):
     if args.placed:
         inputs, note = placed(args.placed, corners, work, args.timeout)
         return inputs, note, False
+    folders = {"tvd_tile": args.tile_signoff, "tvd_top": args.top_signoff}
     inputs = {}
+    renamed = []
     for level in LEVELS:
-        folder = os.path.join(args.signoff, level)
-        inputs[level] = {"netlist": kit.existing(os.path.join(folder, "layout", "final.v"), "final netlist"),
-                         "spef": {corner: kit.existing(os.path.join(folder, "parasitics",
-                                                                    f"{kit.CORNER_NAMES[corner]}.spef"), "SPEF")
-                                  for corner in corners}}
-    return inputs, f"final netlists and extracted parasitics from {args.signoff}", True
+        folder = folders[level]
+        if not os.path.isdir(folder):
+            raise CheckError(f"no sign-off output of {level} at {folder}")
+        netlist = kit.existing(os.path.join(folder, "layout", "final.v"), "final netlist")
+        spef = {corner: kit.existing(os.path.join(folder, "parasitics", f"{kit.CORNER_NAMES[corner]}.spef"), "SPEF")
+                for corner in corners}
+
+        # nets named after an instance are renamed in copies of the netlist and the parasitics alike
+        modules = kit.parse_netlist([netlist])
+        clashes = kit.net_clashes(modules).get(level, set())
+        if clashes:
+            copies = os.path.join(work, "renamed", level)
+            netlist = kit.renamed_netlists([netlist], modules, copies)[0]
+            for corner in corners:
+                copy = os.path.join(copies, os.path.basename(spef[corner]))
+                kit.renamed_spef(spef[corner], clashes, copy)
+                spef[corner] = copy
+            renamed.append(f"{len(clashes)} nets of {level}")
+        inputs[level] = {"netlist": netlist, "spef": spef}
+    note = f"final netlists and extracted parasitics from {folders['tvd_tile']} and {folders['tvd_top']}"
+    if renamed:
+        note += f" ({' and '.join(renamed)} renamed, since an instance has the name)"
+    return inputs, note, True
 
 
 def placed(databases, corners, work, timeout):

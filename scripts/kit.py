@@ -451,6 +451,7 @@ class Module:
         self.ports = []
         self.directions = {}
         self.ranges = {}
+        self.declared = []
         self.instances = []
         self.assigns = []
 
@@ -550,6 +551,7 @@ def parse_netlist(paths):
                         span = (high, low)
                     while True:
                         name = name_of(take())
+                        module.declared.append(name)
                         if span:
                             module.ranges[name] = span
                         if token != "wire":
@@ -589,6 +591,93 @@ def parse_netlist(paths):
                     module.instances.append(Instance(cell, instance, pins))
             modules[module.name] = module
     return modules
+
+
+def net_clashes(modules):
+    """Nets that bear the name of an instance of their module. OpenROAD names a net after the buffer that drives
+    it where both came from one insert_buffer call. Verilator refuses such a pair, and sta reads an inner node
+    NET:N of the net's parasitics as pin N of the instance."""
+    clashes = {}
+    for module in modules.values():
+        names = (set(module.declared) - set(module.ports)) & {instance.name for instance in module.instances}
+        taken = set(module.declared) & {f"{name}_net" for name in names}
+        if taken:
+            raise CheckError(f"{module.name}: cannot rename a net to {sorted(taken)[0]}, which is taken")
+        if names:
+            clashes[module.name] = names
+    return clashes
+
+
+def renamed_netlists(paths, modules, folder):
+    """Copies of the netlists in which every clashing net takes the suffix _net. A netlist without such a net
+    is used as it is."""
+    clashes = net_clashes(modules)
+    if not clashes:
+        return paths
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    # a net name stands after a wire or assign keyword, an opening parenthesis or brace, a comma or an equals sign
+    usage = re.compile(r"(\bwire\s+(?:\[\d+:\d+\]\s*)?|\bassign\s+|[(,{=]\s*)"
+                       r"([A-Za-z_][A-Za-z0-9_$]*)(?![A-Za-z0-9_$])")
+    for number, path in enumerate(paths):
+        with open(path) as handle:
+            text = handle.read()
+        parts = re.split(r"(\bmodule\s+\\?[^\s(;]+)", text)
+        renamed = 0
+        for index in range(1, len(parts), 2):
+            names = clashes.get(parts[index].split()[-1].lstrip("\\"), set())
+            if not names:
+                continue
+
+            def rename(match):
+                nonlocal renamed
+                if match.group(2) not in names:
+                    return match.group(0)
+                renamed += 1
+                return f"{match.group(1)}{match.group(2)}_net"
+
+            parts[index + 1] = usage.sub(rename, parts[index + 1])
+        if not renamed:
+            copies.append(path)
+            continue
+        copy = os.path.join(folder, f"{number}_{os.path.basename(path)}")
+        with open(copy, "w") as handle:
+            handle.write("".join(parts))
+        copies.append(copy)
+    left = net_clashes(parse_netlist(copies))
+    if left:
+        module, names = sorted(left.items())[0]
+        raise CheckError(f"{module}/{sorted(names)[0]} keeps the name of an instance after renaming")
+    return copies
+
+
+def renamed_spef(path, names, copy):
+    """A copy of a SPEF file in which the nets of the given names take the suffix _net, as in renamed_netlists.
+    Only name map entries of nets with parasitics change, since an instance may have an entry of the same name."""
+    with open(existing(path, "SPEF")) as handle:
+        lines = handle.readlines()
+    nets = set()
+    for line in lines:
+        match = re.match(r"\*D_NET\s+\*(\d+)\s", line)
+        if match:
+            nets.add(match.group(1))
+        elif line.startswith("*D_NET"):
+            raise CheckError(f"{path}: nets without a name map, which this check cannot rename")
+    section = None
+    renamed = 0
+    for number, line in enumerate(lines):
+        if line.startswith("*") and not re.match(r"\*\d", line):
+            section = line.split()[0]
+            continue
+        if section != "*NAME_MAP":
+            continue
+        match = re.match(r"\*(\d+)\s+(\S+)\s*$", line)
+        if match and match.group(1) in nets and match.group(2) in names:
+            lines[number] = f"*{match.group(1)} {match.group(2)}_net\n"
+            renamed += 1
+    with open(copy, "w") as handle:
+        handle.writelines(lines)
+    return renamed
 
 
 def cells_used(modules):

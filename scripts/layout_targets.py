@@ -20,8 +20,8 @@ class CheckError(Exception):
 
 def arguments():
     parser = argparse.ArgumentParser(description="Layout targets that the sign-off command does not measure.")
-    parser.add_argument("--tile", default="build/tvd_tile/6_final.odb")
-    parser.add_argument("--top", default="build/tvd_top/6_final.odb")
+    parser.add_argument("--tile", help="final database of tvd_tile")
+    parser.add_argument("--top", help="final database of tvd_top")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--group-gap", type=float, default=20.0,
                         help="spare cells closer than this (um) form one group")
@@ -184,7 +184,11 @@ def channel(level):
 
 def main():
     args = arguments()
-    levels = [Level("tvd_tile", load(args.tile)), Level("tvd_top", load(args.top))]
+    databases = {"tvd_tile": args.tile, "tvd_top": args.top}
+    # a level left out is not judged, and the output names it
+    if not args.tile and not args.top:
+        raise CheckError("no database given (--tile, --top)")
+    levels = [Level(name, load(path)) for name, path in databases.items() if path]
     rows = []
     failures = []
 
@@ -215,7 +219,7 @@ def main():
         judge(level.name, "spare reach", reach, f"<= {SPARE_REACH:.0f} um", bool(groups) and farthest <= SPARE_REACH,
               f"{level.name}: farthest cell {reach} from a spare group" if groups else f"{level.name}: no spare group")
 
-    for pair, width, inside in channel(levels[1]):
+    for pair, width, inside in channel(levels[-1]) if args.top else []:
         judge("tvd_top", f"channel {pair}", f"{width:.2f} um, {len(inside)} cells", f"< {CHANNEL_MAX:.0f} um, none",
               width < CHANNEL_MAX and not inside,
               f"channel {pair} {width:.2f} um with {len(inside)} cells" + (f", first {inside[0]}" if inside else ""))
@@ -223,7 +227,8 @@ def main():
     print(f"{'level':<9} {'figure':<34} {'value':<46} {'limit':<16} status")
     for level, figure, value, limit, status in rows:
         print(f"{level:<9} {figure:<34} {value:<46} {limit:<16} {status}")
-    print(f"databases {args.tile} and {args.top}; fill and decap excluded from utilization")
+    judged = "; ".join(f"{name} {path}" if path else f"{name} not judged" for name, path in databases.items())
+    print(f"databases: {judged}; fill and decap excluded from utilization")
     if failures:
         raise CheckError("; ".join(failures))
 

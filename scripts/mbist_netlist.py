@@ -15,8 +15,8 @@ TILES = ["u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se"]
 
 def arguments():
     parser = argparse.ArgumentParser(description="The testbench's MBIST run on the final netlists of both levels.")
-    parser.add_argument("--top-netlist", default="build/signoff/tvd_top/layout/final.v")
-    parser.add_argument("--tile-netlist", default="build/signoff/tvd_tile/layout/final.v")
+    parser.add_argument("--top-netlist", default="build/tvd_top/signoff/layout/final.v")
+    parser.add_argument("--tile-netlist", default="build/tvd_tile/signoff/layout/final.v")
     parser.add_argument("--bench", default="tb/tvd_tb.sv")
     parser.add_argument("--bench-top", default="tvd_tb")
     parser.add_argument("--plusargs", default="+test=mbist")
@@ -92,7 +92,8 @@ def main():
                 "-Wno-style", "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique",
                 "--top-module", args.bench_top, "-j", "4", "--build-jobs", "4", "-CFLAGS", "-O1",
                 "--Mdir", "obj", "-o", "mbist_sim", os.path.join(work, "cells.sv")] + kit.sram_models()
-               + netlists + [bench], work, args.timeout, build_log)
+               + kit.renamed_netlists(netlists, modules, os.path.join(work, "netlists")) + [bench],
+               work, args.timeout, build_log)
     if code != 0 or not os.path.exists(binary):
         raise CheckError(f"verilator failed to build the gate-level bench, see {build_log}")
 
@@ -107,8 +108,8 @@ def main():
         print(f"{args.plusargs:<28} {seed:>5} {text[:60]:<40}")
         if not passed:
             failures.append(f"seed {seed}: {text}")
-    print(f"{cells} cells and {srams} SRAMs, "
-          f"netlists {' '.join(os.path.relpath(path, root) for path in netlists)}")
+    shown = [os.path.relpath(path, root) if path.startswith(root + os.sep) else path for path in netlists]
+    print(f"{cells} cells and {srams} SRAMs, netlists {' '.join(shown)}")
     if failures:
         raise CheckError("; ".join(failures))
 

@@ -22,7 +22,7 @@ SAMPLE_AT = 35
 
 def arguments():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a final netlist through every chain.")
-    parser.add_argument("netlists", nargs="*", default=["build/signoff/tvd_tile/layout/final.v"],
+    parser.add_argument("netlists", nargs="*", default=["build/tvd_tile/signoff/layout/final.v"],
                         help="structural netlists, the top and every hardened block it instantiates")
     parser.add_argument("--top", help="top module (default: the one that no other instantiates)")
     parser.add_argument("--chain-report", help="the flow's chain report, whose lengths must match")
@@ -245,7 +245,8 @@ def main():
     used = design.cells_of_design()
     with open(os.path.join(work, "cells.sv"), "w") as handle:
         handle.write(library.models(used - {kit.SRAM}))
-    sources = ["scan_shift_tb.sv", "cells.sv"] + netlists
+    simulated = kit.renamed_netlists(netlists, modules, os.path.join(work, "netlists"))
+    sources = ["scan_shift_tb.sv", "cells.sv"] + simulated
     if kit.SRAM in used:
         sources += kit.sram_models()
     response_path = os.path.join(work, "response.hex")

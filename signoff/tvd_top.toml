@@ -15,6 +15,7 @@ name = "tvd_tile"
 lef = "build/tvd_tile/views/tvd_tile.lef"
 gds = "build/tvd_tile/6_final.gds"
 lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
+report = "build/tvd_tile/signoff/report.json"
 
 [[mode]]
 name = "func"

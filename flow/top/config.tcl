@@ -9,7 +9,7 @@ set SDC constraints/tvd_top.sdc
 set SDC_MODE func
 set CORNERS {slow fast}
 set CLOCK_PERIOD 9.708
-set THREADS 4
+set THREADS 8
 
 # tile views
 set TILE_VIEWS build/tvd_tile/views
@@ -103,6 +103,9 @@ set PDN_TAP_DEPTH 2.0
 
 # placement
 set PLACE_DENSITY 0.65
+# The decoder's read multiplexers and the clock buffers packed to 85-98% in 20 um windows and left
+# the router's last markers there, so every cell keeps one free site on each side.
+set PLACE_PADDING 1
 set PLACE_PORT_BUFFER sg13g2_buf_2
 set PLACE_CASE_PORTS {scan_en scan_mode}
 set PLACE_SLEW_MARGIN 20
@@ -139,12 +142,18 @@ set ROUTE_CLOCK_LAYERS Metal2-Metal5
 set ANTENNA_CELL sg13g2_antennanp
 set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
 set DECAP_SHARE 5.0
-set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Every horizontal route between the spine's halves crosses the column just west of the channel,
+# where the strap via stacks already take tracks: 0.25 on Metal3 and 0.1 on Metal5 overflowed there.
+set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05}
 set GRT_CHANNEL_SLACK 20.0
 set GRT_SETUP_MARGIN 0.0
 set GRT_HOLD_MARGIN 0.05
 set GRT_ANTENNA_MARGIN 30
-set DRT_END_ITERATION 64
+# Past the twelfth pass the 340 um spine lost one marker a pass (62 left), so the router stops at
+# the twentieth and the fix stage reroutes the nets of what is left.
+set DRT_END_ITERATION 20
+set DRT_FIX_ROUNDS 3
+set DRT_FIX_ITERATION 10
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,9 +1,10 @@
 source flow/top/open.tcl
 set ::clock_tree_built 1
-open_top 5_2_route.odb
+open_top 5_3_fix.odb
 set block [ord::get_db_block]
 
 # plain fill in every gap left after decap, then the supplies of all new cells
+set_placement_padding -global -left 0 -right 0
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
@@ -12,6 +13,15 @@ foreach net {VDD VSS} {
     tee -append -file $REPORTS/power_grid_final.txt "check_power_grid -net $net"
 }
 tee -file $REPORTS/6_antennas.txt "check_antennas"
+
+# Parasitic readers take NET:1 for pin 1 of an instance named NET, so the nets that the clock
+# balance named after their driving buffers get a name of their own.
+foreach net [$block getNets] {
+    if {![llength [$net getBTerms]] && [$block findInst [$net getName]] ne "NULL"} {
+        puts "net [$net getName] renamed [$net getName]_net"
+        $net rename "[$net getName]_net"
+    }
+}
 
 # database, DEF and netlist before extraction, which drops the router's patches
 save_top 6_final.odb

@@ -53,6 +53,10 @@ foreach tile [$block getInsts] {
 detailed_placement
 global_connect
 
+# Decap and fill take the free sites that the padding kept, so from here on cells are legalized
+# without it.
+set_placement_padding -global -left 0 -right 0
+
 # decap in the free rows, thinned evenly to its share of the free row area
 set row_area 0.0
 foreach row [$block getRows] {

@@ -18,6 +18,7 @@ proc open_top {database} {
     set_wire_rc -clock -layer $::PLACE_CLOCK_LAYER
     set_dont_use $::DONT_USE
     set_routing_layers -signal $::ROUTE_SIGNAL_LAYERS -clock $::ROUTE_CLOCK_LAYERS
+    set_placement_padding -global -left $::PLACE_PADDING -right $::PLACE_PADDING
 }
 
 proc save_top {database} {

@@ -16,6 +16,7 @@ source $KIT_RC
 set_wire_rc -signal -layer $PLACE_SIGNAL_LAYER
 set_wire_rc -clock -layer $PLACE_CLOCK_LAYER
 set_dont_use $DONT_USE
+set_placement_padding -global -left $PLACE_PADDING -right $PLACE_PADDING
 
 # slew, capacitance, fanout and hold must hold in every mode, so the scan controls stay free here
 unset_case_analysis [get_ports $PLACE_CASE_PORTS]

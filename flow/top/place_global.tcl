@@ -24,5 +24,6 @@ foreach port $PLACE_CASE_PORTS {
 }
 
 # global placement in the spine
+set_placement_padding -global -left $PLACE_PADDING -right $PLACE_PADDING
 global_placement -density $PLACE_DENSITY -timing_driven -skip_io
 write_db $BUILD_DIR/3_1_gpl.odb
