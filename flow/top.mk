@@ -125,16 +125,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 
 # the router's last markers and antenna nets routed again on the routed database
 $(TOP_STAMPS)/5_3_fix: $(TOP_BUILD)/5_2_route.odb top-inputs
-	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* ANTENNA_* GRT_ANTENNA_*" \
-	    -files "flow/top/route_fix.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl $(TOP_TIMED_FILES) \
+	    $(TOP_BUILD)/5_2_route.odb"
 
 $(TOP_BUILD)/5_3_fix.odb: $(TOP_STAMPS)/5_3_fix | $(TOP_LOGS) $(TOP_REPORTS)
+	$(call top_openroad,5_3_extract) flow/top/route_extract.tcl > $(TOP_LOGS)/5_3_extract.log 2>&1
 	$(call top_openroad,5_3_fix) flow/top/route_fix.tcl > $(TOP_LOGS)/5_3_fix.log 2>&1
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
 $(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_3_fix.odb top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
-	    -files "flow/top/final.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
+	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
 	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_3_fix.odb"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)

@@ -154,6 +154,7 @@ set GRT_ANTENNA_MARGIN 30
 set DRT_END_ITERATION 20
 set DRT_FIX_ROUNDS 3
 set DRT_FIX_ITERATION 10
+set DRT_FIX_HOLD_MARGIN 0.05
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

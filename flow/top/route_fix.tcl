@@ -1,7 +1,87 @@
 source flow/top/open.tcl
+source flow/top/parasitics.tcl
 set ::clock_tree_built 1
 open_top 5_2_route.odb
 set block [ord::get_db_block]
+
+# the routes' parasitics, extracted in a session of their own
+rename_instance_nets
+foreach corner $CORNERS {
+    read_spef -corner $corner $BUILD_DIR/5_2_route_$corner.spef
+}
+
+proc report_line {file text} {
+    puts $text
+    set handle [open $file a]
+    puts $handle $text
+    close $handle
+}
+
+proc slack_line {label} {
+    set line $label
+    foreach corner $::CORNERS {
+        append line [format ", %s setup %.3f hold %.3f ns" $corner [sta::worst_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner]]
+    }
+    return $line
+}
+
+# every net's pins with their places, to find the nets that a repair touched
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        set places {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend places [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $places]
+    }
+    return $pins
+}
+
+# Hold and setup repair on the extracted routes. Placed cells are locked, so that the legalizer
+# moves only new and resized cells, and the nets whose pins changed lose their wires and are routed
+# again. Setup repair neither removes buffers (that move crashed on these routes) nor clones.
+set report_file $REPORTS/5_3_fix.txt
+file delete $report_file
+report_line $report_file [slack_line "routed"]
+set before [net_pins]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst [[$inst getMaster] getName]
+    }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $DRT_FIX_HOLD_MARGIN
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
+foreach {inst master} $locked {
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach {inst master} $locked {
+    $inst setPlacementStatus PLACED
+}
+set touched 0
+dict for {name places} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+global_route -end_incremental
+global_connect
+report_line $report_file [format "%d nets touched by the repair" $touched]
+report_line $report_file [slack_line "repaired, with the old parasitics on untouched nets"]
 
 # signal nets that the router's markers name
 proc marker_nets {report} {
@@ -15,6 +95,9 @@ proc marker_nets {report} {
             set net [[ord::get_db_block] findNet $name]
             if {$net eq "NULL"} {
                 set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                set net [[ord::get_db_block] findNet "[string map {\\ ""} $name]_net"]
             }
             if {$net eq "NULL"} {
                 error "$report: no net $name"
@@ -33,18 +116,16 @@ proc marker_count {report} {
     return $count
 }
 
-# The router's last passes leave a few dozen markers where clock nets of the decoder crowd the
-# spine's middle. Those nets lose their wires and are routed again, and each round also gives
-# diodes to the nets that still break an antenna rule.
+# The router's last markers crowd the spine's middle. Their nets lose their wires and are routed
+# again, and each round also gives diodes to the nets that still break an antenna rule.
 set report $REPORTS/5_2_route_drc.rpt
 set route_options [list -droute_end_iter $DRT_FIX_ITERATION -verbose 1]
-file delete $REPORTS/5_3_fix.txt
 for {set round 1} {$round <= $DRT_FIX_ROUNDS} {incr round} {
     set nets [marker_nets $report]
     set antenna_nets [check_antennas]
-    puts [format "round %d: %d markers on %d signal nets, %d antenna nets" $round [marker_count $report] \
-        [llength $nets] $antenna_nets]
-    if {![llength $nets] && !$antenna_nets} break
+    report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna nets" $round \
+        [marker_count $report] [llength $nets] $antenna_nets]
+    if {!$touched && ![llength $nets] && !$antenna_nets} break
     if {[llength $nets]} {
         global_route -start_incremental
         foreach net $nets {
@@ -61,14 +142,12 @@ for {set round 1} {$round <= $DRT_FIX_ROUNDS} {incr round} {
     }
     set report $REPORTS/5_3_fix_drc_$round.rpt
     detailed_route -output_drc $report {*}$route_options
+    set touched 0
 }
 
 check_antennas -report_file $REPORTS/5_3_antennas.txt -report_violating_nets
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-set handle [open $REPORTS/5_3_fix.txt w]
-puts $handle [format "router markers %d after %d rounds, antenna nets %d" [marker_count $report] \
-    [expr {min($round, $DRT_FIX_ROUNDS)}] [check_antennas]]
-close $handle
+report_line $report_file [format "router markers %d, antenna nets %d" [marker_count $report] [check_antennas]]
 save_top 5_3_fix.odb
