@@ -128,3 +128,19 @@ $(TILE_VIEWS)/tvd_tile.lef: $(TILE_VIEWS)/tvd_tile_typ.lib
 # sign-off of the whole tile; it judges and builds nothing, so it runs on every call
 tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v
 	signoff run signoff/tvd_tile.toml --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS')
+
+# SPICE netlist of the tile for the top's LVS: the sign-off's netlist gives the supplies,
+# and the flow's netlist the cells that have no signal pins
+.PHONY: tile-spice
+
+tile-spice: $(TILE_VIEWS)/tvd_tile.spice
+
+$(TILE_STAMPS)/spice: $(TILE_BUILD)/6_final.v $(TILE_SIGNOFF)/layout/final.pg.v tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "KIT_DIR MACROS" \
+	    -files "flow/tile/spice.py $(TILE_BUILD)/6_final.v $(TILE_SIGNOFF)/layout/final.pg.v"
+
+$(TILE_VIEWS)/tvd_tile.spice: $(TILE_STAMPS)/spice
+	@python3 flow/tile/spice.py --powered $(TILE_SIGNOFF)/layout/final.pg.v --placed $(TILE_BUILD)/6_final.v \
+	    --cells $(shell $(TILE_VALUE) 'list $$KIT_DIR/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $$KIT_DIR/sg13g2_stdcell/spice/sg13g2_stdcell.spice') \
+	    --macros $(shell $(TILE_VALUE) 'lmap macro $$MACROS {file join $$KIT_DIR sg13g2_sram cdl $$macro.cdl}') \
+	    --out $@

@@ -8,7 +8,7 @@ CHECKS_TILE_ODB ?= $(CHECKS_BUILD)/tvd_tile/6_final.odb
 CHECKS_TOP_ODB ?= $(CHECKS_BUILD)/tvd_top/6_final.odb
 CHECKS_TILE_CHAINS ?= $(CHECKS_BUILD)/tvd_tile/reports/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
-CHECKS := scan-shift-tile scan-shift-top four-state flat-timing clock-tree layout-targets tm2-spacing mbist-netlist antenna-strict-tile antenna-strict-top
+CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree layout-targets tm2-spacing mbist-netlist antenna-strict-tile antenna-strict-top
 
 .PHONY: own-checks $(CHECKS)
 
@@ -28,6 +28,21 @@ scan-shift-tile:
 scan-shift-top:
 	python3 scripts/scan_shift.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --chain-report $(CHECKS_TOP_CHAINS) \
 	    --work $(CHECKS_WORK)/scan_shift_top
+
+scan-capture:
+	python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --work $(CHECKS_WORK)/scan_capture
+
+# a capture in which the held clocks shift too must fail on held flops and on synchronizer stages
+.PHONY: scan-capture-bad
+scan-capture-bad:
+	@mkdir -p $(CHECKS_WORK)/scan_capture_bad
+	@python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --break-capture \
+	    --work $(CHECKS_WORK)/scan_capture_bad > $(CHECKS_WORK)/scan_capture_bad/check.out; status=$$?; \
+	cat $(CHECKS_WORK)/scan_capture_bad/check.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL scan_capture: .*held flops changed' $(CHECKS_WORK)/scan_capture_bad/check.out \
+	    || ! grep -q 'synchronizer stages did not capture' $(CHECKS_WORK)/scan_capture_bad/check.out; then \
+	    echo "FAIL scan-capture-bad: the capture check did not flag the early held clocks"; exit 1; fi; \
+	echo "PASS scan-capture-bad"
 
 four-state:
 	python3 scripts/four_state.py --work $(CHECKS_WORK)/four_state

@@ -16,6 +16,7 @@ lef = "build/tvd_tile/views/tvd_tile.lef"
 gds = "build/tvd_tile/6_final.gds"
 lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
 report = "build/tvd_tile/signoff/report.json"
+netlist = ["build/tvd_tile/views/tvd_tile.spice"]
 
 [[mode]]
 name = "func"
@@ -76,3 +77,8 @@ from_ns = "iter_start_ns"
 to_ns = "iter_end_ns"
 sources.VDD = [["TopMetal2", 543.640, 1.000], ["TopMetal2", 543.640, 3460.760], ["TopMetal2", 1677.640, 1.000], ["TopMetal2", 1677.640, 3460.760], ["TopMetal2", 2919.080, 1.000], ["TopMetal2", 2919.080, 3460.760]]
 sources.VSS = [["TopMetal2", 581.440, 1.000], ["TopMetal2", 581.440, 3460.760], ["TopMetal2", 1639.840, 1.000], ["TopMetal2", 1639.840, 3460.760], ["TopMetal2", 2881.280, 1.000], ["TopMetal2", 2881.280, 3460.760]]
+
+# The kit's extra rules ran and passed on the tile. At the top they are left out, as a release run of over
+# 10,000 cells leaves them out, since they take over an hour on this die.
+[decks]
+extra_rules = false

@@ -116,30 +116,85 @@ proc marker_count {report} {
     return $count
 }
 
+# input pins that break an antenna rule on the detailed routes
+proc antenna_pins {file} {
+    check_antennas -report_file $file -report_violating_nets
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set pins {}
+    set pin ""
+    set ratio ""
+    foreach line $lines {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+        if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative} $line -> required] && $ratio ne ""} {
+            if {$required > 0 && $ratio > $required && $pin ni $pins} {
+                lappend pins $pin
+            }
+            set ratio ""
+        }
+    }
+    set iterms {}
+    foreach pin $pins {
+        set split [string last / $pin]
+        set name [string range $pin 0 [expr {$split - 1}]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "$file: no instance for $pin"
+        }
+        lappend iterms [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    }
+    return $iterms
+}
+
 # The router's last markers crowd the spine's middle. Their nets lose their wires and are routed
-# again, and each round also gives diodes to the nets that still break an antenna rule.
+# again. Repair of antennas by the tool reroutes the whole die here, so each input pin that still
+# breaks a rule gets a diode beside it, and its net is routed again too.
+set diode [[ord::get_db] findMaster $ANTENNA_CELL]
+set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
+set diodes 0
 set report $REPORTS/5_2_route_drc.rpt
 set route_options [list -droute_end_iter $DRT_FIX_ITERATION -verbose 1]
 for {set round 1} {$round <= $DRT_FIX_ROUNDS} {incr round} {
     set nets [marker_nets $report]
-    set antenna_nets [check_antennas]
-    report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna nets" $round \
-        [marker_count $report] [llength $nets] $antenna_nets]
-    if {!$touched && ![llength $nets] && !$antenna_nets} break
-    if {[llength $nets]} {
-        global_route -start_incremental
-        foreach net $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+    set pins [antenna_pins $REPORTS/5_3_antenna_round_$round.txt]
+    report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna pins" $round \
+        [marker_count $report] [llength $nets] [llength $pins]]
+    if {!$touched && ![llength $nets] && ![llength $pins]} break
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
-        global_route -end_incremental
     }
-    if {$antenna_nets} {
-        repair_antennas $ANTENNA_CELL -iterations 1 -ratio_margin $GRT_ANTENNA_MARGIN
-        global_connect
+    global_route -start_incremental
+    foreach iterm $pins {
+        set inst [odb::dbInst_create $block $diode antenna_fix_$diodes]
+        $inst setLocation {*}[[$iterm getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm $diode_pin] connect [$iterm getNet]
+        lappend nets [$iterm getNet]
+        incr diodes
     }
+    if {[llength $pins]} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
     set report $REPORTS/5_3_fix_drc_$round.rpt
     detailed_route -output_drc $report {*}$route_options
     set touched 0
@@ -149,5 +204,6 @@ check_antennas -report_file $REPORTS/5_3_antennas.txt -report_violating_nets
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-report_line $report_file [format "router markers %d, antenna nets %d" [marker_count $report] [check_antennas]]
+report_line $report_file [format "router markers %d, antenna nets %d, %d diodes added" [marker_count $report] \
+    [check_antennas] $diodes]
 save_top 5_3_fix.odb
