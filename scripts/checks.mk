@@ -78,7 +78,7 @@ antenna-strict-top:
 # the check must fail on the two unprotected gates of this layout and pass its third, diode-protected one
 .PHONY: antenna-strict-bad
 antenna-strict-bad:
-	$(CHECKS_LAYOUT_PYTHON) tests/cases/antenna_bad.py $(CHECKS_WORK)/antenna_bad/antenna_bad.gds
+	$(CHECKS_LAYOUT_PYTHON) tests/antenna_bad.py $(CHECKS_WORK)/antenna_bad/antenna_bad.gds
 	@python3 scripts/antenna_strict.py $(CHECKS_WORK)/antenna_bad/antenna_bad.gds --top antenna_bad \
 	    --work $(CHECKS_WORK)/antenna_bad > $(CHECKS_WORK)/antenna_bad/check.out; status=$$?; \
 	cat $(CHECKS_WORK)/antenna_bad/check.out; \
