@@ -463,9 +463,11 @@ MBIST_STATUS is read-only and loaded at Capture-DR:
      -
 
 The request crosses to ``clk`` through ``tvd_sync``, and done, busy and the
-framing error flag come back through ``tvd_sync``. The fail bits cross as
-data qualified by the synchronized done, so Capture-DR loads them while done
-reads 1 and zeros otherwise. Done waits one ``tck`` cycle after its
+framing error flag come back through ``tvd_sync``. A synchronizer samples
+only flops of the sending clock, so done and busy are registered on the
+``clk`` side and follow the test state one cycle late. The fail bits cross
+as data qualified by the synchronized done, so Capture-DR loads them while
+done reads 1 and zeros otherwise. Done waits one ``tck`` cycle after its
 synchronizer, so that done and the fail bits appear in the same capture.
 Inject is used as data qualified by the synchronized request, and a test
 keeps the inject value that it started with. A test with inject reads
@@ -589,15 +591,18 @@ rises.
 ``trst_n`` asserts asynchronously and clears the TAP: the controller enters
 Test-Logic-Reset, the instruction becomes IDCODE, MBIST_CTRL becomes 0
 (request and inject fall), and ``tdo_en`` is 0. ``clk`` state is kept, and
-the ``tck`` side of the status synchronizers keeps following it. ``tms``
+the ``tck`` side of the status path is cleared with the TAP. ``tms``
 must be 1 while ``trst_n`` rises, and the TAP works from the first rising
 edge of ``tck`` after it.
 
 ``trst_n`` must be low for at least 2 ``tck`` cycles. In that time the
-two-flop status synchronizers pass the current done and busy levels, even
-where their flops have no reset, and the ``clk`` side sees the request fall
-(3 ``clk`` cycles, 29 ns). The first status read after release is therefore
-consistent with the dropped request.
+``clk`` side sees the request fall and clears its registered done, which
+takes at most 5 ``clk`` cycles (49 ns, against 100 ns for 2 ``tck`` cycles
+at 20 MHz). Three of them are the request synchronizer's, one is the
+state's and one the status register's. After release the status
+synchronizers pass the current done and busy levels in 3 ``tck`` cycles,
+and a status read needs an instruction load first. The first status read
+after release is therefore consistent with the dropped request.
 
 Crossings caught by a reset
 ---------------------------

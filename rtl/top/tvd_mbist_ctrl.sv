@@ -29,6 +29,8 @@ module tvd_mbist_ctrl (
   logic        test_end;
   logic        fail_clk;
   logic [23:0] fail;
+  logic        busy_q;
+  logic        done_q;
   logic [2:0]  flags;
   logic [2:0]  flags_tck;
   logic        done_tck;
@@ -109,7 +111,19 @@ module tvd_mbist_ctrl (
   end
 
   // status to the tap
-  assign flags = {framing_error, test_request, state == DONE};
+  // the synchronizer must sample flops only, because a decode of the state can glitch as the state
+  // changes. busy and done are registered here, and framing_error is a flop of the decoder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      busy_q <= test_request;
+      done_q <= state == DONE;
+    end
+  end
+
+  assign flags = {framing_error, busy_q, done_q};
 
   tvd_sync #(
     .WIDTH (3)
