@@ -72,7 +72,7 @@ run yet" wait for the final layouts.
      - Core 1,596.96 x 1,496.88 um, resized from the first synthesis (3,549
        flops, 382,600 um2 of cells), die 3,461.76 um.
      - ``flow/check_floorplan.py`` on the placed tile (50%).
-       ``scripts/layout_targets.py`` on the final layout (not run yet)
+       ``scripts/layout_targets.py`` on the final tile of run R10 (52.6%)
    * - DR-7. The 20 um channel could not carry the east-edge ports.
      - ``halo_x_`` (64 nets a tile) with ``bist_`` and ``scan_`` put about
        165 nets of two tiles into 82 vertical tracks with no room for
@@ -81,7 +81,7 @@ run yet" wait for the final layouts.
      - ``halo_x_`` moves to the spine edge at the inner corner. The channel
        edges carry 38 nets in each half.
      - ``flow/check_floorplan.py`` (pin sides). ``flow/top/channel.py``
-       after the top's global route (no overflow)
+       after the top's global route of runs R11 and R12 (no overflow)
    * - DR-8. The clock split left less margin than the derate.
      - 1.9 ns at the top and 3.0 ns in the tile give 4.9 ns, 5.145 ns with
        the 5% late derate, over the 5.1 ns cap.
@@ -238,4 +238,16 @@ run yet" wait for the final layouts.
      - serious
      - Each capture cycle pulses one clock only (specification, Test, and
        the integration notes).
-     - no test yet. ``scripts/scan_shift.py`` shifts only
+     - ``scripts/scan_capture.py``: on the top of run R12 every held flop
+       kept its bit and every traced synchronizer took its source's value
+   * - MBIST status synchronizer sampled logic.
+     - The first stage of the clk-to-tck status synchronizer took a decode of
+       the MBIST state (``state == CLOSING | state == RUNNING``), which can
+       glitch when two state bits change on one edge.
+     - serious
+     - Busy and done are registered in the ``clk`` domain before the
+       synchronizer, one ``clk`` cycle later than before.
+     - found by ``scripts/scan_capture.py`` on the top of run R12, which is
+       built from the RTL before the fix. Bench, coverage, mutants and the
+       four-state simulation pass on the fixed RTL; the check waits for the
+       rebuilt top

@@ -100,3 +100,21 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 1 (TopMetal2 density)
      - 23,123 / 465,610
+   * - R10 tile sign-off, whole run with ``--record`` (figures in ``runs/signoff.csv``)
+     - tile
+     - routed, filled GDS, views
+     - +0.721
+     - 0
+     - +0.035
+     - 0
+     - 1 (TopMetal2 density)
+     - 23,123 / 465,610
+   * - R11 top route, padded placement (record ``2026-12-25-top-route.rst``)
+     - top
+     - detailed route, stopped in pass 11 with 221 markers
+     - -0.012 (global route)
+     - -0.025
+     - -0.163
+     - 0
+     - 
+     - 

@@ -152,8 +152,10 @@ set GRT_ANTENNA_MARGIN 30
 # Past the twelfth pass the 340 um spine lost one marker a pass (62 left), so the router stops at
 # the twentieth and the fix stage reroutes the nets of what is left.
 set DRT_END_ITERATION 20
-set DRT_FIX_ROUNDS 3
-set DRT_FIX_ITERATION 10
+# A second round that reroutes the nets of the last markers raised 64 markers to 491 and ended at
+# about a hundred, so the fix stage routes once, with more passes.
+set DRT_FIX_ROUNDS 1
+set DRT_FIX_ITERATION 12
 set DRT_FIX_HOLD_MARGIN 0.05
 
 # final
