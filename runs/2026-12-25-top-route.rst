@@ -105,3 +105,66 @@ antenna nets in rounds. The tool's own antenna repair after detailed routing
 markers at 90% of the first pass, against 2,059 at the end of that pass
 without it), so each input pin that still breaks a rule gets its own diode
 beside it instead.
+
+R12: fix stage, fill, GDS and the whole sign-off run
+----------------------------------------------------
+
+The fix stage ran on R12's routes with 14 threads, two rounds of 8 passes.
+Extraction in a session of its own read slow setup -1.579 ns and fast hold
+-0.068 ns; after the repair the figures with the new nets' estimates were
++0.042 ns and +0.050 ns, with 296 nets to route again. The first round went
+from 62 markers and 11 antenna pins to 64 markers; the second, which took
+the wires off the markers' 21 nets and gave 6 more pins a diode, went to 491
+markers in its first pass and ended at 103, with no antenna net and 17 diodes
+added in all. The flow now routes once, with more passes.
+
+``signoff run signoff/tvd_top.toml -j 12`` on the final database and the GDS
+merged with the R9 tile (fill on Activ and Metal1 to TopMetal1 outside the
+tiles, the kit's extra rules left out). Passed: lock, design, bench, coverage,
+mutants, size, equiv, rtl, structure, placement, macros, grid, antenna,
+power, ir (0.09% on each rail), parasitics, corners, sdc, constrained,
+exceptions. Failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - the tool's line
+     - cause and next step
+   * - routing, lvs
+     - ``10 shorts: VSS to clknet_1_0_0_u_weight.stage_1_clk on Metal2 at
+       959.760 1701.420 um, VDD to _07438_ ...``
+     - markers the fix stage left; the top is routed again with this
+       commit's flow
+   * - lvs
+     - ``inside/tvd_tile: ... XCELL<31>/R5 is an ideal element or a
+       directive, which no layout can match``
+     - the command flattens the tile with the kit's SRAM netlist, whose
+       ``lvsres`` net breakers it can't match; pending with a ``tool:``
+       reason, the tile's own LVS stands in
+   * - slack
+     - ``recovery/shift/slow_1p08V_125C: -0.15314 ns ... rst_n to
+       u_cfg_decoder.g_node[2].node[8]/RESET_B; 32 of 856 endpoints miss``
+     - ``rst_n`` reaches the decoder's flops through six ``buf_1`` in shift;
+       repair in shift mode after routing
+   * - electrical
+     - ``fanout ... clkbuf_0_u_axis_in.main_clk/X 16 (at most 8)``, slew on
+       16 pins, capacitance on 4 output buffers
+     - the top's tree leaves 16 loads on the roots of gated clocks, as the
+       tile's did in R7; the west-edge output buffers drive 600 um
+   * - clocks
+     - ``slew/func/typ_1p20V_25C: 209.62 ps (at most 150),
+       u_weight.g_lane[1].low_4[8]/CLK``
+     - one leaf net after the fix stage's legalization
+   * - crossings
+     - ``30 crossings with no [[crossing]] entry: u_cfg_decoder.framing_error
+       (clk) to u_mbist_ctrl.u_sync_status.stage1_q[2] (tck) ...``;
+       ``rst_n reaches u_tile_ne.rst_n, which is no flip-flop``
+     - the configuration had no entries for the clk and tck crossings, and
+       the status synchronizer sampled logic (fixed in the frozen RTL);
+       entries written for the frozen RTL, not yet judged
+   * - gatesim
+     - ``synth/test=mbist: fails from seed2: ... MBIST_STATUS 0003f01,
+       expected done, not busy, fail flags 000000``
+     - MBIST reports fails on six macros from one random start state only;
+       being traced

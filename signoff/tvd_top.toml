@@ -52,10 +52,46 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "trst_n"]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile_*.rst_n"]
 modes = ["func"]
-reason = "asynchronous assert, released through tvd_reset_sync in each domain"
+reason = "each tile releases rst_n through its own tvd_reset_sync, which the tile's run judges"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func"]
+reason = "IEEE 1149.1 test reset of the TAP and of the tck side of the MBIST crossings, asserted and released while tck is stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through tvd_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_decoder.framing_error", "u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q"]
+reason = "MBIST status to the TAP through tvd_sync, from clk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control"]
+to = ["u_mbist_ctrl.u_sync_request.stage1_q"]
+reason = "MBIST request from the TAP's control register through tvd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+to = ["u_mbist_ctrl.bist_inject"]
+reason = "the inject bit is written with the request and taken only when the synchronized request opens a test"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+to = ["u_mbist_ctrl.fail_tck"]
+reason = "fail flags hold once done is set, and the tck side takes them only while the synchronized done is high"
 
 [[crossing]]
 scheme = "other"

@@ -25,14 +25,17 @@ for net in block.getNets():
             layer = box.getTechLayer()
             if layer is not None and layer.getName() == layer_name:
                 shapes.append((net.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    # signal routes end on Metal5, so one on the layer stops the check rather than being read
     wire = net.getWire()
     if wire is not None:
-        shape = odb.dbShape()
-        walk = odb.dbWireShapeItr()
-        walk.begin(wire)
-        while walk.next(shape):
-            if not shape.isVia() and shape.getTechLayer().getName() == layer_name:
-                shapes.append((net.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        step = decoder.next()
+        while step != odb.dbWireDecoder.END_DECODE:
+            if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT) \
+                    and decoder.getLayer().getName() == layer_name:
+                sys.exit(f"tm2 spacing: signal net {net.getName()} is routed on {layer_name}, which this check does not read")
+            step = decoder.next()
 for bterm in block.getBTerms():
     name = bterm.getNet().getName() if bterm.getNet() else bterm.getName()
     for bpin in bterm.getBPins():

@@ -11,75 +11,112 @@ configuration decoder and the MBIST behind an IEEE 1149.1 TAP. The tile engine
 holds a 32 x 32 tile in three two-port 1024 x 32 SRAMs and streams one pixel a
 cycle through the dual and primal updates.
 
-![routed tile](runs/tvd_tile_routed.png)
+![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed tile (south macros `u_mem_u` and `u_mem_p`
-in MX, `u_mem_f` at the north-west corner, ports on the north and east inner
-edges).
+The picture is the routed top of run R12: the four tiles in their mirrored
+orientations under the TopMetal2 supply straps, the spine of top logic across
+the middle with the stream and TAP ports on the west edge, and the 20 um
+channel between the tiles. The routed tile alone is in
+`runs/tvd_tile_routed.png`.
 
-**Not signed off.** No level has given SIGNOFF PASS yet. The tile has a routed
-database and a GDS; the top has a placed database and a first clock tree, and
-its detailed routing has not converged.
+**Not signed off.** No level has given SIGNOFF PASS. The tile's whole run
+(R10) passes every check but the TopMetal2 density rule, which is pending
+because the locked limits ask it of a partition that carries no TopMetal2.
+The top has been taken through routing, the fix stage, fill, GDS and a whole
+`signoff run` once (R12), on a database that the previous top flow routed
+(see "Provenance of the top's figures" below); that run fails on the items
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile routed: setup WNS +0.721 ns; top placed: +0.04 ns | tile sign-off run (R9), top placement (R6) |
-| hold, fast corner | >= 0 | tile routed: +0.035 ns; top placed: +0.13 ns | R9, R6 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.721 ns; top: -0.053 ns (flat), -0.05 ns (top alone) | R10, R12 |
+| hold, fast corner | >= 0 | tile: +0.035 ns; top: +0.011 ns (flat) | R10, R12 |
+| scan shift at 25 MHz, slow corner | 40 ns | top: -0.158 ns, `rst_n` to 32 reset pins (recovery) | R12 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.6% | R9 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | 15,365 / 21,567 synthesized with scan (tile 23,123 placed) | R8, R6 |
-| clock insertion, skew over both levels | 5.1 ns, 0.7 ns | not measured on a final layout | `scripts/clock_tree.py` (open) |
-| tile clock latency, skew (tile alone) | 3.1 ns, 0.3 ns | 1.79 ns, 0.22 ns (flow's report: 2.09 ns derated, 0.23 ns spread) | R9 |
-| plain channel | < 25 um | 20.16 um, no cells | top floorplan |
-| static IR drop, top / tile | 0.6% / 1.0% | top not measured; tile 0.088% at 65.1 mW | R9 |
-| decap, tile | >= 4% of free rows | 5.0% | tile route stage |
-| spare cells, tile | >= 1%, every cell within 150 um | 1.41%, 141 um | tile placement stage |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` |
-| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 (TopMetal2 density, see below); top: no GDS | R9 |
-| MBIST on both ports of all twelve macros | pass | passes in RTL simulation (`+test=mbist`); netlist run open | bench |
-| line and branch coverage | 90% | 100% lines, 98.3% branches | R8 |
-| mutants (all / control) | 85% / 70% | top: 86.7% / 90%; tile: 93.3% / 90% | CI run recorded in runs/2026-12-25-mutants.rst, R8 |
+| tile utilization | 52% | 52.6% | R10, `scripts/layout_targets.py` |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,365 / 18,978; placed in the final layouts 23,123 / 29,936 | R10, R12 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.180 ns, 0.567 ns | `scripts/clock_tree.py` on R10 and R12 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.902 ns, 0.220 ns; 1.020 ns, 0.006 ns | same |
+| SRAM capture register clocked no earlier than its SRAM | >= 0 | -0.031 ns, 24 of 768 registers earlier | same |
+| plain channel | < 25 um | 20.16 um, no cells | R12, `scripts/layout_targets.py` |
+| static IR drop, top / tile (shares of 2%) | 0.6% / 1.0% | top 0.09% at 8.5 mW of its own cells; tile 0.088% at 65.1 mW | R12, R10 |
+| decap | >= 4% of free rows | tile 5.00%, top 5.12% | R10, R12 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.45%, 126 um; top 1.56%, 130 um | R10, R12 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` on R12 |
+| antennas | none | tile: 0 (sign-off and the stricter deck); top: 0 in sign-off | R10, R12 |
+| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 rule (TopMetal2 density); top: see below | R10, R12 |
+| MBIST on both ports of all twelve macros | pass | RTL bench pass; final netlists: see below | bench, `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | CI (`signoff run --only ...,coverage`) |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | CI |
 
-Run names refer to `runs/runs.rst`. R9 is the third whole `signoff run` of
-the tile (verdict SIGNOFF OPEN), on the RTL of commit "Spine 280 um for the
-five-stage weight unit" and the tile flow committed with this README; R6 is the top's placement after
-the weight-unit stage split, on the same RTL.
+Run names refer to `runs/runs.rst`. R10 is the tile's whole `signoff run`
+with `--record` on the RTL of commit "Documents updated to the implementation"
+and the tile flow of commit "Tile sign-off R9 after the full rebuild"; its
+figures are those of R9 and are in `runs/signoff.csv`. R12 is the top's whole
+run, described below. Coverage and mutants are from the RTL freeze commit.
+
+### Provenance of the top's figures
+
+The top flow of this commit (eight threads, padded placement, the R9 tile
+views) was routed as R11 and stopped in its eleventh detailed-routing pass with
+221 markers, so it left no database. R12 is the database that the previous top
+flow had routed (four threads, no padding, the tile views of R8, whose
+abstract is the same shape for shape as R9's), taken on through this commit's
+fix stage, final stage and GDS merge with the R9 tile GDS, and judged by a
+whole `signoff run` on the RTL before the freeze. `make` from this commit
+places and routes the top again, so R12's figures stand for the top only until
+that run. Record: `runs/2026-12-25-top-route.rst`.
+
+### RTL freeze
+
+The RTL is frozen at commit "MBIST status: busy and done registered in the clk
+domain before their synchronizer". The only change since the top's R12
+netlist is that register pair, which the scan capture simulation called for.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface and review table (`doc/`), bit-exact reference
-  model (`model/`) and its tests, including the full-frame seam test;
-- RTL of both levels, and the self-checking testbench (12 runs, all pass, 9,274
-  cycles a group);
-- both levels placed at 9.708 ns within the -0.49 ns window (tile +0.139 ns,
-  top +0.04 ns);
-- the tile routed and filled, SIGNOFF OPEN: every sign-off check passes but
-  the TopMetal2 density rule and the figure record, both pending (R9), and its
-  hand-off views
-  (LEF, Liberty at slow, typical and fast);
-- CI: the model tests, `signoff run --only lock,design,bench,mutants` on the
-  top, the tile flow through global placement with `flow/check_floorplan.py`,
-  and `signoff run --early` on both levels.
+- specification, interface, review table (`doc/`), reference model and its
+  tests, RTL of both levels, self-checking testbench (12 runs);
+- the tile: routed, filled, merged GDS, hand-off views (LEF, Liberty at slow,
+  typical and fast, each written in a session of its own, SPICE netlist), whole
+  sign-off run with every check passing but TopMetal2 density;
+- the top: floorplan, scan chains (3 `clk` chains of 1,504 flops and one
+  `tck` chain of 92 flops), clock tree balanced to the tile views, global
+  route with no overflow, fix stage, fill, GDS merge and one whole sign-off run
+  (R12), whose passing checks include bench, coverage, mutants, equivalence,
+  RTL match, placement, grid, power, IR drop, antennas, parasitics, corners,
+  constraints and exceptions;
+- own checks on the final layouts: scan shift through all 20 chains, layout
+  targets, TopMetal2 spacing, the stricter antenna deck on the tile, clock
+  insertion and skew over both levels;
+- CI: model tests, `signoff run --only lock,design,bench,mutants,coverage` on
+  the top, the tile flow to global placement with its floorplan check, and
+  `signoff run --early` on both levels.
 
-Open (each in `signoff/pending` once a whole run lists it):
-- the tile's TopMetal2 density (0% against the deck's 25%): the tile has no
-  TopMetal2 because the top's supply straps run over it, so the layer can
-  only be filled and judged with the top; and the tile's row in
-  `runs/signoff.csv`, written once its figures settle;
-- the top: detailed routing, GDS merge with the tiles, sign-off;
-- the project's own checks on final layouts: clock insertion and skew over
-  both levels, flat timing, scan shift on the final netlists, MBIST on the
-  final netlists, layout targets;
-- RTL freeze is not declared.
+Open (each is in `signoff/pending` with its figure):
+- the top's detailed routing: the flow of this commit did not converge in
+  time (R11), and R12 keeps 10 shorts and 4 spacing markers in the spine's
+  middle;
+- R12's timing: setup -0.05 ns in the weight unit's lookup stage, recovery
+  -0.153 ns in shift from `rst_n`, electrical limits (slew, capacitance and
+  fanout on 38 pins), one clock pin at 210 ps of slew at the typical corner;
+- the top's crossing entries, written for the frozen RTL and not yet judged;
+  gate simulation of the MBIST runs from one random start state;
+- the SRAM capture registers' clock, 0.031 ns early on 24 of 768 registers;
+- the tile's TopMetal2 density, and the top's LVS inside the tile, which the
+  command can't compare (see `signoff/pending`);
+- the top's metal density in 800 um windows at the die's centre (Metal2 21 to
+  24% on a stand-in GDS against 25%).
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, lock, design, bench and mutants of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-gds`, `make tile-views`, `make tile-signoff` | the tile's back end, views and sign-off |
 | `make signoff` | every level to GDS, `signoff run` at each, then the own checks |
@@ -88,7 +125,7 @@ Open (each in `signoff/pending` once a whole run lists it):
 
 `make signoff` rebuilds the tile and the top to GDS, runs the sign-off command
 at each level and then the own checks. It has not yet run to its end, because
-the top's detailed routing has not converged.
+the top's detailed routing has not converged with this commit's flow.
 
 The tools needed are the sign-off command `signoff` (installed on the build
 machine; only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
