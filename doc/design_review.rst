@@ -251,3 +251,12 @@ run yet" wait for the final layouts.
        built from the RTL before the fix. Bench, coverage, mutants and the
        four-state simulation pass on the fixed RTL; the check waits for the
        rebuilt top
+   * - Tile flops behind closed clock gates in reset.
+     - Gate simulation of the top, with the tiles as RTL, from a random start
+       in which a tile's synchronized reset is already low: the reset never
+       falls, the gated clocks stay off, and the MBIST sequence starts at
+       element 2, index 193 (MBIST_STATUS 0003f01).
+     - minor
+     - Every tile clock gate is open while reset is asserted.
+     - sign-off gatesim on a synthesis of the frozen RTL (48 of 48 runs);
+       RTL bench from seeds 1 to 5, all ones and all zeros (84 of 84)

@@ -123,7 +123,8 @@ merged with the R9 tile (fill on Activ and Metal1 to TopMetal1 outside the
 tiles, the kit's extra rules left out). Passed: lock, design, bench, coverage,
 mutants, size, equiv, rtl, structure, placement, macros, grid, antenna,
 power, ir (0.09% on each rail), parasitics, corners, sdc, constrained,
-exceptions. Failed:
+exceptions, goals. The verdict was SIGNOFF FAIL, in 48 minutes (DRC took 48 of
+them). Failed:
 
 .. list-table::
    :header-rows: 1
@@ -166,5 +167,19 @@ exceptions. Failed:
    * - gatesim
      - ``synth/test=mbist: fails from seed2: ... MBIST_STATUS 0003f01,
        expected done, not busy, fail flags 000000``
-     - MBIST reports fails on six macros from one random start state only;
-       being traced
+     - the tiles run as RTL in this check; from seed2 the NE tile's
+       synchronized reset starts low and never falls, its MBIST clock gate
+       stays shut, and the March starts at element 2, index 193, reading
+       words it never wrote. The frozen RTL opens the tile's clock gates in
+       reset; a synthesis of it passed all 48 gatesim runs
+   * - drc
+     - ``rule/TM1Fil.c: 32 of '5.23. TM1Fil.c : Min. TopMetal1:filler space to
+       TopMetal1 is 3.0 um'``; ``rule/M2Fil.h: 6 of ... coverage ratio for any
+       800.0 x 800.0 µm2 chip area [%]: 25.00``; ``rule/M2.b: 5``
+     - TopMetal1 fill meets TopMetal1 corner to corner at the tiles' north
+       and south edges; the windows at the die's centre, over the spine and
+       the tiles' inner corners, lack Metal2 and Metal3; the spacing markers
+       are the router's
+   * - record
+     - ``runs/signoff.csv has no row for tvd_top``
+     - R12 is not recorded, since this commit's flow doesn't rebuild it

@@ -118,3 +118,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 
      - 
+   * - R12 top sign-off, whole run on the previous flow's routes (record ``2026-12-25-top-route.rst``)
+     - top
+     - routed, fix stage, filled and merged GDS
+     - +0.130 (func); -0.153 (shift recovery)
+     - 
+     - +0.070
+     - 0
+     - 45 (router spacing 6, TopMetal1 fill 32, density 7); 10 router shorts
+     - 29,936 / 614,670

@@ -156,8 +156,10 @@ module tvd_tile_ctrl #(
     end
   end
 
+  // every clock enable is also high in reset, so that a reset held from time zero also clears the
+  // flops behind the gates in a two-state simulation, where the reset net then never falls
   assign iterating = read_active | (|token_valid);
-  assign datapath_enable = iter_start | iterating;
+  assign datapath_enable = iter_start | iterating | ~rst_n;
 
   // the dual stage g is 5 where y is mirrored and W + 2 where it is not. p is read at g - 1,
   // zeroed at g + 1 in the group's first pass and written back at g + 7.
@@ -222,7 +224,7 @@ module tvd_tile_ctrl #(
     end
   end
 
-  assign load_enable = ~iterating;
+  assign load_enable = ~iterating | ~rst_n;
 
   // unload pairs, same order
   assign unload_read = ul_req_q & (unload_active | unload_start);
@@ -238,7 +240,7 @@ module tvd_tile_ctrl #(
     end
   end
 
-  assign unload_enable = unload_start | unload_active | (|unload_pipe);
+  assign unload_enable = unload_start | unload_active | (|unload_pipe) | ~rst_n;
 
   // pass state and busy, which falls in the cycle after the last access
   assign load_continues = (load_active | load_start) & ~load_last;

@@ -59,7 +59,9 @@ module tvd_tile_mbist (
     end
   end
 
-  assign clock_enable = start_q | (state != IDLE);
+  // the clock also runs in reset, so that a reset held from time zero clears the sequence in a
+  // two-state simulation
+  assign clock_enable = start_q | (state != IDLE) | ~rst_n;
   assign block = state != IDLE;
 
   // march c- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) runs over one half of the words

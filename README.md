@@ -31,8 +31,8 @@ listed in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.721 ns; top: -0.053 ns (flat), -0.05 ns (top alone) | R10, R12 |
-| hold, fast corner | >= 0 | tile: +0.035 ns; top: +0.011 ns (flat) | R10, R12 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.721 ns; top: +0.130 ns in sign-off (tile by its Liberty view), -0.053 ns flat | R10, R12 |
+| hold, fast corner | >= 0 | tile: +0.035 ns; top: +0.070 ns in sign-off, +0.011 ns flat | R10, R12 |
 | scan shift at 25 MHz, slow corner | 40 ns | top: -0.158 ns, `rst_n` to 32 reset pins (recovery) | R12 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
 | tile utilization | 52% | 52.6% | R10, `scripts/layout_targets.py` |
@@ -46,8 +46,8 @@ listed in `signoff/pending`.
 | spare cells | >= 1%, every cell within 150 um | tile 1.45%, 126 um; top 1.56%, 130 um | R10, R12 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` on R12 |
 | antennas | none | tile: 0 (sign-off and the stricter deck); top: 0 in sign-off | R10, R12 |
-| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 rule (TopMetal2 density); top: see below | R10, R12 |
-| MBIST on both ports of all twelve macros | pass | RTL bench pass; final netlists: see below | bench, `scripts/mbist_netlist.py` |
+| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 rule (TopMetal2 density); top: DRC 45 markers in 5 rules, LVS 5 shorts and the tile's interior not compared | R10, R12 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R10 and R12 | `scripts/mbist_netlist.py` |
 | line and branch coverage | 90% | 99.1% lines, 96.1% branches | CI (`signoff run --only ...,coverage`) |
 | mutants (all / control) | 85% / 70% | 86.7% / 90% | CI |
 
@@ -71,10 +71,15 @@ that run. Record: `runs/2026-12-25-top-route.rst`.
 
 ### RTL freeze
 
-The RTL is frozen at commit "MBIST status: busy and done registered in the clk
-domain before their synchronizer". The only change since the top's R12
-netlist is that register pair, which the scan capture simulation called for.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit "Tile clock gates open in reset". Two changes
+separate it from the RTL of R10 and R12, each called for by a failing check:
+the MBIST status flags are registered in the `clk` domain before their
+synchronizer (the scan capture simulation found a decode of the state there),
+and the tile's clock gates are open while reset is asserted (gate simulation
+of the MBIST runs failed from one random start, where flops behind a closed
+gate missed a reset that was low from time zero). Bench, coverage, mutants and
+the four-state simulation pass on the frozen RTL. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
@@ -101,16 +106,22 @@ Open (each is in `signoff/pending` with its figure):
 - the top's detailed routing: the flow of this commit did not converge in
   time (R11), and R12 keeps 10 shorts and 4 spacing markers in the spine's
   middle;
-- R12's timing: setup -0.05 ns in the weight unit's lookup stage, recovery
-  -0.153 ns in shift from `rst_n`, electrical limits (slew, capacitance and
-  fanout on 38 pins), one clock pin at 210 ps of slew at the typical corner;
+- R12's timing: recovery -0.153 ns in shift from `rst_n`, flat setup
+  -0.053 ns (the sign-off command times the tile by its view and reads
+  +0.130 ns), electrical limits (slew, capacitance and fanout on 38 pins),
+  one clock pin at 210 ps of slew at the typical corner;
+- two gates at the top at an antenna ratio of 203.5 against 200 in the
+  stricter antenna deck;
 - the top's crossing entries, written for the frozen RTL and not yet judged;
-  gate simulation of the MBIST runs from one random start state;
+  gate simulation of the final netlists from every start, which failed on R12
+  and passed on a synthesis of the frozen RTL;
+- the top's DRC: the router's spacing markers (6), TopMetal1 fill against
+  TopMetal1 at the tiles' north and south edges (32), and Metal2 and Metal3
+  density in 800 um windows at the die's centre (7);
 - the SRAM capture registers' clock, 0.031 ns early on 24 of 768 registers;
 - the tile's TopMetal2 density, and the top's LVS inside the tile, which the
   command can't compare (see `signoff/pending`);
-- the top's metal density in 800 um windows at the die's centre (Metal2 21 to
-  24% on a stand-in GDS against 25%).
+- the top's row in `runs/signoff.csv`, which waits for the rebuilt top.
 
 ## Building
 
