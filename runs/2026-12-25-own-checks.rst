@@ -85,3 +85,55 @@ but the top routed in this session is built from the RTL before the fix, so
 the check stays failed until the top is rebuilt. With ``--break-capture``
 (the held clocks pulse while ``scan_en`` is still high) the check fails on 39
 held ``tck`` flops and 9,406 held ``clk`` flops, as it must.
+
+Final top of R12
+----------------
+
+The same checks on R12's final database, GDS and sign-off output (R12 is the
+earlier routes taken through the fix stage, fill and GDS; see
+``2026-12-25-top-route.rst``), with the R10 tile. The chain report is the one
+the flow of this commit wrote after global placement, which the earlier flow's
+placement shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``scan-shift-top``
+     - pass
+     - 20 chains, 18,800 flops (three ``clk`` chains of 1,504, the ``tck``
+       chain of 92 in 91 cycles), 9,058 cycles, 0 wrong bits
+   * - ``mbist-netlist``
+     - pass
+     - 122,436 cells and 12 SRAMs
+   * - ``layout-targets``
+     - pass
+     - top rows 57.4% full, decap 5.12%, spare cells 1.56% in 26 groups,
+       farthest cell 129.5 um, both channels 20.16 um with no cells
+   * - ``tm2-spacing``
+     - pass
+     - 108 shapes on TopMetal2, closest wide pair 17.8 um
+   * - ``clock-tree``
+     - fail
+     - insertion 3.180 ns, skew 0.567 ns, tile parts 1.902 ns and 0.220 ns,
+       top parts 1.020 ns matched within 0.006 ns all pass; 24 of 768 SRAM
+       capture registers are clocked up to 0.031 ns before their SRAM
+   * - ``flat-timing``
+     - fail
+     - setup -0.053 ns in ``func`` and ``tap`` at the slow corner
+       (``u_distribute`` to ``u_weight.g_lane[1].octave_1[2]``), -0.158 ns
+       in ``shift`` (``rst_n`` recovery), hold +0.011 ns at the fast corner
+   * - ``scan-capture``
+     - fail
+     - the status synchronizer's logic input, as on the stand-in; 0 held
+       flops changed, 3 synchronizer stages matched
+   * - ``antenna-strict-top``
+     - fail
+     - 8 markers at 2 gates near (1678.8, 1888) um, ratio 203.5 against 200
+       from Metal4 up, 16.3 minutes
+
+The flow's tile tree led its macros by 0.06 ns and reported +0.037 ns at the
+tile alone; under the top's clock drive the margin went to -0.031 ns. The
+lead is now 0.14 ns, which the next tile build uses.

@@ -45,7 +45,7 @@ listed in `signoff/pending`.
 | decap | >= 4% of free rows | tile 5.00%, top 5.12% | R10, R12 |
 | spare cells | >= 1%, every cell within 150 um | tile 1.45%, 126 um; top 1.56%, 130 um | R10, R12 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest wide pair 17.8 um | `flow/top/check_tm2_spacing.py` on R12 |
-| antennas | none | tile: 0 (sign-off and the stricter deck); top: 0 in sign-off | R10, R12 |
+| antennas | none | tile: 0 (sign-off and the stricter deck); top: 0 in sign-off, 2 gates at a ratio of 203.5 in the stricter deck | R10, R12 |
 | DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 rule (TopMetal2 density); top: DRC 45 markers in 5 rules, LVS 5 shorts and the tile's interior not compared | R10, R12 |
 | MBIST on both ports of all twelve macros | pass | pass on the final netlists of R10 and R12 | `scripts/mbist_netlist.py` |
 | line and branch coverage | 90% | 99.1% lines, 96.1% branches | CI (`signoff run --only ...,coverage`) |
@@ -55,7 +55,9 @@ Run names refer to `runs/runs.rst`. R10 is the tile's whole `signoff run`
 with `--record` on the RTL of commit "Documents updated to the implementation"
 and the tile flow of commit "Tile sign-off R9 after the full rebuild"; its
 figures are those of R9 and are in `runs/signoff.csv`. R12 is the top's whole
-run, described below. Coverage and mutants are from the RTL freeze commit.
+run, described below. The coverage figures were measured one commit before
+the freeze; at the freeze commit coverage and mutants passed again with the
+same uncovered points and the same catches.
 
 ### Provenance of the top's figures
 
@@ -63,8 +65,9 @@ The top flow of this commit (eight threads, padded placement, the R9 tile
 views) was routed as R11 and stopped in its eleventh detailed-routing pass with
 221 markers, so it left no database. R12 is the database that the previous top
 flow had routed (four threads, no padding, the tile views of R8, whose
-abstract is the same shape for shape as R9's), taken on through this commit's
-fix stage, final stage and GDS merge with the R9 tile GDS, and judged by a
+abstract is the same shape for shape as R9's), taken on through the fix stage
+(two rounds of eight passes, since cut to one round), the final stage and the
+GDS merge with the R9 tile GDS, and judged by a
 whole `signoff run` on the RTL before the freeze. `make` from this commit
 places and routes the top again, so R12's figures stand for the top only until
 that run. Record: `runs/2026-12-25-top-route.rst`.
@@ -118,7 +121,9 @@ Open (each is in `signoff/pending` with its figure):
 - the top's DRC: the router's spacing markers (6), TopMetal1 fill against
   TopMetal1 at the tiles' north and south edges (32), and Metal2 and Metal3
   density in 800 um windows at the die's centre (7);
-- the SRAM capture registers' clock, 0.031 ns early on 24 of 768 registers;
+- the SRAM capture registers' clock, 0.031 ns early on 24 of 768 registers
+  (the tile's tree now leads its macros by 0.14 ns in place of 0.06 ns, not
+  yet built);
 - the tile's TopMetal2 density, and the top's LVS inside the tile, which the
   command can't compare (see `signoff/pending`);
 - the top's row in `runs/signoff.csv`, which waits for the rebuilt top.
