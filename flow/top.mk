@@ -166,6 +166,6 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds | $(TOP_LOGS) $(TOP_REPORTS)
 	    -rd fill="$(shell $(TOP_VALUE) 'set METAL_FILL')" > $(TOP_LOGS)/7_gds.log 2>&1
 
 # the whole sign-off of the top; it builds nothing, so it runs on every call
-top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v
+top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEWS)/tvd_tile.spice
 	signoff run signoff/tvd_top.toml --out $(TOP_BUILD)/signoff -j 4
 

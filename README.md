@@ -134,7 +134,8 @@ Open (each is in `signoff/pending` with its figure):
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model tests, lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
-| `make tile-gds`, `make tile-views`, `make tile-signoff` | the tile's back end, views and sign-off |
+| `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
+| `make top-route`, `make top-fix`, `make top-gds`, `make top-signoff` | the top's detailed route, fix stage on the routed database, fill and GDS merge, and sign-off |
 | `make signoff` | every level to GDS, `signoff run` at each, then the own checks |
 | `make own-checks` | the project's own checks (`scripts/`) |
 | `make cases` | regenerate `tests/cases/` from the model |
