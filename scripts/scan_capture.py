@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit
 from hierarchy import Design, path_of
 from kit import CheckError
-from scan_shift import run, trace_chain
+from scan_shift import simulate, trace_chain
 
 NAME = "scan_capture"
 PERIOD = 40
@@ -327,32 +327,9 @@ def main():
             handle.write(f"{word:0{(chain_count + 1 + 2 * len(clocks) + 3) // 4}x}\n")
 
     # simulation
-    with open(os.path.join(work, "scan_capture_tb.sv"), "w") as handle:
-        handle.write(testbench(top, cycles, chain_count, clocks, args.high.split(",")))
-    used = design.cells_of_design()
-    with open(os.path.join(work, "cells.sv"), "w") as handle:
-        handle.write(library.models(used - {kit.SRAM}))
-    simulated = kit.renamed_netlists(netlists, modules, os.path.join(work, "netlists"))
-    sources = ["scan_capture_tb.sv", "cells.sv"] + simulated
-    if kit.SRAM in used:
-        sources += kit.sram_models()
-    response_path = os.path.join(work, "response.hex")
-    if os.path.exists(response_path):
-        os.remove(response_path)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_capture_tb",
-         "-j", "4", "--build-jobs", "4", "-CFLAGS", "-O0", "--Mdir", "obj", "-o", "scan_capture_sim"] + sources,
-        work, args.timeout, os.path.join(work, "build.log"))
-    run(["obj/scan_capture_sim", f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
-        work, args.timeout, os.path.join(work, "sim.log"))
-    with open(response_path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
-    if len(lines) != cycles:
-        raise CheckError(f"{response_path}: {len(lines)} cycles of {cycles}")
-    try:
-        words = [int(line, 16) for line in lines]
-    except ValueError:
-        raise CheckError(f"{response_path}: unknown bits in scan_out")
+    bench = testbench(top, cycles, chain_count, clocks, args.high.split(","))
+    # -O0, since -O1 took five times as long to build here
+    words = simulate("scan_capture", bench, design, library, netlists, modules, work, cycles, args, "-O0")
 
     def loaded(name, capture):
         index, position = where[name]

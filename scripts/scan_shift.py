@@ -171,6 +171,36 @@ def run(command, cwd, timeout, log):
         raise CheckError(f"{command[0]} failed (exit {result.returncode}), see {log}: {' | '.join(tail)}")
 
 
+# the netlists and their cell models built by Verilator, the bench run, and its response words
+def simulate(name, bench, design, library, netlists, modules, work, cycles, args, optimize):
+    with open(os.path.join(work, f"{name}_tb.sv"), "w") as handle:
+        handle.write(bench)
+    used = design.cells_of_design()
+    with open(os.path.join(work, "cells.sv"), "w") as handle:
+        handle.write(library.models(used - {kit.SRAM}))
+    simulated = kit.renamed_netlists(netlists, modules, os.path.join(work, "netlists"))
+    sources = [f"{name}_tb.sv", "cells.sv"] + simulated
+    if kit.SRAM in used:
+        sources += kit.sram_models()
+    response_path = os.path.join(work, "response.hex")
+    if os.path.exists(response_path):
+        os.remove(response_path)
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique", "--top-module", f"{name}_tb",
+         "-j", "4", "--build-jobs", "4", "-CFLAGS", optimize, "--Mdir", "obj", "-o", f"{name}_sim"] + sources,
+        work, args.timeout, os.path.join(work, "build.log"))
+    run([f"obj/{name}_sim", f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
+        work, args.timeout, os.path.join(work, "sim.log"))
+    with open(response_path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if len(lines) != cycles:
+        raise CheckError(f"{response_path}: {len(lines)} cycles of {cycles}")
+    try:
+        return [int(line, 16) for line in lines]
+    except ValueError:
+        raise CheckError(f"{response_path}: unknown bits in scan_out")
+
+
 def main():
     args = arguments()
     work = os.path.abspath(args.work)
@@ -240,33 +270,8 @@ def main():
         for cycle in range(cycles):
             word = sum(columns[index][cycle] << index for index in range(chain_count))
             handle.write(f"{word:0{(chain_count + 3) // 4}x}\n")
-    with open(os.path.join(work, "scan_shift_tb.sv"), "w") as handle:
-        handle.write(testbench(top, cycles, chain_count, args.clocks.split(","), args.high.split(",")))
-    used = design.cells_of_design()
-    with open(os.path.join(work, "cells.sv"), "w") as handle:
-        handle.write(library.models(used - {kit.SRAM}))
-    simulated = kit.renamed_netlists(netlists, modules, os.path.join(work, "netlists"))
-    sources = ["scan_shift_tb.sv", "cells.sv"] + simulated
-    if kit.SRAM in used:
-        sources += kit.sram_models()
-    response_path = os.path.join(work, "response.hex")
-    if os.path.exists(response_path):
-        os.remove(response_path)
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "-DFUNCTIONAL", "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb",
-         "-j", "4", "--build-jobs", "4", "-CFLAGS", "-O1", "--Mdir", "obj", "-o", "scan_shift_sim"] + sources,
-        work, args.timeout, os.path.join(work, "build.log"))
-    run(["obj/scan_shift_sim", f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
-        work, args.timeout, os.path.join(work, "sim.log"))
-
-    with open(response_path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
-    if len(lines) != cycles:
-        raise CheckError(f"{response_path}: {len(lines)} cycles of {cycles}")
-    try:
-        words = [int(line, 16) for line in lines]
-    except ValueError:
-        raise CheckError(f"{response_path}: unknown bits in scan_out")
+    bench = testbench(top, cycles, chain_count, args.clocks.split(","), args.high.split(","))
+    words = simulate("scan_shift", bench, design, library, netlists, modules, work, cycles, args, "-O1")
 
     # compare
     failures = []
