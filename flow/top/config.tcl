@@ -89,6 +89,10 @@ set SPARE_SHARE 1.0
 set PDN_TILE_LAYER TopMetal1
 set PDN_RAIL_WIDTH 0.44
 set PDN_SPINE_STRAP_WIDTH 6.0
+# Each spine strap's via stacks, one on every rail, close a 6 um column of Metal2 to Metal5, and with
+# a strap under every TopMetal2 strap 15% of the spine's width was closed. The rails' own drop between
+# straps 151 um apart is a few microvolts, so the spine takes every second pair.
+set PDN_SPINE_STRAP_STEP 2
 set PDN_STRAP_LAYER TopMetal2
 set PDN_STRAP_WIDTH 20.0
 set PDN_WIDE_SPACING 5.0
@@ -103,9 +107,9 @@ set PDN_TAP_DEPTH 2.0
 
 # placement
 set PLACE_DENSITY 0.65
-# The decoder's read multiplexers and the clock buffers packed to 85-98% in 20 um windows and left
-# the router's last markers there, so every cell keeps one free site on each side.
-set PLACE_PADDING 1
+# One free site beside every cell (R11) left more detailed-routing markers than none, since it packed
+# the spine's middle closer to the density limit.
+set PLACE_PADDING 0
 set PLACE_PORT_BUFFER sg13g2_buf_2
 set PLACE_CASE_PORTS {scan_en scan_mode}
 set PLACE_SLEW_MARGIN 20
@@ -135,6 +139,9 @@ set CTS_TILE_LATENCY_LIMIT 3.1
 set CTS_TILE_LATENCY_PLAN 2.95
 set CTS_SETUP_MARGIN 0.05
 set CTS_HOLD_MARGIN 0.05
+# rst_n reaches every flop within 5 ns in shift mode, and the routed wires read 0.15 ns later than the
+# placement's estimate (R12), so that tree is repaired with room to spare
+set CTS_SHIFT_SETUP_MARGIN 0.3
 
 # routing
 set ROUTE_SIGNAL_LAYERS Metal2-Metal5
@@ -142,9 +149,7 @@ set ROUTE_CLOCK_LAYERS Metal2-Metal5
 set ANTENNA_CELL sg13g2_antennanp
 set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
 set DECAP_SHARE 5.0
-# Every horizontal route between the spine's halves crosses the column just west of the channel,
-# where the strap via stacks already take tracks: 0.25 on Metal3 and 0.1 on Metal5 overflowed there.
-set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05}
+set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set GRT_CHANNEL_SLACK 20.0
 set GRT_SETUP_MARGIN 0.0
 set GRT_HOLD_MARGIN 0.05

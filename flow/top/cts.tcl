@@ -29,6 +29,27 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -dont_use_dummy_load
 
+# The roots of the gated trees kept 16 loads (R12), so a clock net over the limit is split into groups
+# of neighbouring loads, each behind a buffer of its own.
+source flow/lib/clock.tcl
+foreach net [sta::find_all_clk_nets] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
+    if {[llength $loads] <= $CTS_CLUSTER_SIZE} continue
+    set placed {}
+    foreach pin $loads {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend placed [list $x $y $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($CTS_CLUSTER_SIZE)))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set start 0} {$start < [llength $placed]} {incr start $size} {
+        buffer_loads [lmap item [lrange $placed $start [expr {$start + $size - 1}]] {lindex $item 2}] \
+            $CTS_ROOT_BUFFER clock_split
+    }
+}
+detailed_placement
+
 # a buffer at each clock port, added after the tree builder, which builds nothing below an existing buffer
 foreach port {clk tck} {
     set box [[$block findBTerm $port] getBBox]

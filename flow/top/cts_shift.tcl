@@ -1,10 +1,11 @@
 source flow/top/open.tcl
 
-# hold of the shift paths, in the mode that times them
+# the shift mode's own paths: rst_n to every flop through the scan_mode bypass, and hold of the chains
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 open_top 4_2_cts.odb
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $CTS_SHIFT_SETUP_MARGIN
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 detailed_placement
 check_placement -verbose

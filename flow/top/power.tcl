@@ -20,12 +20,22 @@ proc spine_straps {} {
                 set layer [$box getTechLayer]
                 if {$layer eq "NULL" || [$layer getName] ne $::PDN_STRAP_LAYER} continue
                 if {[$box yMin] < $bottom && [$box yMax] > $top} {
-                    lappend found $name [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]
+                    lappend found [list [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}] $name]
                 }
             }
         }
     }
-    return $found
+
+    # one pair of straps in PDN_SPINE_STRAP_STEP, since each strap's via stacks close a column to the router
+    set kept {}
+    set index 0
+    foreach strap [lsort -real -index 0 $found] {
+        if {($index / 2) % $::PDN_SPINE_STRAP_STEP == 0} {
+            lappend kept [lindex $strap 1] [lindex $strap 0]
+        }
+        incr index
+    }
+    return $kept
 }
 
 # rails and spine straps
@@ -44,6 +54,45 @@ define_pdn_grid -name top -existing
 add_pdn_connect -grid top -layers [list $PDN_BAR_LAYER $PDN_STRAP_LAYER]
 
 pdngen
+
+# The spine straps cover the core's height, and pdngen leaves 8 um pieces of them over the tiles' outer
+# edges, where the tiles' own TopMetal1 stops. They carry no current and come within 2 um of the tiles'
+# fill, so they are removed with their vias.
+set block [ord::get_db_block]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tile_boxes [$inst getBBox]
+    }
+}
+proc over_tile {sbox} {
+    foreach tile $::tile_boxes {
+        if {[$sbox xMin] < [$tile xMax] && [$sbox xMax] > [$tile xMin] &&
+            [$sbox yMin] < [$tile yMax] && [$sbox yMax] > [$tile yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set pieces {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $PDN_TILE_LAYER
+                && [$sbox getDX] == round($PDN_SPINE_STRAP_WIDTH * 1000) && [over_tile $sbox]} {
+                lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        foreach sbox [$swire getWires] {
+            if {[list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] in $pieces} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "spine strap pieces over the tiles removed: $removed shapes"
 
 file delete $REPORTS/power_grid.txt
 foreach net {VDD VSS} {
