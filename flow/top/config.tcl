@@ -154,9 +154,10 @@ set GRT_CHANNEL_SLACK 20.0
 set GRT_SETUP_MARGIN 0.0
 set GRT_HOLD_MARGIN 0.05
 set GRT_ANTENNA_MARGIN 30
-# Past the twelfth pass the 340 um spine lost one marker a pass (62 left), so the router stops at
-# the twentieth and the fix stage reroutes the nets of what is left.
-set DRT_END_ITERATION 20
+# Past the twelfth pass the spine lost no more markers (62 left at the twelfth and at the twentieth),
+# while each pass took 10 to 20 minutes, so the router stops there and the fix stage reroutes the nets
+# of what is left.
+set DRT_END_ITERATION 12
 # A second round that reroutes the nets of the last markers raised 64 markers to 491 and ended at
 # about a hundred, so the fix stage routes once, with more passes.
 set DRT_FIX_ROUNDS 1

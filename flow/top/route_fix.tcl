@@ -41,9 +41,9 @@ proc net_pins {} {
     return $pins
 }
 
-# Hold and setup repair on the extracted routes. Placed cells are locked, so that the legalizer
-# moves only new and resized cells, and the nets whose pins changed lose their wires and are routed
-# again. Setup repair neither removes buffers (that move crashed on these routes) nor clones.
+# Slew, capacitance, hold and setup repair on the extracted routes. Placed cells are locked, so that
+# the legalizer moves only new and resized cells, and the nets whose pins changed lose their wires and
+# are routed again. Setup repair neither removes buffers (that move crashed on these routes) nor clones.
 set report_file $REPORTS/5_3_fix.txt
 file delete $report_file
 report_line $report_file [slack_line "routed"]
@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -hold -hold_margin $DRT_FIX_HOLD_MARGIN
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 foreach {inst master} $locked {
