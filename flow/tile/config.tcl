@@ -149,16 +149,18 @@ set FINAL_IMAGE_HIDDEN {Metal1 Via1 Metal2 Via2}
 
 # fill in the stream-out: TRANS keep-out, die edge keep-out and the macro cells; Activ square size, pitch
 # and keep-out (it stays off every cell outline); then for each metal its name, GDS layer, square size,
-# pitch, keep-out from drawn metal and whether macros are skipped (all in um). Metal1 follows the rows
-# (pitch across, row height, offset up), so that a square fits between the rails of every empty row.
+# pitch, keep-out from drawn metal, whether macros are skipped and the gap fill (all in um). Metal1 follows
+# the rows (pitch across, row height, offset up), so that a square fits between the rails of every empty row.
+# The gap fill (min width, max length and space, or a dash for none) fills what the squares leave between
+# the routes, since squares alone bring Metal2 and Metal3 to only about 20% where the routing is dense.
 # TopMetal2 is left empty, since the top runs its 20 um straps over every TopMetal1 strap of the tile.
 set METAL_FILL {
     5.0 1.0 RM_IHPSG13_.*
     4.6 5.1 1.45
-    Metal1 8 2.0 2.5/3.78/0.89 0.45 1
-    Metal2 10 2.0 2.5 0.45 1
-    Metal3 30 2.0 2.6 0.5 1
-    Metal4 50 2.0 2.6 0.5 1
-    Metal5 67 3.0 4.5 0.6 0
-    TopMetal1 126 6.0 9.5 3.5 0
+    Metal1 8 2.0 2.5/3.78/0.89 0.45 1 -
+    Metal2 10 2.0 2.5 0.45 1 1.0/5.0/0.42
+    Metal3 30 2.0 2.6 0.5 1 1.0/5.0/0.42
+    Metal4 50 2.0 2.6 0.5 1 -
+    Metal5 67 3.0 4.5 0.6 0 -
+    TopMetal1 126 6.0 9.5 3.5 0 -
 }

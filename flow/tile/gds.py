@@ -70,11 +70,30 @@ def grid_fill(cell, layer, free, size, pitch_x, pitch_y, offset_y):
                      origin + pya.Vector(step_x // 2, step_y // 2))
     work.flatten(True)
     shapes = pya.Region(work.shapes(merged.layer(layer, 22)))
-    cell.shapes(merged.layer(layer, 22)).insert(shapes)
     merged.delete_cell(work.cell_index())
     if merged.has_cell(name):
         merged.delete_cell(merged.cell(name).cell_index())
-    return shapes.area() * dbu * dbu
+    return shapes
+
+
+# what the squares leave is cut on a grid from the cell's corner into pieces no longer than the filler's max
+# width and opened to its min width. A piece that is still too narrow or too near another one (a diagonal
+# neck between two openings) is dropped.
+def gap_fill(cell, free, width, length, space):
+    dbu = merged.dbu
+    half = int(round(width / dbu / 2))
+    gap = int(round(space / dbu))
+    step = int(round(length / dbu)) + gap
+    frame = cell.bbox()
+    cuts = pya.Region()
+    for x in range(frame.left + step - gap, frame.right, step):
+        cuts.insert(pya.Box(x, frame.bottom, x + gap, frame.top))
+    for y in range(frame.bottom + step - gap, frame.top, step):
+        cuts.insert(pya.Box(frame.left, y, frame.right, y + gap))
+    pieces = (free - cuts).sized(-half).sized(half)
+    # a flaw between two corners comes as a pair of points, so its marker is grown by one unit to keep it
+    flaws = pieces.width_check(2 * half).polygons(1) + pieces.space_check(gap).polygons(1)
+    return pieces - pieces.interacting(flaws)
 
 
 def outline(cell):
@@ -84,7 +103,7 @@ def outline(cell):
 
 # metal: off drawn metal and pins, the layer's no-fill marks, TRANS and, below the macros' own top
 # layer, the macros
-def fill_metal(cell, layer, size, pitch_x, pitch_y, offset_y, keep, skip_macros):
+def fill_metal(cell, layer, size, pitch_x, pitch_y, offset_y, keep, skip_macros, pieces):
     dbu = merged.dbu
     blocked = (layer_region(cell, layer, 0) + layer_region(cell, layer, 2)).sized(int(keep / dbu))
     blocked += layer_region(cell, layer, 23)
@@ -93,7 +112,13 @@ def fill_metal(cell, layer, size, pitch_x, pitch_y, offset_y, keep, skip_macros)
         for instance in cell.each_inst():
             if macro_pattern.match(instance.cell.name):
                 blocked.insert(instance.bbox())
-    return grid_fill(cell, layer, outline(cell) - blocked, size, pitch_x, pitch_y, offset_y)
+    free = outline(cell) - blocked
+    shapes = grid_fill(cell, layer, free, size, pitch_x, pitch_y, offset_y)
+    if pieces != "-":
+        width, length, space = (float(word) for word in pieces.split("/"))
+        shapes += gap_fill(cell, free - shapes.sized(int(round(space / dbu))), width, length, space)
+    cell.shapes(merged.layer(layer, 22)).insert(shapes)
+    return shapes.area() * dbu * dbu
 
 
 # Activ: a device layer, so it stays off every cell's outline, fill cells included; the keep-out covers
@@ -104,7 +129,9 @@ def fill_activ(cell, size, pitch, keep):
     for instance in cell.each_inst():
         blocked.insert(instance.bbox())
     blocked = blocked.sized(int(keep / dbu))
-    return grid_fill(cell, 1, outline(cell) - blocked, size, pitch, pitch, 0.0)
+    shapes = grid_fill(cell, 1, outline(cell) - blocked, size, pitch, pitch, 0.0)
+    cell.shapes(merged.layer(1, 22)).insert(shapes)
+    return shapes.area() * dbu * dbu
 
 
 if fill:
@@ -118,13 +145,13 @@ if fill:
     start = time.time()
     filled = fill_activ(merged_top, activ_size, activ_pitch, activ_keep)
     print(f"gds: Activ fill {filled:.0f} um2, {100 * filled / area:.2f} % of the die, {time.time() - start:.0f} s")
-    for index in range(6, len(words), 6):
-        name, layer, size, pitch, keep, skip_macros = words[index:index + 6]
+    for index in range(6, len(words), 7):
+        name, layer, size, pitch, keep, skip_macros, pieces = words[index:index + 7]
         # a pitch is one value, or across/up/grid offset up for layers that follow the rows
         pitch_x, pitch_y, offset_y = (pitch.split("/") + [pitch, "0.0"])[:3]
         start = time.time()
         filled = fill_metal(merged_top, int(layer), float(size), float(pitch_x), float(pitch_y), float(offset_y),
-                            float(keep), skip_macros == "1")
+                            float(keep), skip_macros == "1", pieces)
         print(f"gds: {name} fill {filled:.0f} um2, {100 * filled / area:.2f} % of the die, {time.time() - start:.0f} s")
 
 merged.write(out_file)

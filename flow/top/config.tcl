@@ -173,14 +173,15 @@ set IMAGE_WIDTH 900
 
 # stream-out fill, outside the tiles, which carry their own: TRANS keep-out, die edge keep-out and the
 # cells skipped; Activ square size, pitch and keep-out; then for each metal its name, GDS layer, square
-# size, pitch, keep-out from drawn metal and whether the tiles are skipped (all in um)
+# size, pitch, keep-out from drawn metal, whether the tiles are skipped and the gap fill between the
+# squares (min width, max length and space, or a dash for none), all in um
 set METAL_FILL {
     5.0 1.0 tvd_tile
     4.6 5.2 1.6
-    Metal1 8 2.0 2.5 0.45 1
-    Metal2 10 2.0 2.6 0.5 1
-    Metal3 30 2.0 2.6 0.5 1
-    Metal4 50 2.0 2.6 0.5 1
-    Metal5 67 3.0 4.5 0.6 1
-    TopMetal1 126 6.0 9.5 3.5 1
+    Metal1 8 2.0 2.5 0.45 1 -
+    Metal2 10 2.0 2.6 0.5 1 1.0/5.0/0.42
+    Metal3 30 2.0 2.6 0.5 1 1.0/5.0/0.42
+    Metal4 50 2.0 2.6 0.5 1 -
+    Metal5 67 3.0 4.5 0.6 1 -
+    TopMetal1 126 6.0 9.5 3.5 1 -
 }
