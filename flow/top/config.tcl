@@ -163,6 +163,8 @@ set DRT_END_ITERATION 12
 set DRT_FIX_ROUNDS 1
 set DRT_FIX_ITERATION 12
 set DRT_FIX_HOLD_MARGIN 0.05
+# the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
+set DRT_FIX_ANTENNA_MARGIN 10
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

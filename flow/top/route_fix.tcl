@@ -117,9 +117,9 @@ proc marker_count {report} {
     return $count
 }
 
-# input pins that break an antenna rule on the detailed routes
+# input pins that break an antenna rule on the detailed routes, or come within the margin of it
 proc antenna_pins {file} {
-    check_antennas -report_file $file -report_violating_nets
+    check_antennas -report_file $file -verbose
     set handle [open $file]
     set lines [split [read $handle] \n]
     close $handle
@@ -130,7 +130,7 @@ proc antenna_pins {file} {
         if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
         if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
         if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative} $line -> required] && $ratio ne ""} {
-            if {$required > 0 && $ratio > $required && $pin ni $pins} {
+            if {$required > 0 && $ratio > $required * (1.0 - $::DRT_FIX_ANTENNA_MARGIN / 100.0) && $pin ni $pins} {
                 lappend pins $pin
             }
             set ratio ""
@@ -154,7 +154,7 @@ proc antenna_pins {file} {
 
 # The router's last markers crowd the spine's middle. Their nets lose their wires and are routed
 # again. Repair of antennas by the tool reroutes the whole die here, so each input pin that still
-# breaks a rule gets a diode beside it, and its net is routed again too.
+# breaks a rule, or comes within the margin of it, gets a diode beside it, and its net is routed again.
 set diode [[ord::get_db] findMaster $ANTENNA_CELL]
 set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set diodes 0
