@@ -127,3 +127,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 45 (router spacing 6, TopMetal1 fill 32, density 7); 10 router shorts
      - 29,936 / 614,670
+   * - R13 tile sign-off, frozen RTL, whole run with ``--record`` (record ``2026-12-25-frozen-rebuild.rst``)
+     - tile
+     - routed, filled GDS, views
+     - +0.858
+     - 0
+     - +0.023
+     - 0
+     - 1 (TopMetal2 density); electrical 2 pins
+     - 23,186 / 465,279
