@@ -158,13 +158,16 @@ set GRT_ANTENNA_MARGIN 30
 # while each pass took 10 to 20 minutes, so the router stops there and the fix stage reroutes the nets
 # of what is left.
 set DRT_END_ITERATION 12
+
+# fix stage on the routed database
 # A second round that reroutes the nets of the last markers raised 64 markers to 491 and ended at
-# about a hundred, so the fix stage routes once, with more passes.
-set DRT_FIX_ROUNDS 1
-set DRT_FIX_ITERATION 12
-set DRT_FIX_HOLD_MARGIN 0.05
+# about a hundred, so the fix stage routes once. Its passes hardly lower the markers that the router
+# left, while each pass over the spine's middle takes about 20 minutes, so it stops at the third.
+set FIX_ROUNDS 1
+set FIX_ITERATION 3
+set FIX_HOLD_MARGIN 0.05
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
-set DRT_FIX_ANTENNA_MARGIN 10
+set FIX_ANTENNA_MARGIN 10
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

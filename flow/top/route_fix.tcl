@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -hold -hold_margin $DRT_FIX_HOLD_MARGIN
+repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 foreach {inst master} $locked {
     if {[[$inst getMaster] getName] ne $master} {
@@ -130,7 +130,7 @@ proc antenna_pins {file} {
         if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
         if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
         if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative} $line -> required] && $ratio ne ""} {
-            if {$required > 0 && $ratio > $required * (1.0 - $::DRT_FIX_ANTENNA_MARGIN / 100.0) && $pin ni $pins} {
+            if {$required > 0 && $ratio > $required * (1.0 - $::FIX_ANTENNA_MARGIN / 100.0) && $pin ni $pins} {
                 lappend pins $pin
             }
             set ratio ""
@@ -159,8 +159,8 @@ set diode [[ord::get_db] findMaster $ANTENNA_CELL]
 set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set diodes 0
 set report $REPORTS/5_2_route_drc.rpt
-set route_options [list -droute_end_iter $DRT_FIX_ITERATION -verbose 1]
-for {set round 1} {$round <= $DRT_FIX_ROUNDS} {incr round} {
+set route_options [list -droute_end_iter $FIX_ITERATION -verbose 1]
+for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     set nets [marker_nets $report]
     set pins [antenna_pins $REPORTS/5_3_antenna_round_$round.txt]
     report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna pins" $round \
