@@ -162,9 +162,11 @@ set DRT_END_ITERATION 12
 # fix stage on the routed database
 # A second round that reroutes the nets of the last markers raised 64 markers to 491 and ended at
 # about a hundred, so the fix stage routes once. Its passes hardly lower the markers that the router
-# left, while each pass over the spine's middle takes about 20 minutes, so it stops at the third.
+# left, while each pass over the spine's middle takes 20 to 30 minutes, so it routes the repaired and
+# the antenna nets in one pass and leaves the markers' nets as the router left them.
 set FIX_ROUNDS 1
-set FIX_ITERATION 3
+set FIX_ITERATION 1
+set FIX_MARKER_NETS 0
 set FIX_HOLD_MARGIN 0.05
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10

@@ -152,7 +152,7 @@ proc antenna_pins {file} {
     return $iterms
 }
 
-# The router's last markers crowd the spine's middle. Their nets lose their wires and are routed
+# Where FIX_MARKER_NETS is set, the nets of the router's last markers lose their wires and are routed
 # again. Repair of antennas by the tool reroutes the whole die here, so each input pin that still
 # breaks a rule, or comes within the margin of it, gets a diode beside it, and its net is routed again.
 set diode [[ord::get_db] findMaster $ANTENNA_CELL]
@@ -161,7 +161,7 @@ set diodes 0
 set report $REPORTS/5_2_route_drc.rpt
 set route_options [list -droute_end_iter $FIX_ITERATION -verbose 1]
 for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
-    set nets [marker_nets $report]
+    set nets [expr {$FIX_MARKER_NETS ? [marker_nets $report] : {}}]
     set pins [antenna_pins $REPORTS/5_3_antenna_round_$round.txt]
     report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna pins" $round \
         [marker_count $report] [llength $nets] [llength $pins]]
