@@ -136,3 +136,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 1 (TopMetal2 density); electrical 2 pins
      - 23,186 / 465,279
+   * - R14 top, frozen RTL, route, fix stage and whole sign-off with ``--record`` (record ``2026-12-25-frozen-rebuild.rst``)
+     - top
+     - routed (411 markers), fix stage (1,793), filled and merged GDS
+     - -0.210
+     - -0.982
+     - +0.072
+     - 0
+     - 169 (router spacing and width); 294 router shorts
+     - 30,143 / 615,207
