@@ -51,12 +51,13 @@ TILE_SIGNOFF := $(TILE_BUILD)/signoff
 TILE_VALUE := tclsh flow/lib/value.tcl $(TILE_CONFIG)
 TILE_TIMED := CORNERS CLOCK_* SDC* KIT_RC DONT_USE FP_ROUTING_LAYERS PLACE_* CTS_* SPARE_CLOCK_PIN
 
-.PHONY: tile-spares tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-signoff
+.PHONY: tile-spares tile-cts tile-grt tile-route tile-fix tile-final tile-gds tile-views tile-signoff
 
 tile-spares: $(TILE_BUILD)/3_3_spares.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-grt: $(TILE_BUILD)/5_1_grt.odb
 tile-route: $(TILE_BUILD)/5_route.odb
+tile-fix: $(TILE_BUILD)/5_3_fix.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/tvd_tile.lef $(TILE_VIEWS)/tvd_tile_slow.lib $(TILE_VIEWS)/tvd_tile_typ.lib \
@@ -92,9 +93,18 @@ $(TILE_STAMPS)/5_route: $(TILE_BUILD)/5_1_grt.odb tile-inputs
 $(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/5_route
 	@$(TILE_ENV) $(TILE_STAGE) 5_2_route openroad -exit -no_init flow/tile/detail_route.tcl
 
-$(TILE_STAMPS)/6_final: $(TILE_BUILD)/5_route.odb tile-inputs
+# slew, capacitance and hold repaired on the extracted routes, then the touched nets and clock trunks routed again
+$(TILE_STAMPS)/5_3_fix: $(TILE_BUILD)/5_route.odb tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) GRT_ANTENNA_DIODE DRT_END_ITERATION RCX_* ECO_*" \
+	    -files "flow/tile/route_extract.tcl flow/tile/route_fix.tcl flow/lib/eco.tcl flow/lib/open.tcl $(TILE_BUILD)/5_route.odb" -filevars SDC
+
+$(TILE_BUILD)/5_3_fix.odb: $(TILE_STAMPS)/5_3_fix
+	@$(TILE_ENV) $(TILE_STAGE) 5_3_extract openroad -exit -no_init flow/tile/route_extract.tcl
+	@$(TILE_ENV) $(TILE_STAGE) 5_3_fix openroad -exit -no_init flow/tile/route_fix.tcl
+
+$(TILE_STAMPS)/6_final: $(TILE_BUILD)/5_3_fix.odb tile-inputs
 	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) FILL_* RCX_* FINAL_*" \
-	    -files "flow/tile/final.tcl flow/lib/clock.tcl flow/lib/open.tcl $(TILE_BUILD)/5_route.odb" -filevars SDC
+	    -files "flow/tile/final.tcl flow/lib/clock.tcl flow/lib/open.tcl $(TILE_BUILD)/5_3_fix.odb" -filevars SDC
 
 $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/6_final
 	@$(TILE_ENV) $(TILE_STAGE) 6_final openroad -exit -no_init flow/tile/final.tcl

@@ -126,7 +126,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 # the router's last markers and antenna nets routed again on the routed database
 $(TOP_STAMPS)/5_3_fix: $(TOP_BUILD)/5_2_route.odb top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl $(TOP_TIMED_FILES) \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl $(TOP_TIMED_FILES) \
 	    $(TOP_BUILD)/5_2_route.odb"
 
 $(TOP_BUILD)/5_3_fix.odb: $(TOP_STAMPS)/5_3_fix | $(TOP_LOGS) $(TOP_REPORTS)

@@ -139,6 +139,12 @@ set DECAP_SUPPLY 1.08
 set DRT_END_ITERATION 64
 set DRT_ANTENNA_ROUNDS 3
 
+# repair on the extracted routes
+# the touched nets are routed again after the repair, so slew and capacitance keep a margin
+set ECO_SLEW_MARGIN 10
+set ECO_CAP_MARGIN 10
+set ECO_HOLD_MARGIN 0.05
+
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. lib open.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
 set ::clock_tree_built 1
-open_stage 5_route.odb
+open_stage 5_3_fix.odb
 
 # fill cells: plain ones only, since the kit's decap cells beside routed wires can break M1.b
 filler_placement $FILL_CELLS

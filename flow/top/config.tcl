@@ -64,9 +64,11 @@ set SCAN_NOT_LAST {*.stage1_q*}
 set SCAN_BAND_ROWS 4
 
 # spare cells
-# two lines of 13 groups put every spine cell within 140 um of a group centre
-set SPARE_GROUPS_X 13
-set SPARE_GROUPS_Y 2
+# Two lines of 13 groups left a cell 152.7 um from the nearest group centre (R14), since a 250 um pitch
+# and two lines over the 329 um high spine reach 149.6 um on paper. Three lines of 14 groups reach
+# 128.5 um on paper.
+set SPARE_GROUPS_X 14
+set SPARE_GROUPS_Y 3
 set SPARE_CELLS {
     sg13g2_sdfrbp_1 1
     sg13g2_inv_2 2
@@ -149,7 +151,9 @@ set ROUTE_CLOCK_LAYERS Metal2-Metal5
 set ANTENNA_CELL sg13g2_antennanp
 set DECAP_CELLS {sg13g2_decap_8 sg13g2_decap_4}
 set DECAP_SHARE 5.0
-set GRT_ADJUSTMENTS {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# A Metal2 adjustment of 0.5 left 318 router markers at the tenth pass against 571 with 0.3 (trial on R14's
+# placement), while 0.65 on Metal2 and 0.5 on Metal3 kept global route from converging.
+set GRT_ADJUSTMENTS {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set GRT_CHANNEL_SLACK 20.0
 set GRT_SETUP_MARGIN 0.0
 set GRT_HOLD_MARGIN 0.05
@@ -168,6 +172,9 @@ set FIX_ROUNDS 1
 set FIX_ITERATION 1
 set FIX_MARKER_NETS 0
 set FIX_HOLD_MARGIN 0.05
+# margins, in percent, under which a driver is sized up on the extracted wires
+set FIX_SLEW_MARGIN 5
+set FIX_CAP_MARGIN 5
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10
 

@@ -23,11 +23,13 @@ foreach iterm $tile_pins {
     $iterm disconnect
 }
 
-# top trees for clk and tck, fanout 8 at every level as the kit's Liberty demands
+# Top trees for clk and tck, fanout 8 at every level as the kit's Liberty demands. The tool's default
+# double-width rule on root nets put 296 of R14's 411 router markers on the gated clocks' roots at the
+# die's centre, and the clock plan asks that rule of the tile's trunks only, so the top's nets take none.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
     -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-    -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -dont_use_dummy_load
+    -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # The roots of the gated trees kept 16 loads (R12), so a clock net over the limit is split into groups
 # of neighbouring loads, each behind a buffer of its own.

@@ -1,5 +1,6 @@
 source flow/top/open.tcl
 source flow/top/parasitics.tcl
+source flow/lib/eco.tcl
 set ::clock_tree_built 1
 open_top 5_2_route.odb
 set block [ord::get_db_block]
@@ -15,30 +16,6 @@ proc report_line {file text} {
     set handle [open $file a]
     puts $handle $text
     close $handle
-}
-
-proc slack_line {label} {
-    set line $label
-    foreach corner $::CORNERS {
-        append line [format ", %s setup %.3f hold %.3f ns" $corner [sta::worst_slack -max -corner $corner] \
-            [sta::worst_slack -min -corner $corner]]
-    }
-    return $line
-}
-
-# every net's pins with their places, to find the nets that a repair touched
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        set places {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend places [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-                {*}[$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $places]
-    }
-    return $pins
 }
 
 # Slew, capacitance, hold and setup repair on the extracted routes. Placed cells are locked, so that
@@ -57,6 +34,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
+# three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
+size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
 repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
 foreach {inst master} $locked {

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] .. lib open.tcl]
+source [file join [file dirname [info script]] .. lib eco.tcl]
+set ::clock_tree_built 1
+open_stage 5_route.odb
+set_dont_use [get_lib_cells $DONT_USE]
+set_routing_layers -signal [join $FP_ROUTING_LAYERS -] -clock [join $CTS_LAYERS -]
+set block [ord::get_db_block]
+
+# the routes' parasitics, extracted in a session of their own
+foreach corner $CORNERS {
+    read_spef -corner $corner $out/5_route_$corner.spef
+}
+
+proc fix_line {text} {
+    puts $text
+    report_line $::reports/5_3_fix.txt $text
+}
+
+proc rule_violators {} {
+    tee -append -file $::reports/5_3_fix.txt "report_check_types -max_slew -max_capacitance -max_fanout -violators"
+}
+
+file delete $reports/5_3_fix.txt
+fix_line [slack_line "routed"]
+rule_violators
+set before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+# Nets that carry an antenna diode are left alone, since the repair counts the diodes as fanout and
+# would split them off the wires that they protect.
+set diode_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $GRT_ANTENNA_DIODE} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend diode_nets [get_nets [$net getName]]
+            }
+        }
+    }
+}
+set diode_nets [lsort -unique $diode_nets]
+if {[llength $diode_nets]} {
+    set_dont_touch $diode_nets
+}
+
+# Placed cells are locked, so that the legalizer moves only new and resized cells. Slew and capacitance
+# are repaired with the scan controls released, so that the limits hold in every mode.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst [[$inst getMaster] getName]
+    }
+}
+global_route -start_incremental
+set held {}
+foreach port $PLACE_CASE_PORTS {
+    lappend held $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+}
+unset_case_analysis [get_ports $PLACE_CASE_PORTS]
+repair_design -slew_margin $ECO_SLEW_MARGIN -cap_margin $ECO_CAP_MARGIN
+
+# the extracted wires were slower than the repair's estimate at the SRAMs' write enables (R13)
+size_tight_drivers $ECO_SLEW_MARGIN $ECO_CAP_MARGIN fix_line
+foreach {port value} $held {
+    if {$value in {0 1}} {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+if {[llength $diode_nets]} {
+    unset_dont_touch $diode_nets
+}
+
+# legalize
+set resized 0
+foreach {inst master} $locked {
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+detailed_placement
+foreach {inst master} $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires. The wide clock trunks lose theirs too and are routed
+# afresh, because the router, started on their stored wires, leaves many of them open without a marker.
+set touched 0
+set trunks 0
+dict for {name places} [net_pins] {
+    set net [$block findNet $name]
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        incr trunks
+    } else {
+        incr touched
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+global_connect
+fix_line [format "%d cells added, %d resized, %d nets touched by the repair, %d clock trunks" \
+    [expr {[llength [$block getInsts]] - $cells_before}] $resized $touched $trunks]
+fix_line [slack_line "repaired, with the old parasitics on untouched nets"]
+rule_violators
+
+# route them again
+detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $DRT_END_ITERATION -verbose 1
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+set handle [open $reports/5_3_fix_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+check_antennas -report_file $reports/antenna_fix.txt -report_violating_nets
+set antennas [check_antennas]
+fix_line "router markers $markers, antenna nets $antennas"
+if {$markers || $antennas} {
+    error "the routes of the repaired nets break $markers router and $antennas antenna rules"
+}
+save_stage 5_3_fix.odb
