@@ -164,12 +164,13 @@ set GRT_ANTENNA_MARGIN 30
 set DRT_END_ITERATION 12
 
 # fix stage on the routed database
-# A second round that reroutes the nets of the last markers raised 64 markers to 491 and ended at
-# about a hundred, so the fix stage routes once. Its passes hardly lower the markers that the router
-# left, while each pass over the spine's middle takes 20 to 30 minutes, so it routes the repaired and
-# the antenna nets in one pass and leaves the markers' nets as the router left them.
-set FIX_ROUNDS 1
-set FIX_ITERATION 1
+# The repaired and the antenna nets are routed again with passes enough to clear what the router left,
+# since one pass over 361 repaired nets raised 411 markers to 1,793 (R14). Without the non-default rule
+# on the clock roots the router's passes over the die's middle take about 2 minutes, not 20 to 40. A
+# second round gives a diode to each input pin that the new routes bring within the antenna margin, since
+# R14's hold buffers on s_axis_tdata were routed after the last antenna check.
+set FIX_ROUNDS 2
+set FIX_ITERATION 20
 set FIX_MARKER_NETS 0
 set FIX_HOLD_MARGIN 0.05
 # margins, in percent, under which a driver is sized up on the extracted wires
