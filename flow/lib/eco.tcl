@@ -1,6 +1,19 @@
 # Procedures of the post-route fix stages of both levels, run on the routed database with the extracted
 # parasitics read.
 
+# Placed cells are locked, so that the legalizer moves only new and resized cells; returns each locked
+# instance and its master, to release them after legalization.
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst [[$inst getMaster] getName]
+        }
+    }
+    return $locked
+}
+
 # worst setup and hold slack at every corner, after a label
 proc slack_line {label} {
     set line $label

@@ -46,13 +46,7 @@ if {[llength $diode_nets]} {
 
 # Placed cells are locked, so that the legalizer moves only new and resized cells. Slew and capacitance
 # are repaired with the scan controls released, so that the limits hold in every mode.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst [[$inst getMaster] getName]
-    }
-}
+set locked [lock_placed]
 global_route -start_incremental
 set held {}
 foreach port $PLACE_CASE_PORTS {

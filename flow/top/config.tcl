@@ -120,6 +120,8 @@ set PLACE_SETUP_MARGIN 0.05
 set PLACE_HOLD_MARGIN 0.02
 set PLACE_SIGNAL_LAYER Metal3
 set PLACE_CLOCK_LAYER Metal5
+# wire capacitance of the estimates at each corner against the kit's nominal, as RCX_CAPACITANCE_SCALE
+set PLACE_CAPACITANCE_SCALE {slow 1.12 typ 1.0 fast 0.88}
 set PLACE_IMAGE_WIDTH 480
 
 # clock tree
@@ -155,27 +157,33 @@ set DECAP_SHARE 5.0
 # placement), while 0.65 on Metal2 and 0.5 on Metal3 kept global route from converging.
 set GRT_ADJUSTMENTS {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set GRT_CHANNEL_SLACK 20.0
-set GRT_SETUP_MARGIN 0.0
+# the extracted routes came out 1.87 ns slower than the global route's estimate in the weight unit (R16),
+# so the repair after global route keeps a margin
+set GRT_SETUP_MARGIN 0.2
 set GRT_HOLD_MARGIN 0.05
 set GRT_ANTENNA_MARGIN 30
-# Past the twelfth pass the spine lost no more markers (62 left at the twelfth and at the twentieth),
-# while each pass took 10 to 20 minutes, so the router stops there and the fix stage reroutes the nets
-# of what is left.
+# Without the non-default rule on the clock roots the router reached 0 markers at its ninth pass (R16)
+# and at its twelfth (R17), at about 2 minutes a pass; the fix stage routes again whatever is left.
 set DRT_END_ITERATION 12
 
 # fix stage on the routed database
 # The repaired and the antenna nets are routed again with passes enough to clear what the router left,
 # since one pass over 361 repaired nets raised 411 markers to 1,793 (R14). Without the non-default rule
 # on the clock roots the router's passes over the die's middle take about 2 minutes, not 20 to 40. A
-# second round gives a diode to each input pin that the new routes bring within the antenna margin, since
-# R14's hold buffers on s_axis_tdata were routed after the last antenna check.
-set FIX_ROUNDS 2
+# second and a third round give a diode to each input pin that the new routes bring within the antenna
+# margin, and route again the nets of any marker left, since R14's and R16's hold buffers on s_axis_tdata
+# were routed after the last antenna check, and R16's one short stayed through 17 passes.
+set FIX_ROUNDS 3
 set FIX_ITERATION 20
-set FIX_MARKER_NETS 0
-set FIX_HOLD_MARGIN 0.05
-# margins, in percent, under which a driver is sized up on the extracted wires
-set FIX_SLEW_MARGIN 5
-set FIX_CAP_MARGIN 5
+set FIX_MARKER_NETS 1
+# the new routes took 0.064 ns of R16's 0.05 ns hold margin at an input register
+set FIX_HOLD_MARGIN 0.1
+# the repaired nets' new routes cost R14 0.215 ns against the repair's estimate
+set FIX_SETUP_MARGIN 0.15
+# Margins, in percent, under which a driver is sized up on the extracted wires. With 5% the new routes
+# took three pins 1.2% past their slew limit (R16).
+set FIX_SLEW_MARGIN 10
+set FIX_CAP_MARGIN 10
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10
 

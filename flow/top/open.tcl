@@ -13,12 +13,31 @@ proc open_top {database} {
         set ::env(SIGNOFF_MODE) $::SDC_MODE
     }
     read_sdc $::SDC
-    source $::KIT_RC
-    set_wire_rc -signal -layer $::PLACE_SIGNAL_LAYER
-    set_wire_rc -clock -layer $::PLACE_CLOCK_LAYER
+    corner_wire_rc
     set_dont_use $::DONT_USE
     set_routing_layers -signal $::ROUTE_SIGNAL_LAYERS -clock $::ROUTE_CLOCK_LAYERS
     set_placement_padding -global -left $::PLACE_PADDING -right $::PLACE_PADDING
+}
+
+# The kit's wire RC, with each corner's capacitance scaled as the extraction scales it, since estimates at
+# the nominal value left the slow corner's weight unit 1.87 ns short once extracted (R16's routes).
+proc corner_wire_rc {} {
+    source $::KIT_RC
+    set handle [open $::KIT_RC]
+    set text [read $handle]
+    close $handle
+    set layers [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text]
+    if {![llength $layers]} {
+        error "$::KIT_RC: no layer RC read"
+    }
+    foreach corner $::CORNERS {
+        set scale [dict get $::PLACE_CAPACITANCE_SCALE $corner]
+        foreach {line layer resistance capacitance} $layers {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -layer $::PLACE_SIGNAL_LAYER
+        set_wire_rc -corner $corner -clock -layer $::PLACE_CLOCK_LAYER
+    }
 }
 
 proc save_top {database} {

@@ -25,19 +25,13 @@ set report_file $REPORTS/5_3_fix.txt
 file delete $report_file
 report_line $report_file [slack_line "routed"]
 set before [net_pins]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst [[$inst getMaster] getName]
-    }
-}
+set locked [lock_placed]
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
 size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
 repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -sequence "sizeup,swap,buffer"
 foreach {inst master} $locked {
     if {[[$inst getMaster] getName] ne $master} {
         $inst setPlacementStatus PLACED
@@ -145,13 +139,7 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna pins" $round \
         [marker_count $report] [llength $nets] [llength $pins]]
     if {!$touched && ![llength $nets] && ![llength $pins]} break
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_placed]
     global_route -start_incremental
     foreach iterm $pins {
         set inst [odb::dbInst_create $block $diode antenna_fix_$diodes]
@@ -164,7 +152,7 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     if {[llength $pins]} {
         detailed_placement
     }
-    foreach inst $locked {
+    foreach {inst master} $locked {
         $inst setPlacementStatus PLACED
     }
     foreach net [lsort -unique $nets] {
