@@ -34,7 +34,7 @@ define top_reports
 	    $(call top_openroad,$(1)_report_shift_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_fast.log 2>&1
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-final top-gds top-signoff top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-eco top-final top-gds top-signoff top-inputs
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -43,6 +43,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-fix: $(TOP_BUILD)/5_3_fix.odb
+top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -126,18 +127,30 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 # the router's last markers and antenna nets routed again on the routed database
 $(TOP_STAMPS)/5_3_fix: $(TOP_BUILD)/5_2_route.odb top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl $(TOP_TIMED_FILES) \
-	    $(TOP_BUILD)/5_2_route.odb"
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
 
 $(TOP_BUILD)/5_3_fix.odb: $(TOP_STAMPS)/5_3_fix | $(TOP_LOGS) $(TOP_REPORTS)
-	$(call top_openroad,5_3_extract) flow/top/route_extract.tcl > $(TOP_LOGS)/5_3_extract.log 2>&1
-	$(call top_openroad,5_3_fix) flow/top/route_fix.tcl > $(TOP_LOGS)/5_3_fix.log 2>&1
+	FIX_FROM=5_2_route FIX_TO=5_3_fix $(call top_openroad,5_3_extract) flow/top/route_extract.tcl \
+	    > $(TOP_LOGS)/5_3_extract.log 2>&1
+	FIX_FROM=5_2_route FIX_TO=5_3_fix $(call top_openroad,5_3_fix) flow/top/route_fix.tcl > $(TOP_LOGS)/5_3_fix.log 2>&1
+
+# a second pass of the same repair on the fix stage's routes, for what their extraction still shows
+$(TOP_STAMPS)/5_4_eco: $(TOP_BUILD)/5_3_fix.odb top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_3_fix.odb"
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_STAMPS)/5_4_eco | $(TOP_LOGS) $(TOP_REPORTS)
+	FIX_FROM=5_3_fix FIX_TO=5_4_eco $(call top_openroad,5_4_extract) flow/top/route_extract.tcl \
+	    > $(TOP_LOGS)/5_4_extract.log 2>&1
+	FIX_FROM=5_3_fix FIX_TO=5_4_eco $(call top_openroad,5_4_eco) flow/top/route_fix.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_3_fix.odb top-inputs
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_4_eco.odb top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
 	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_3_fix.odb"
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_4_eco.odb"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1

@@ -145,3 +145,30 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 169 (router spacing and width); 294 router shorts
      - 30,143 / 615,207
+   * - R15 tile, fix stage on the extracted routes, whole sign-off with ``--record`` (record ``2026-12-26-clean-routes.rst``)
+     - tile
+     - routed, fix stage, filled GDS, views
+     - +0.858
+     - 0
+     - +0.041
+     - 0
+     - 1 (TopMetal2 density)
+     - 23,192 / 465,388
+   * - R16 top, no non-default rule on the tree's roots, Metal2 adjustment 0.5; sign-off stopped after its timing checks (record ``2026-12-26-clean-routes.rst``)
+     - top
+     - routed (0 markers at pass 9), fix stage (2 markers, 2 antenna nets), filled and merged GDS
+     - +0 (sign-off passes setup; flow report -0.12)
+     - 
+     - -0.01 (flow report; sign-off passes)
+     - 0
+     - not run
+     - 
+   * - R17 top, corner-scaled wire estimates, fix stage in three rounds; sign-off's timing, routing, antenna, electrical and clock checks only (record ``2026-12-26-clean-routes.rst``)
+     - top
+     - routed (0 markers at pass 12), fix stage (0 markers, 0 antenna nets), filled and merged GDS
+     - -0.173
+     - -0.173
+     - +0.08 (flow report; sign-off passes)
+     - 0
+     - not run
+     - 

@@ -184,6 +184,9 @@ set FIX_SETUP_MARGIN 0.15
 # took three pins 1.2% past their slew limit (R16).
 set FIX_SLEW_MARGIN 10
 set FIX_CAP_MARGIN 10
+# a register clock pin farther than this (um) from its net's driver gets a buffer beside it
+set FIX_CLOCK_REACH 300.0
+set FIX_CLOCK_BUFFER sg13g2_buf_8
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10
 

@@ -1,7 +1,7 @@
 source flow/top/open.tcl
 source flow/top/parasitics.tcl
 set ::clock_tree_built 1
-open_top 5_3_fix.odb
+open_top 5_4_eco.odb
 set block [ord::get_db_block]
 
 # plain fill in every gap left after decap, then the supplies of all new cells

@@ -1,14 +1,18 @@
 source flow/top/open.tcl
 source flow/top/parasitics.tcl
 source flow/lib/eco.tcl
+source flow/lib/clock.tcl
 set ::clock_tree_built 1
-open_top 5_2_route.odb
+# the pass's routed database and its result, 5_2_route to 5_3_fix unless the environment names others
+set from [expr {[info exists ::env(FIX_FROM)] ? $::env(FIX_FROM) : "5_2_route"}]
+set to [expr {[info exists ::env(FIX_TO)] ? $::env(FIX_TO) : "5_3_fix"}]
+open_top $from.odb
 set block [ord::get_db_block]
 
 # the routes' parasitics, extracted in a session of their own
 rename_instance_nets
 foreach corner $CORNERS {
-    read_spef -corner $corner $BUILD_DIR/5_2_route_$corner.spef
+    read_spef -corner $corner $BUILD_DIR/${from}_$corner.spef
 }
 
 proc report_line {file text} {
@@ -21,12 +25,43 @@ proc report_line {file text} {
 # Slew, capacitance, hold and setup repair on the extracted routes. Placed cells are locked, so that
 # the legalizer moves only new and resized cells, and the nets whose pins changed lose their wires and
 # are routed again. Setup repair neither removes buffers (that move crashed on these routes) nor clones.
-set report_file $REPORTS/5_3_fix.txt
+set report_file $REPORTS/$to.txt
 file delete $report_file
 report_line $report_file [slack_line "routed"]
 set before [net_pins]
 set locked [lock_placed]
 global_route -start_incremental
+
+# A register that the tree builder hung on a net far from the net's driver gets a buffer beside it, since
+# one such clock pin, 1,000 um from its driver, read 236.8 ps of slew at the typical corner (R17).
+set far 0
+# The tiles' clock pins stand apart, since their trunk is built to the tiles' budget.
+set sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend sinks [get_full_name $pin]
+    }
+}
+foreach net [sta::find_all_clk_nets] {
+    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        if {[get_full_name $pin] ni $sinks} continue
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set reach [expr {hypot($x - $dx, $y - $dy) / [$block getDbUnitsPerMicron]}]
+        if {$reach > $FIX_CLOCK_REACH} {
+            lappend loads $pin $reach
+        }
+    }
+    foreach {pin reach} $loads {
+        buffer_loads [list $pin] $FIX_CLOCK_BUFFER ${to}_clock_$far
+        report_line $report_file [format "%s buffered, %.1f um from the driver of %s" [get_full_name $pin] $reach [$net getName]]
+        incr far
+    }
+}
+
 repair_design -slew_margin 0 -cap_margin 0
 # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
 size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
@@ -131,18 +166,18 @@ proc antenna_pins {file} {
 set diode [[ord::get_db] findMaster $ANTENNA_CELL]
 set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set diodes 0
-set report $REPORTS/5_2_route_drc.rpt
+set report $REPORTS/${from}_drc.rpt
 set route_options [list -droute_end_iter $FIX_ITERATION -verbose 1]
 for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     set nets [expr {$FIX_MARKER_NETS ? [marker_nets $report] : {}}]
-    set pins [antenna_pins $REPORTS/5_3_antenna_round_$round.txt]
+    set pins [antenna_pins $REPORTS/${to}_antenna_round_$round.txt]
     report_line $report_file [format "round %d: %d markers on %d signal nets, %d antenna pins" $round \
         [marker_count $report] [llength $nets] [llength $pins]]
     if {!$touched && ![llength $nets] && ![llength $pins]} break
     set locked [lock_placed]
     global_route -start_incremental
     foreach iterm $pins {
-        set inst [odb::dbInst_create $block $diode antenna_fix_$diodes]
+        set inst [odb::dbInst_create $block $diode ${to}_antenna_$diodes]
         $inst setLocation {*}[[$iterm getInst] getLocation]
         $inst setPlacementStatus PLACED
         [$inst findITerm $diode_pin] connect [$iterm getNet]
@@ -163,15 +198,16 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     }
     global_route -end_incremental
     global_connect
-    set report $REPORTS/5_3_fix_drc_$round.rpt
+    set report $REPORTS/${to}_drc_$round.rpt
     detailed_route -output_drc $report {*}$route_options
     set touched 0
 }
 
-check_antennas -report_file $REPORTS/5_3_antennas.txt -report_violating_nets
+check_antennas -report_file $REPORTS/${to}_antennas.txt -report_violating_nets
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
 report_line $report_file [format "router markers %d, antenna nets %d, %d diodes added" [marker_count $report] \
     [check_antennas] $diodes]
-save_top 5_3_fix.odb
+file copy -force $report $REPORTS/${to}_drc.rpt
+save_top $to.odb
