@@ -4,6 +4,14 @@ set ::clock_tree_built 1
 open_top 5_4_eco.odb
 set block [ord::get_db_block]
 
+# The fix stages name their cells and nets after the stage (5_3_fix_antenna_0), and no Verilog identifier
+# may begin with a digit, so each such name takes a prefix before any netlist is written (R18).
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[string is digit [string index [$object getName] 0]]} {
+        $object rename "eco_[$object getName]"
+    }
+}
+
 # plain fill in every gap left after decap, then the supplies of all new cells
 set_placement_padding -global -left 0 -right 0
 filler_placement $FILL_CELLS
