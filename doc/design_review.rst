@@ -81,7 +81,7 @@ run yet" wait for the final layouts.
      - ``halo_x_`` moves to the spine edge at the inner corner. The channel
        edges carry 38 nets in each half.
      - ``flow/check_floorplan.py`` (pin sides). ``flow/top/channel.py``
-       after the top's global route of runs R11, R12 and R14 (no overflow)
+       after the top's global route of runs R11, R12, R14 and R16 to R18 (no overflow)
    * - DR-8. The clock split left less margin than the derate.
      - 1.9 ns at the top and 3.0 ns in the tile give 4.9 ns, 5.145 ns with
        the 5% late derate, over the 5.1 ns cap.

@@ -98,4 +98,109 @@ diodes; its routes read -0.325 ns of setup and +0.059 ns of hold. The second
 pass repaired 68 nets, routed them with no marker left, and added one diode.
 The flow's own report on the final extraction: setup +0.06 ns, hold +0.10 ns.
 
-RESULTS_PLACEHOLDER
+The final stage now prefixes cell and net names that begin with a digit
+(``5_3_fix_antenna_0`` became ``eco_5_3_fix_antenna_0``): the first R18
+netlist carried them bare, and the project's netlist readers stopped on them.
+The final stage and the GDS were made again, and the whole sign-off and the
+own checks below ran on that result.
+
+R18: whole sign-off with ``--record``
+-------------------------------------
+
+Fourteen cores, eleven checks at a time, about 45 minutes::
+
+    OPEN  lvs          10 of 11 items passed
+        fail inside/tvd_tile: in the schematic, Xu_mem_f.u_macro/XRAM<1>/... /R5
+        is an ideal element or a directive, which no layout can match; ...
+    OPEN  clocks       21 of 24 items passed
+        fail slew/func/typ_1p20V_25C: 172.59 ps (at most 150),
+        u_weight.g_lane[1].low_4[5]/CLK; 1 of 4606 pins over   (shift and tap the same)
+    figures: ... setup_slack_ns=0.16063 hold_slack_ns=0.11758 power_mw=8.6559 ...
+    SIGNOFF OPEN tvd_top (not signed off): 27 passed; open: lvs, clocks
+
+Both open items are in ``signoff/pending``. Every other check passed: DRC
+(0 markers on the filled, merged GDS), routing, antenna, slack (setup
++0.161 ns, hold +0.118 ns; shift setup +0.643 ns), electrical, IR
+(0.129%), power (8.66 mW), gate simulation, equivalence, crossings, bench,
+coverage and mutants among them. The clock pin that is over sits on the net
+whose register the fix stage buffered 1,008 um away: the buffer stands
+beside that register, so the long wire still hangs on the ``sg13g2_buf_16``
+and slows the near pins. The cure belongs in the clock tree stage, so that
+no register is hung that far from its driver; it needs a new build of the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R14
+     - R18
+   * - router markers (last pass), fix stage
+     - 411, 1,793
+     - 0, 0
+   * - setup WNS, slow, sign-off
+     - -0.210 ns
+     - +0.161 ns
+   * - hold WNS, fast, sign-off
+     - +0.072 ns
+     - +0.118 ns
+   * - DRC markers
+     - 169
+     - 0
+   * - LVS
+     - 115 shorts, tile interior not compared
+     - pass outside the tile, tile interior not compared
+   * - antenna nets
+     - 8
+     - 0
+   * - clock pins over 150 ps at the typical corner
+     - 2 (254.6 ps)
+     - 1 (172.6 ps)
+   * - IR drop, power
+     - 0.152%, 8.57 mW
+     - 0.129%, 8.66 mW
+   * - placed cells, cell area
+     - 30,143, 615,207 um2
+     - 31,442, 635,289 um2
+
+Own checks on R15 and R18
+-------------------------
+
+Run with ``make`` on four cores after the sign-off runs, on their netlists and
+extracted parasitics:
+
+* pass: scan shift of the tile (3,549 flops on 4 chains) and of the top (all
+  20 chains), scan capture, the four-state simulation, MBIST on the final
+  netlists, layout targets (top spare reach 114.6 um to the nearest spare
+  cell, decap 5.29%, channel 20.16 um with no cells), TopMetal2 spacing, the
+  stricter antenna deck at both levels (0 markers);
+* flat timing over both levels, pass::
+
+    mode   corner  setup WNS   setup TNS   hold WNS   hold TNS unannotated
+    func   slow        0.060       0.000      0.191      0.000           0
+    func   fast        3.140       0.000      0.017      0.000           0
+    shift  slow        0.460       0.000      0.191      0.000           0
+    shift  fast        3.111       0.000      0.017      0.000           0
+    tap    slow        0.060       0.000      0.191      0.000           0
+    tap    fast        3.140       0.000      0.017      0.000           0
+
+* clock tree, fail on the tile's own spread only: insertion 3.399 ns and skew
+  0.607 ns over both levels (limits 5.1 ns and 0.7 ns), tile part 1.941 ns,
+  top part 1.050 to 1.071 ns matched within 0.021 ns, the SRAM capture rule
+  +0.030 ns (0 of 768 registers earlier); each tile's own spread 0.323 ns
+  against 0.3 ns (in ``signoff/pending``).
+
+The layout-target, TopMetal2-spacing and stricter-antenna checks of the top
+ran twice: on the first R18 final and again on the one with the renamed
+cells, both times passing.
+
+Open, and next
+--------------
+
+* the clock pin above (the clock tree stage, a new top build);
+* the tile's own clock spread, 0.323 ns against 0.3 ns: the 0.14 ns macro
+  lead that keeps every SRAM capture register after its SRAM is part of the
+  spread; a change there moves the tile's views and needs a new build of
+  both levels;
+* the tile's TopMetal2 density and the comparison inside the tile, as
+  before (see ``signoff/pending``).

@@ -172,3 +172,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - not run
      - 
+   * - R18 top, far clock pins buffered, second repair pass ``5_4_eco``; whole sign-off with ``--record`` (record ``2026-12-26-clean-routes.rst``)
+     - top
+     - routed (0 markers), two repair passes (0 markers, 0 antenna nets), filled and merged GDS
+     - +0.161
+     - 0
+     - +0.118
+     - 0
+     - 0; 1 clock pin at 172.6 ps (typical)
+     - 31,442 / 635,289
