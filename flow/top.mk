@@ -124,27 +124,24 @@ $(TOP_STAMPS)/5_2_route: $(TOP_BUILD)/5_1_grt.odb top-inputs
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,5_2_route) flow/top/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
 
-# the router's last markers and antenna nets routed again on the routed database
-$(TOP_STAMPS)/5_3_fix: $(TOP_BUILD)/5_2_route.odb top-inputs
-	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
+# A repair pass on a routed database's extraction: slew, capacitance, hold and setup repaired, far clock
+# pins buffered, antenna pins given diodes, and the touched nets routed again (flow/top/route_fix.tcl).
+# Arguments: the routed database, the pass's result, and the prefix of its extraction's log.
+define top_repair_pass
+$$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb top-inputs
+	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
 	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_2_route.odb"
+	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
 
-$(TOP_BUILD)/5_3_fix.odb: $(TOP_STAMPS)/5_3_fix | $(TOP_LOGS) $(TOP_REPORTS)
-	FIX_FROM=5_2_route FIX_TO=5_3_fix $(call top_openroad,5_3_extract) flow/top/route_extract.tcl \
-	    > $(TOP_LOGS)/5_3_extract.log 2>&1
-	FIX_FROM=5_2_route FIX_TO=5_3_fix $(call top_openroad,5_3_fix) flow/top/route_fix.tcl > $(TOP_LOGS)/5_3_fix.log 2>&1
+$$(TOP_BUILD)/$(2).odb: $$(TOP_STAMPS)/$(2) | $$(TOP_LOGS) $$(TOP_REPORTS)
+	FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(3)_extract) flow/top/route_extract.tcl > $$(TOP_LOGS)/$(3)_extract.log 2>&1
+	FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(2)) flow/top/route_fix.tcl > $$(TOP_LOGS)/$(2).log 2>&1
+endef
 
-# a second pass of the same repair on the fix stage's routes, for what their extraction still shows
-$(TOP_STAMPS)/5_4_eco: $(TOP_BUILD)/5_3_fix.odb top-inputs
-	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_3_fix.odb"
-
-$(TOP_BUILD)/5_4_eco.odb: $(TOP_STAMPS)/5_4_eco | $(TOP_LOGS) $(TOP_REPORTS)
-	FIX_FROM=5_3_fix FIX_TO=5_4_eco $(call top_openroad,5_4_extract) flow/top/route_extract.tcl \
-	    > $(TOP_LOGS)/5_4_extract.log 2>&1
-	FIX_FROM=5_3_fix FIX_TO=5_4_eco $(call top_openroad,5_4_eco) flow/top/route_fix.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1
+# the first pass on the detailed routes, and a second on the first pass's routes for what their
+# extraction still shows
+$(eval $(call top_repair_pass,5_2_route,5_3_fix,5_3))
+$(eval $(call top_repair_pass,5_3_fix,5_4_eco,5_4))
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
 $(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_4_eco.odb top-inputs
