@@ -157,9 +157,9 @@ the clock tree use ideal clocks and estimated parasitics.
    * - R16 top, no non-default rule on the tree's roots, Metal2 adjustment 0.5; sign-off stopped after its timing checks (record ``2026-12-26-clean-routes.rst``)
      - top
      - routed (0 markers at pass 9), fix stage (2 markers, 2 antenna nets), filled and merged GDS
-     - +0 (sign-off passes setup; flow report -0.12)
+     - passes in sign-off (flow report -0.12)
      - 
-     - -0.01 (flow report; sign-off passes)
+     - passes in sign-off (flow report -0.01)
      - 0
      - not run
      - 
@@ -168,7 +168,7 @@ the clock tree use ideal clocks and estimated parasitics.
      - routed (0 markers at pass 12), fix stage (0 markers, 0 antenna nets), filled and merged GDS
      - -0.173
      - -0.173
-     - +0.08 (flow report; sign-off passes)
+     - passes in sign-off (flow report +0.08)
      - 0
      - not run
      - 
