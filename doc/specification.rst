@@ -640,7 +640,11 @@ Die and tiles
 -------------
 
 The die is 3,461.76 um square. The four tiles sit 2 x 2 with their inner
-edges toward the center:
+edges toward the center. The outline has ceilings of 12,250,000 um2 for the
+top (3,500 um square) and 2,480,000 um2 for the tile. They leave room for
+feed bars a few microns wider, the one lever left on the top's drop with the
+taps fixed, and for about three more tile rows, and they are not sizes to
+grow into.
 
 =============  ===========  ===========  ======================
 tile           orientation  inner edges  lower-left corner (um)
@@ -945,15 +949,25 @@ The closest such pair is 17.8 um apart.
 Static drop is at most 2% per rail at 1.25 times the power of iteration
 passes with all four tiles busy on a noisy frame. Drop is linear in current,
 so at the workload's own power the limit is 2% / 1.25 = 1.6%, shared
-between the levels because their drops add:
+between the levels because their drops add. The top's share carries the
+current of all four tiles through its feed bars, straps and taps, while a
+tile's share covers its own grid only:
 
 =====  ========================  ===========================================  ========
 level  path                      limit at the workload's power                at 1.2 V
 =====  ========================  ===========================================  ========
-top    taps to tile supply pins  0.6%                                         7.2 mV
-tile   supply pins to cells      1.0%                                         12 mV
+top    taps to tile supply pins  1.3%                                         15.6 mV
+tile   supply pins to cells      0.3%                                         3.6 mV
 sum                              1.6%, which is 2.0% at 1.25 times the power  19.2 mV
 =====  ========================  ===========================================  ========
+
+The split follows the drops worked out by hand for the top and measured for
+the tile. With four tiles at about 65 mW each, a tap serves about 15 straps
+of about 2.7 mA. The TopMetal1 feed bar between the middle and east taps then
+drops about 7.9 mV, a TopMetal2 strap 1.7 mV, the middle tap's TopVia2 cuts
+0.9 mV and the spine's own grid about 1 mV, about 11.5 mV or 0.95% in all.
+The tile's own grid measured 0.094% in its sign-off run R15. An earlier split
+of 0.6% and 1.0% gave the top less than this drop.
 
 These figures were computed. The power window covers iteration passes only,
 because load passes draw less and would dilute the figure. The testbench's

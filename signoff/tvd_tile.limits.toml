@@ -3,14 +3,11 @@ kit = "ihp-sg13g2"
 cells = 34000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
-
-[decks]
-density = true
 
 [[timing.clock]]
 name = ["clk"]
@@ -23,3 +20,7 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 9.708
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2480000

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 28000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 1.3
 
 [routing]
 top_layer = "Metal5"
@@ -56,3 +56,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 9300
+
+[[goal]]
+figure = "die_area_um2"
+max = 12250000
