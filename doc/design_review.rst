@@ -260,3 +260,50 @@ run yet" wait for the final layouts.
      - Every tile clock gate is open while reset is asserted.
      - sign-off gatesim on a synthesis of the frozen RTL (48 of 48 runs);
        RTL bench from seeds 1 to 5, all ones and all zeros (84 of 84)
+   * - C-1. The top's power and drop left out the tiles.
+     - The top's entry for ``tvd_tile`` gave a SPICE netlist, so sign-off
+       compared the tile's interior at transistor level and counted no tile
+       current: R18's 8.66 mW and 0.129% are the top's own cells, while its
+       straps and feed bars carry about 4 x 65 mW more.
+     - serious
+     - The entry gives no netlist. The tile's passing run on the same GDS
+       stands for its interior, and each copy counts with that run's power.
+     - the top's whole run (power note, ``power_mw``, ``ir``), not run yet
+   * - C-2. The drop shares did not fit the grid.
+     - With the tiles' current, the top's feed bars, straps, tap cuts and
+       spine grid drop about 11.5 mV (0.95%) against a 0.6% share, while the
+       tile measured 0.094% of its 1.0%.
+     - serious
+     - Shares of 1.3% for the top and 0.3% for the tile, 1.6% in all
+       (specification, Power grid).
+     - ``ir`` at both levels, the flat sum in the README. Tile R15 under the
+       new limits: 0.109%
+   * - C-3. The tile's power was averaged over the whole workload.
+     - Without a power window the tile's 65.2 mW included the load passes
+       and the drain, which the top's window leaves out, so each copy
+       entered the top's drop with too little current.
+     - moderate
+     - The tile's sign-off takes the top's window (``iter_start_ns`` to
+       ``iter_end_ns`` of ``+test=workload``).
+     - tile R15 under the new configuration: 75.2 mW
+   * - C-4. Outline goals left less than a row.
+     - Goals at the present outline fail on one more spine or tile row, or
+       on feed bars 1 um wider, the one lever left on the top's drop.
+     - minor
+     - Ceilings of 12,250,000 um2 (top) and 2,480,000 um2 (tile), which are
+       not sizes to grow into (specification, Die and tiles).
+     - ``goals`` in both runs
+   * - C-5. ``make signoff`` did not build the tile's views first.
+     - From a clean checkout the top's floorplan stamp stopped on the
+       missing tile LEF, and in a used tree the top balanced its tree and
+       timed itself against stale views.
+     - serious
+     - The tile's views, layout and sign-off report are prerequisites of
+       the top's stages and of ``top-signoff``.
+     - the release build from a clean checkout, not run yet
+   * - C-6. The hand-off SDC sourced a helper of the sign-off command.
+     - Read on another machine, the SDC stops before any port delay is set.
+     - moderate
+     - ``make handoff`` writes each mode's SDC resolved, with the stream
+       budgets' reference arrival as a number and a note of what it is.
+     - ``make handoff``: the 15 SDCs read in plain OpenSTA

@@ -43,3 +43,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# the top's workload window, so that each tile copy enters the top's power and IR drop at its busy figure
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "iter_start_ns"
+to_ns = "iter_end_ns"

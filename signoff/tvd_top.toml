@@ -16,7 +16,6 @@ lef = "build/tvd_tile/views/tvd_tile.lef"
 gds = "build/tvd_tile/6_final.gds"
 lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
 report = "build/tvd_tile/signoff/report.json"
-netlist = ["build/tvd_tile/views/tvd_tile.spice"]
 
 [[mode]]
 name = "func"
