@@ -305,3 +305,148 @@ proc buffer_loads {pins cell name} {
     }
     return [dict size $by_net]
 }
+
+# The tree builder can leave a branch with more loads than the kit's fanout limit, so such a net is split
+# into groups of neighbouring loads, each behind a buffer of its own.
+proc split_wide_clock_nets {size cell} {
+    set added 0
+    foreach net [sta::find_all_clk_nets] {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
+        if {[llength $loads] <= $size} continue
+        set placed {}
+        foreach pin $loads {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            lappend placed [list $x $y $pin]
+        }
+        set placed [lsort -integer -index 0 $placed]
+        set groups [expr {int(ceil([llength $placed] / double($size)))}]
+        set step [expr {int(ceil([llength $placed] / double($groups)))}]
+        for {set start 0} {$start < [llength $placed]} {incr start $step} {
+            incr added [buffer_loads [lmap item [lrange $placed $start [expr {$start + $step - 1}]] {lindex $item 2}] \
+                $cell clock_split]
+        }
+    }
+    return $added
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_buffer_inst {inst} {
+    return [expr {![$inst isBlock] && [[lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]}]
+}
+
+# the net above a clock net's chain of buffers: a clock gate's output or the clock port
+proc clock_domain_net {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} {
+            return $net
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+
+# The tree builder hangs a few sinks hundreds of microns from their driver on a net shared with near
+# loads, and that wire sets the slew of every pin on the net. Each such sink moves to the nearest leaf of
+# its own clock domain that has room under the fanout limit, or else gets a chain of buffers from the
+# driver, one for each reach of wire. Tree buffers are left where the builder put them.
+proc reach_far_sinks {reach size cell} {
+    set leaves {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
+        set sinks 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {![is_buffer_inst [$iterm getInst]]} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            dict set leaves $net [list [clock_domain_net $net] {*}[iterm_centre $driver] $loads]
+        }
+    }
+
+    set moved 0
+    set added 0
+    foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_centre $driver] driver_x driver_y
+        set far {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[is_buffer_inst [$iterm getInst]]} continue
+            lassign [iterm_centre $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+
+            # nearest leaf of the same domain with room
+            set domain [clock_domain_net $net]
+            set best ""
+            set best_distance $reach
+            dict for {leaf facts} $leaves {
+                lassign $facts leaf_domain leaf_x leaf_y loads
+                if {$leaf eq $net || $leaf_domain ne $domain || $loads >= $size} continue
+                set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+                incr moved
+            } else {
+                lappend far [list $x $y $pin]
+            }
+        }
+
+        # the rest in groups within half a reach of the group's first member
+        set groups {}
+        foreach sink $far {
+            lassign $sink x y
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] seed_x seed_y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2.0} {
+                    lset groups $index [concat [lindex $groups $index] [list $sink]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $sink]
+            }
+        }
+
+        foreach group $groups {
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+            set steps [expr {int(ceil((abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $reach))}]
+            set pins [lmap sink $group {lindex $sink 2}]
+            for {set step $steps} {$step >= 1} {incr step -1} {
+                set x [expr {$driver_x + ($centre_x - $driver_x) * $step / $steps}]
+                set y [expr {$driver_y + ($centre_y - $driver_y) * $step / $steps}]
+                set net_option [expr {[llength $pins] > 1 ? [list -net [$net getName]] : {}}]
+                insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins -location [list $x $y] \
+                    -buffer_name clock_reach -net_name clock_reach_net
+                set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+                set pins [get_pins [$buffer getName]/A]
+                incr added
+            }
+        }
+    }
+    return [list $moved $added]
+}

@@ -98,13 +98,15 @@ set CTS_BUFFER_DISTANCE 300
 set CTS_LAYERS {Metal2 Metal5}
 set CTS_MACRO_CLOCK_PINS *CLK
 set CTS_SKEW_BUFFER sg13g2_buf_4
+set CTS_SINK_REACH 300.0
+set CTS_REACH_BUFFER sg13g2_buf_8
 set CTS_PAD_BUFFER sg13g2_buf_1
 # A macro's branch loses a delay buffer (about 0.1 ns) while the macro is clocked more than the lag after
 # its earliest capture register, and the capture registers still less than the lead behind it then get a
-# buffer. The lead covers the 0.02 to 0.04 ns that macros drift later against their registers once routed,
-# and the 0.07 ns more that the top's drive at the tile's clock pin took from it (24 registers up to
-# 0.031 ns early over both levels with a lead of 0.06).
-set CTS_MACRO_LEAD 0.14
+# buffer. The lead covers the 0.011 to 0.034 ns by which capture registers came closer to their macro
+# from these estimates to flat timing over both levels (R15 under R18). R15 needed 0.14 ns for one
+# register that the tree builder hung 350 um from its leaf driver, which the far-sink buffers now serve.
+set CTS_MACRO_LEAD 0.08
 set CTS_MACRO_LAG 0.05
 set CTS_DELAY_BUFFERS delaybuf_*
 # Register branches more than this behind the median lose a delay buffer. It is tighter than the early

@@ -24,24 +24,8 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
     -macro_clustering_size $CTS_MACRO_CLUSTER_SIZE -macro_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# The tree builder can leave a branch with more loads than the kit's fanout limit, so such a net is split
-# into groups of neighbouring loads, each behind a buffer of its own.
-foreach net [sta::find_all_clk_nets] {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
-    if {[llength $loads] <= $CTS_CLUSTER_SIZE} continue
-    set placed {}
-    foreach pin $loads {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        lappend placed [list $x $y $pin]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    set groups [expr {int(ceil([llength $placed] / double($CTS_CLUSTER_SIZE)))}]
-    set size [expr {int(ceil([llength $placed] / double($groups)))}]
-    for {set start 0} {$start < [llength $placed]} {incr start $size} {
-        buffer_loads [lmap item [lrange $placed $start [expr {$start + $size - 1}]] {lindex $item 2}] \
-            $CTS_ROOT_BUFFER clock_split
-    }
-}
+split_wide_clock_nets $CTS_CLUSTER_SIZE $CTS_ROOT_BUFFER
+set reach_buffers [reach_far_sinks $CTS_SINK_REACH $CTS_CLUSTER_SIZE $CTS_REACH_BUFFER]
 detailed_placement
 
 # trunks: double width and spacing on the clock nets that drive no sink
@@ -132,6 +116,7 @@ report_stage 4_1_cts
 set file $reports/4_1_cts.txt
 report_line $file "\nclock tree"
 report_line $file "delay buffers taken out of late branches: [llength $advanced] ($advanced)"
+report_line $file "far sinks moved to a near leaf, and buffers on the way to the rest: $reach_buffers"
 report_line $file "buffers ahead of early sinks: $padded"
 report_line $file "useful-skew buffers ahead of capture registers: $skew_buffers"
 report_line $file "trunk nets with the double rule: $trunks"

@@ -132,8 +132,12 @@ set CTS_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 set CTS_BUFFER_DISTANCE 400
+# R18's one clock pin over the slew limit shared a net with a register 1,000 um from the driver
+set CTS_SINK_REACH 300.0
+set CTS_REACH_BUFFER sg13g2_buf_8
 set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TRUNK_STEP 400.0
+set CTS_PIN_BUFFER_OFFSET 4.0
 set CTS_PAD_CELLS {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set CTS_BALANCE_TOLERANCE 0.05
 set CTS_BRANCH_TOLERANCE 0.1

@@ -31,25 +31,11 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# The roots of the gated trees kept 16 loads (R12), so a clock net over the limit is split into groups
-# of neighbouring loads, each behind a buffer of its own.
+# the roots of the gated trees kept 16 loads (R12)
 source flow/lib/clock.tcl
-foreach net [sta::find_all_clk_nets] {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
-    if {[llength $loads] <= $CTS_CLUSTER_SIZE} continue
-    set placed {}
-    foreach pin $loads {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        lappend placed [list $x $y $pin]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    set groups [expr {int(ceil([llength $placed] / double($CTS_CLUSTER_SIZE)))}]
-    set size [expr {int(ceil([llength $placed] / double($groups)))}]
-    for {set start 0} {$start < [llength $placed]} {incr start $size} {
-        buffer_loads [lmap item [lrange $placed $start [expr {$start + $size - 1}]] {lindex $item 2}] \
-            $CTS_ROOT_BUFFER clock_split
-    }
-}
+split_wide_clock_nets $CTS_CLUSTER_SIZE $CTS_ROOT_BUFFER
+set reach_buffers [reach_far_sinks $CTS_SINK_REACH $CTS_CLUSTER_SIZE $CTS_REACH_BUFFER]
+puts "far sinks moved to a near leaf, and buffers on the way to the rest: $reach_buffers"
 detailed_placement
 
 # a buffer at each clock port, added after the tree builder, which builds nothing below an existing buffer
@@ -83,8 +69,25 @@ for {set step 1} {$step <= $steps} {incr step} {
     $previous setSigType CLOCK
     [$inst findITerm X] connect $previous
 }
+
+# R18's trunk end drove the four tile pins over 760 um of wire, 0.22 ns of slew at the slow corner, so
+# each pin gets a buffer of its own just outside the tile edge, in the spine
+set pin_buffers 0
 foreach iterm $tile_pins {
-    $iterm connect $previous
+    lassign [pin_centre $iterm] x y
+    set tile_box [[$iterm getInst] getBBox]
+    if {abs($y - [$tile_box yMax] / double($dbu)) < abs($y - [$tile_box yMin] / double($dbu))} {
+        set y [expr {$y + $CTS_PIN_BUFFER_OFFSET}]
+    } else {
+        set y [expr {$y - $CTS_PIN_BUFFER_OFFSET}]
+    }
+    incr pin_buffers
+    set inst [place_cell $CTS_TRUNK_BUFFER clk_trunk_pin_$pin_buffers $x $y]
+    [$inst findITerm A] connect $previous
+    set pin_net [odb::dbNet_create $block clk_trunk_pin_$pin_buffers]
+    $pin_net setSigType CLOCK
+    [$inst findITerm X] connect $pin_net
+    $iterm connect $pin_net
 }
 global_connect
 estimate_parasitics -placement

@@ -117,6 +117,10 @@ set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set root [output_net $root_buffer]
 set trunk_end [[[lindex $tile_pins 0] getNet] getITerms]
 set trunk_end [[lindex [lmap iterm $trunk_end {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+# the tile pins have a buffer each, so delay cells go one level up, ahead of all four
+if {[string match clk_trunk_pin_* [$trunk_end getName]]} {
+    set trunk_end [[[[$trunk_end findITerm A] getNet] getFirstOutput] getInst]
+}
 
 # the tile's clock-to-register latency that its view gives
 lassign [tile_clock_latency slow] tile_min tile_max
