@@ -135,9 +135,21 @@ $(TILE_VIEWS)/tvd_tile_slow.lib $(TILE_VIEWS)/tvd_tile_typ.lib $(TILE_VIEWS)/tvd
 
 $(TILE_VIEWS)/tvd_tile.lef: $(TILE_VIEWS)/tvd_tile_typ.lib
 
-# sign-off of the whole tile; it judges and builds nothing, so it runs on every call
-tile-signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v
-	signoff run signoff/tvd_tile.toml --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS')
+# Whole sign-off of the tile. Its report is a file target, since the top's run reads it, and it is made
+# again when the layout, netlist, configuration or sources change. tile-signoff fails unless it passed.
+TILE_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)) constraints/tvd_tile.sdc \
+    signoff/tvd_tile.toml signoff/tvd_tile.limits.toml signoff/pending designs/tvd_tile.json
+
+$(TILE_STAMPS)/signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v tile-inputs
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "DESIGN" \
+	    -files "$(TILE_SIGNOFF_SOURCES) $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v"
+
+$(TILE_SIGNOFF)/report.json: $(TILE_STAMPS)/signoff
+	signoff run signoff/tvd_tile.toml --record --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS'); test -s $@
+
+tile-signoff: $(TILE_SIGNOFF)/report.json
+	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_tile:", verdict); \
+	    sys.exit(verdict != "PASS")'
 
 # SPICE netlist of the tile for the top's LVS: the sign-off's netlist gives the supplies,
 # and the flow's netlist the cells that have no signal pins

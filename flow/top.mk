@@ -16,6 +16,9 @@ TOP_KIT_VARS := KIT_DIR TECH_LEF CELL_LEF CELL_LIB DESIGN TILE THREADS
 TOP_TIMED_VARS := CORNERS SDC* CLOCK_PERIOD KIT_RC DONT_USE TILE_* PLACE_*
 TOP_TIMED_FILES := constraints/tvd_top.sdc flow/top/open.tcl flow/top/report.tcl $(TOP_TILE_VIEWS)/tvd_tile_slow.lib \
     $(TOP_TILE_VIEWS)/tvd_tile_fast.lib $(TOP_TILE_VIEWS)/tvd_tile.lef
+# the tile's views, made by flow/tile.mk before any top stage that reads them
+TOP_TILE_DEPS := $(TOP_TILE_VIEWS)/tvd_tile.lef $(TOP_TILE_VIEWS)/tvd_tile_slow.lib $(TOP_TILE_VIEWS)/tvd_tile_typ.lib \
+    $(TOP_TILE_VIEWS)/tvd_tile_fast.lib
 
 # each step pinned to its cores and timed under its own name
 top_run = /usr/bin/time -f "$(1) %e s" -a -o $(TOP_REPORTS)/stage_times.txt taskset -c $(TOP_CPUS)
@@ -51,7 +54,8 @@ $(TOP_LOGS) $(TOP_REPORTS):
 	mkdir -p $@
 
 # Each stage reruns when the digest of its settings and input files changes, never on a date alone.
-# The tile's views and layout enter by content only, so that no top target rebuilds the tile.
+# The tile's views and layout are prerequisites, made first by the tile's own rules, and enter the
+# stamps by content.
 
 # synthesis
 $(TOP_STAMPS)/1_synth: top-inputs
@@ -63,7 +67,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth | $(TOP_LOGS) $(TOP_REPORTS)
 	    $(call top_run,1_synth) yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/top/synth.tcl
 
 # floorplan, scan flops and power grid
-$(TOP_STAMPS)/2_floorplan: $(TOP_BUILD)/1_synth.v top-inputs
+$(TOP_STAMPS)/2_floorplan: $(TOP_BUILD)/1_synth.v $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) TILE_* FP_* PDN_* SCAN_ENABLE SCAN_TWIN SITE* ROW_HEIGHT MFG_GRID TIE_*" \
 	    -files "flow/top/floorplan.tcl flow/top/floorplan.py flow/top/power.py flow/top/power.tcl \
 	    flow/top/check_tm2_spacing.py flow/lib/level.py flow/lib/pins.py flow/lib/scan.py $(TOP_BUILD)/1_synth.v \
@@ -81,7 +85,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan | $(TOP_LOGS) $(TOP_REPO
 	cp $(TOP_BUILD)/2_4_pdn.odb $@
 
 # global placement, scan chains by location, spare cells, then repair
-$(TOP_STAMPS)/3_2_place: $(TOP_BUILD)/2_floorplan.odb top-inputs
+$(TOP_STAMPS)/3_2_place: $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) SCAN_* SPARE_* ROW_HEIGHT" \
 	    -files "flow/top/place_global.tcl flow/top/scan_chains.py flow/top/spare_cells.py flow/lib/scan.py \
 	    flow/lib/level.py flow/top/place.tcl flow/top/image.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/2_floorplan.odb"
@@ -98,9 +102,9 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_STAMPS)/3_2_place | $(TOP_LOGS) $(TOP_REPORTS)
 
 
 # clock trees, the tile trunk and balance, repair at both corners and in shift mode
-$(TOP_STAMPS)/4_cts: $(TOP_BUILD)/3_2_place.odb top-inputs
+$(TOP_STAMPS)/4_cts: $(TOP_BUILD)/3_2_place.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) CTS_* ROUTE_*" \
-	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
+	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl flow/lib/clock.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,4_1_tree) flow/top/cts.tcl > $(TOP_LOGS)/4_1_tree.log 2>&1
@@ -109,7 +113,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_reports,4_cts)
 
 # tile-edge diodes, decap, global route, antenna repair; the router's congestion and the channel reported
-$(TOP_STAMPS)/5_1_grt: $(TOP_BUILD)/4_cts.odb top-inputs
+$(TOP_STAMPS)/5_1_grt: $(TOP_BUILD)/4_cts.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* ANTENNA_* DECAP_* GRT_* FILL_CELLS" \
 	    -files "flow/top/global_route.tcl flow/top/channel.py $(TOP_TIMED_FILES) $(TOP_BUILD)/4_cts.odb"
 
@@ -117,7 +121,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/5_1_grt | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,5_1_grt) flow/top/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
 	$(call top_python,5_1_channel) flow/top/channel.py $@ > $(TOP_LOGS)/5_1_channel.log 2>&1
 
-$(TOP_STAMPS)/5_2_route: $(TOP_BUILD)/5_1_grt.odb top-inputs
+$(TOP_STAMPS)/5_2_route: $(TOP_BUILD)/5_1_grt.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* DRT_*" \
 	    -files "flow/top/detail_route.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_1_grt.odb"
 
@@ -128,7 +132,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 # pins buffered, antenna pins given diodes, and the touched nets routed again (flow/top/route_fix.tcl).
 # Arguments: the routed database, the pass's result, and the prefix of its extraction's log.
 define top_repair_pass
-$$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb top-inputs
+$$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
 	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
 	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
@@ -144,7 +148,7 @@ $(eval $(call top_repair_pass,5_2_route,5_3_fix,5_3))
 $(eval $(call top_repair_pass,5_3_fix,5_4_eco,5_4))
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_4_eco.odb top-inputs
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_4_eco.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
 	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
 	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_4_eco.odb"
@@ -160,8 +164,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	    > $(TOP_LOGS)/6_image.log 2>&1
 
 # stream-out with the kit's cells and the tile's layout merged in, metal fill in the top cell only
-$(TOP_STAMPS)/6_final_gds: $(TOP_BUILD)/6_final.odb top-inputs
-	@test -f $(TOP_TILE_GDS) || { echo "top-gds: $(TOP_TILE_GDS) does not exist yet"; exit 1; }
+$(TOP_STAMPS)/6_final_gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS) $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) TILE_* CELL_GDS KLAYOUT_* GDS_* METAL_FILL" \
 	    -files "flow/tile/gds.py $(TOP_BUILD)/6_final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/tvd_tile.lef"
 
@@ -175,7 +178,30 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds | $(TOP_LOGS) $(TOP_REPORTS)
 	    -rd allow_empty='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' \
 	    -rd fill="$(shell $(TOP_VALUE) 'set METAL_FILL')" > $(TOP_LOGS)/7_gds.log 2>&1
 
-# the whole sign-off of the top; it builds nothing, so it runs on every call
-top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEWS)/tvd_tile.spice
-	signoff run signoff/tvd_top.toml --out $(TOP_BUILD)/signoff -j 4
+# Whole sign-off of the top, after the tile's, whose report it reads. It is made again when the layout,
+# netlist, configuration, sources or the tile's report change. top-signoff fails unless it passed.
+TOP_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)) constraints/tvd_top.sdc \
+    signoff/tvd_top.toml signoff/tvd_top.limits.toml signoff/pending design.json
 
+$(TOP_STAMPS)/signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TILE_SIGNOFF)/report.json \
+    top-inputs
+	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "DESIGN" -files "$(TOP_SIGNOFF_SOURCES) $(TOP_BUILD)/6_final.gds \
+	    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TILE_SIGNOFF)/report.json"
+
+$(TOP_BUILD)/signoff/report.json: $(TOP_STAMPS)/signoff
+	signoff run signoff/tvd_top.toml --record --out $(TOP_BUILD)/signoff -j 11; test -s $@
+
+top-signoff: $(TOP_BUILD)/signoff/report.json
+	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_top:", verdict); \
+	    sys.exit(verdict != "PASS")'
+
+
+# The kit's extra DRC rules on the top's merged GDS, in a run of its own, since they take over an hour on
+# this die and the whole run leaves them out. Its configuration is the top's with those rules switched on.
+.PHONY: top-drc-extra
+
+top-drc-extra: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(TOP_BUILD)/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tvd_top.toml > $(TOP_BUILD)/drc_extra/tvd_top.toml
+	grep -q '^extra_rules = true$$' $(TOP_BUILD)/drc_extra/tvd_top.toml
+	signoff run $(TOP_BUILD)/drc_extra/tvd_top.toml --only drc --out $(TOP_BUILD)/drc_extra/signoff -j 4
