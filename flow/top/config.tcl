@@ -135,6 +135,8 @@ set CTS_BUFFER_DISTANCE 400
 # R18's one clock pin over the slew limit shared a net with a register 1,000 um from the driver
 set CTS_SINK_REACH 300.0
 set CTS_REACH_BUFFER sg13g2_buf_8
+# sign-off limits clock slew to 150 ps at the typical corner, and the tree is built to meet it at slow
+set CTS_SLEW_TARGET 0.13
 set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TRUNK_STEP 400.0
 set CTS_PIN_BUFFER_OFFSET 4.0

@@ -51,6 +51,9 @@ foreach port {clk tck} {
 set ::clock_tree_built 1
 read_sdc $SDC
 estimate_parasitics -placement
+puts "buffers beside clock gates: [buffer_slow_clock_drivers $CTS_SLEW_TARGET $CTS_REACH_BUFFER]"
+repair_clock_nets -max_wire_length $CTS_SINK_REACH
+estimate_parasitics -placement
 
 # tile trunk along the spine to the centre of the four tile pins, where one buffer drives all four
 set centre_x [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 0}]]
