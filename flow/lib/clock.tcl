@@ -450,24 +450,3 @@ proc reach_far_sinks {reach size cell} {
     }
     return [list $moved $added]
 }
-
-# Clock nets driven by a cell other than a buffer, whose slowest input pin is over the target at the
-# slow corner, get a buffer beside the driver. The kit's clock gates come in one weak drive strength.
-proc buffer_slow_clock_drivers {target cell} {
-    set added 0
-    foreach net [sta::find_all_clk_nets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [is_buffer_inst [$driver getInst]]} continue
-        set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
-        set worst 0.0
-        foreach pin $loads {
-            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        }
-        if {$worst <= $target} continue
-        set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
-        insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads -location [iterm_centre $driver] \
-            -buffer_name clock_drive -net_name clock_drive_net
-        incr added
-    }
-    return $added
-}

@@ -51,11 +51,29 @@ foreach port {clk tck} {
 set ::clock_tree_built 1
 read_sdc $SDC
 estimate_parasitics -placement
-puts "buffers beside clock gates: [buffer_slow_clock_drivers $CTS_SLEW_TARGET $CTS_REACH_BUFFER]"
+
+# Clock nets driven by a gate whose slowest pin is over the target at the slow corner get a buffer beside
+# the gate, since the kit's clock gates come in one weak drive strength.
+set gate_buffers 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [is_buffer_inst [$driver getInst]]} continue
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
+    set worst 0.0
+    foreach pin $loads {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $CTS_SLEW_TARGET} continue
+    set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+    insert_buffer -buffer_cell $CTS_REACH_BUFFER {*}$net_option -load_pins $loads -location [iterm_centre $driver] \
+        -buffer_name clock_drive -net_name clock_drive_net
+    incr gate_buffers
+}
+puts "buffers beside clock gates: $gate_buffers"
 repair_clock_nets -max_wire_length $CTS_SINK_REACH
 estimate_parasitics -placement
 
-# tile trunk along the spine to the centre of the four tile pins, where one buffer drives all four
+# tile trunk along the spine to the centre of the four tile pins
 set centre_x [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 0}]]
 set centre_y [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 1}]]
 set start [$port_buffer(clk) getLocation]
