@@ -8,7 +8,8 @@ CHECKS_TILE_ODB ?= $(CHECKS_BUILD)/tvd_tile/6_final.odb
 CHECKS_TOP_ODB ?= $(CHECKS_BUILD)/tvd_top/6_final.odb
 CHECKS_TILE_CHAINS ?= $(CHECKS_BUILD)/tvd_tile/reports/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
-CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree layout-targets tm2-spacing mbist-netlist antenna-strict-tile antenna-strict-top
+CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree clock-slew layout-targets tm2-spacing \
+    mbist-netlist antenna-strict-tile antenna-strict-top timing-model
 
 .PHONY: own-checks $(CHECKS)
 
@@ -86,3 +87,38 @@ antenna-strict-bad:
 	    || ! grep -q ' markers at 2 places' $(CHECKS_WORK)/antenna_bad/check.out; then \
 	    echo "FAIL antenna-strict-bad: the strict check did not flag exactly the two unprotected gates"; exit 1; fi; \
 	echo "PASS antenna-strict-bad"
+
+CHECKS_MODELS ?= $(CHECKS_BUILD)/handoff
+
+.PHONY: timing-model timing-model-bad
+timing-model: handoff
+	python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	    --models $(CHECKS_MODELS) --work $(CHECKS_WORK)/timing_model
+
+# a copy of the slow model with the clock-to-output of m_axis_tvalid 0.5 ns late must fail on that port
+timing-model-bad:
+	@mkdir -p $(CHECKS_WORK)/timing_model_bad
+	@python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	    --models $(CHECKS_MODELS) --corners slow --shift m_axis_tvalid rising_edge 0.5 \
+	    --work $(CHECKS_WORK)/timing_model_bad > $(CHECKS_WORK)/timing_model_bad/check.out; status=$$?; \
+	cat $(CHECKS_WORK)/timing_model_bad/check.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL timing_model: .*worst slow m_axis_tvalid ' $(CHECKS_WORK)/timing_model_bad/check.out \
+	    || ! grep -Eq '^slow +m_axis_tvalid +max delay +1 .* -0\.5[0-9]{2}  FAIL$$' $(CHECKS_WORK)/timing_model_bad/check.out; then \
+	    echo "FAIL timing-model-bad: the check did not flag the late clock-to-output of m_axis_tvalid"; exit 1; fi; \
+	echo "PASS timing-model-bad"
+
+.PHONY: clock-slew clock-slew-bad
+clock-slew:
+	python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	    --work $(CHECKS_WORK)/clock_slew
+
+# a limit of 50 ps must fail and name the pins over it
+clock-slew-bad:
+	@mkdir -p $(CHECKS_WORK)/clock_slew_bad
+	@python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --limit 0.05 \
+	    --work $(CHECKS_WORK)/clock_slew_bad > $(CHECKS_WORK)/clock_slew_bad/check.out; status=$$?; \
+	cat $(CHECKS_WORK)/clock_slew_bad/check.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL clock_slew: .* pins over 50 ps, worst [^ ]*/[^ ]* at ' $(CHECKS_WORK)/clock_slew_bad/check.out \
+	    || [ ! -s $(CHECKS_WORK)/clock_slew_bad/pins_over.txt ]; then \
+	    echo "FAIL clock-slew-bad: the slew check did not flag the pins over a 50 ps limit"; exit 1; fi; \
+	echo "PASS clock-slew-bad"
