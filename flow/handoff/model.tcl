@@ -60,7 +60,7 @@ proc input_figures {} {
     return $figures
 }
 
-# the latest and earliest arrival at each output from the launching clock edge at the clock port
+# latest and earliest arrival at each output from the launching edge at the clock port
 proc output_figures {} {
     set figures {}
     foreach port [all_outputs] {
@@ -115,7 +115,7 @@ dict for {key figure} $outputs {
 }
 close $handle
 
-# output min delay rides on the table of the earlier edge, since OpenSTA drops a second timing group of an arc
+# each output's min delay is carried by the table of its earlier edge, as OpenSTA drops a second timing group of an arc
 exec python3 [file join [file dirname [info script]] model_guard.py] --figures $figures \
     --report $work/${DESIGN}_model_guards_$corner.tsv --out $model.tmp $written >@ stdout 2>@ stderr
 file rename -force $model.tmp $model
