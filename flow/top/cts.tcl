@@ -52,25 +52,38 @@ set ::clock_tree_built 1
 read_sdc $SDC
 estimate_parasitics -placement
 
-# Clock nets driven by a gate whose slowest pin is over the target at the slow corner get a buffer beside
-# the gate, since the kit's clock gates come in one weak drive strength.
+# Clock nets whose slowest pin is over the target at the slow corner: a gate's net gets a buffer beside
+# the gate, since the kit's clock gates come in one weak drive strength, and a buffer's net gets one
+# halfway to each load over half a reach away, where the tree builder left a long wire between levels.
 set gate_buffers 0
+set wire_buffers 0
 foreach net [sta::find_all_clk_nets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [is_buffer_inst [$driver getInst]]} continue
+    if {$driver eq "NULL"} continue
     set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
     set worst 0.0
     foreach pin $loads {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
     if {$worst <= $CTS_SLEW_TARGET} continue
-    set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
-    insert_buffer -buffer_cell $CTS_REACH_BUFFER {*}$net_option -load_pins $loads -location [iterm_centre $driver] \
-        -buffer_name clock_drive -net_name clock_drive_net
-    incr gate_buffers
+    lassign [iterm_centre $driver] driver_x driver_y
+    if {![is_buffer_inst [$driver getInst]]} {
+        set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+        insert_buffer -buffer_cell $CTS_REACH_BUFFER {*}$net_option -load_pins $loads -location [list $driver_x $driver_y] \
+            -buffer_name clock_drive -net_name clock_drive_net
+        incr gate_buffers
+        continue
+    }
+    foreach pin $loads {
+        lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $CTS_SINK_REACH / 2.0} continue
+        insert_buffer -buffer_cell $CTS_REACH_BUFFER -load_pins $pin \
+            -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+            -buffer_name clock_wire -net_name clock_wire_net
+        incr wire_buffers
+    }
 }
-puts "buffers beside clock gates: $gate_buffers"
-repair_clock_nets -max_wire_length $CTS_SINK_REACH
+puts "buffers beside clock gates: $gate_buffers, halfway along long clock wires: $wire_buffers"
 estimate_parasitics -placement
 
 # tile trunk along the spine to the centre of the four tile pins
