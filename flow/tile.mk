@@ -137,7 +137,7 @@ $(TILE_VIEWS)/tvd_tile.lef: $(TILE_VIEWS)/tvd_tile_typ.lib
 
 # Whole sign-off of the tile. Its report is a file target, since the top's run reads it, and it is made
 # again when the layout, netlist, configuration or sources change. tile-signoff fails unless it passed.
-TILE_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)) constraints/tvd_tile.sdc \
+TILE_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)) constraints/tvd_tile.sdc \
     signoff/tvd_tile.toml signoff/tvd_tile.limits.toml signoff/pending designs/tvd_tile.json
 
 $(TILE_STAMPS)/signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v tile-inputs

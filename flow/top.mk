@@ -180,7 +180,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/6_final_gds | $(TOP_LOGS) $(TOP_REPORTS)
 
 # Whole sign-off of the top, after the tile's, whose report it reads. It is made again when the layout,
 # netlist, configuration, sources or the tile's report change. top-signoff fails unless it passed.
-TOP_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py tests/cases/*)) constraints/tvd_top.sdc \
+TOP_SIGNOFF_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f)) constraints/tvd_top.sdc \
     signoff/tvd_top.toml signoff/tvd_top.limits.toml signoff/pending design.json
 
 $(TOP_STAMPS)/signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TILE_SIGNOFF)/report.json \
