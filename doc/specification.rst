@@ -874,7 +874,21 @@ only, so the plan's TopMetal1 clock trunks are not used. Trunks run on Metal5
 and Metal4, and in the tile the tree's nets that drive no sink take a
 double-width, double-spacing rule. In the top, ``clk`` enters through a
 buffer at the west edge, and a chain of buffers every 400 um along the spine
-leads to one buffer at the center of the four tile clock pins. The port
+leads to the center of the four tile clock pins, where each pin has a buffer
+of its own just outside the tile edge.
+
+Clock slew is held to 150 ps at every corner, the sign-off command's limit at
+the typical corner. The tree builder leaves a few sinks hundreds of microns
+from their driver on a net shared with near loads, and that wire sets the
+slew of every pin on the net. After the tree is built, such a sink moves to
+the nearest leaf of its own clock domain with room under the fanout limit of
+8, or else gets a chain of buffers, one every 300 um. In the top, a clock
+gate whose net reads over 0.13 ns at the slow corner gets a buffer beside it,
+since the kit's clock gates come in one weak drive strength, and a long wire
+between two levels of the tree gets a buffer halfway. A tile's SRAM clock
+pins lead their capture registers by 0.08 ns in the tree's estimates, which
+covers the 0.011 to 0.034 ns by which the registers came closer to their
+SRAM once routed and timed over both levels (run R15 under R18). The port
 registers of each level are clocked close to one another, because the port
 budgets count from their mean clock arrival.
 
@@ -1166,4 +1180,6 @@ scripts do:
      - as in this document
      - ``flow/check_floorplan.py``
 
-The SDCs set no slew limit on clock pins, so no script measures one.
+The clock slew at every pin of the clock network of both levels, in every
+mode at slow, typical and fast, is read by ``scripts/clock_slew.py`` against
+150 ps.

@@ -120,16 +120,20 @@ Open (each is in `signoff/pending` with its figure):
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
 | `make top-route`, `make top-fix`, `make top-eco`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair on the extracted routes and its second pass, fill and GDS merge, and sign-off |
-| `make signoff` | every level to GDS, `signoff run` at each, then the own checks |
+| `make signoff` | every level to GDS, `signoff run --record` at each, then the own checks |
+| `make handoff` | the hand-off views in `build/handoff/` from the final databases, with a manifest (`doc/integration.rst`) |
+| `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
 | `make own-checks` | the project's own checks (`scripts/`) |
 | `make cases` | regenerate `tests/cases/` from the model |
 
 `make signoff` rebuilds the tile and the top to GDS, runs the sign-off command
-at each level and then the own checks.
+at each level and then the own checks. The tile's views, layout and sign-off
+report are made before the top's stages that read them. `make -k signoff`
+goes on to the top when the tile's verdict is not PASS.
 
 The tools needed are the sign-off command `signoff` (installed on the build
 machine; only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
@@ -141,11 +145,11 @@ in `$PDK_ROOT`. Build results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/common`, `rtl/tile`, `rtl/top` | SystemVerilog, one module a file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench and the unit testbench of the collection |
 | `model/`, `tests/` | reference model, case generator, model tests and cases |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | OpenROAD and Yosys stages of each level, and the floorplan check |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | runs table, run records and pictures |
