@@ -356,8 +356,8 @@ proc clock_domain_net {net} {
 
 # The tree builder hangs a few sinks hundreds of microns from their driver on a net shared with near
 # loads, and that wire sets the slew of every pin on the net. Each such sink moves to the nearest leaf of
-# its own clock domain that has room under the fanout limit, or else gets a chain of buffers from the
-# driver, one for each reach of wire. Tree buffers are left where the builder put them.
+# its own clock domain that has room under the fanout limit, or else, beyond two reaches, gets a chain of
+# buffers from the driver, one for each reach of wire. Tree buffers are left where the builder put them.
 proc reach_far_sinks {reach size cell} {
     set leaves {}
     foreach net [sta::find_all_clk_nets] {
@@ -431,10 +431,14 @@ proc reach_far_sinks {reach size cell} {
             }
         }
 
+        # A group within two reaches keeps its wire, since a chain from a level of the tree above the
+        # leaves clocked R19's reset synchronizer 0.15 ns after the latest leaf.
         foreach group $groups {
             set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
             set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-            set steps [expr {int(ceil((abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $reach))}]
+            set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+            if {$distance <= 2.0 * $reach} continue
+            set steps [expr {int(ceil($distance / $reach))}]
             set pins [lmap sink $group {lindex $sink 2}]
             for {set step $steps} {$step >= 1} {incr step -1} {
                 set x [expr {$driver_x + ($centre_x - $driver_x) * $step / $steps}]
