@@ -66,7 +66,15 @@ repair_design -slew_margin 0 -cap_margin 0
 # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
 size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
 repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
-repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -sequence "sizeup,swap,buffer"
+# The resizer can stop on a net whose incremental global route it cannot rebuild (RSZ-0074 on a port
+# buffer's net in R20's second pass, at +0.044 ns before any move). The pass then goes on with what it has,
+# and the extracted routes are timed again below.
+if {[catch {repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -sequence "sizeup,swap,buffer"} message]} {
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    report_line $report_file "setup repair stopped by RSZ-0074: $message"
+}
 foreach {inst master} $locked {
     if {[[$inst getMaster] getName] ne $master} {
         $inst setPlacementStatus PLACED
