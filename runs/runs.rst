@@ -181,3 +181,39 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; 1 clock pin at 172.6 ps (typical)
      - 31,442 / 635,289
+   * - R19 tile, far clock sinks moved or chained, macro lead 0.08 ns; whole sign-off with ``--record`` (record ``2026-12-26-closure.rst``)
+     - tile
+     - routed, fix stage, filled GDS, views
+     - +0.748
+     - 0
+     - +0.072
+     - 0
+     - 0; SIGNOFF PASS; own spread over both levels 0.409 ns (under R18)
+     - 23,264 / 466,557
+   * - R20 top on R19, clock slew built in at the tree; stopped in its second repair pass by RSZ-0074 (same record)
+     - top
+     - routed (0 markers), first repair pass, second pass stopped
+     - +0.044 (flow, after the first pass)
+     - 
+     - +0.090 (flow, fast)
+     - 0
+     - not run
+     - 
+   * - R21 tile, far sinks within two reaches keep their wire; whole sign-off with ``--record`` and a release run (same record)
+     - tile
+     - routed, fix stage, filled GDS, views
+     - +0.747
+     - 0
+     - +0.073
+     - 0
+     - 0; SIGNOFF PASS, also with ``--release``
+     - 23,266 / 466,415
+   * - R22 top on R21, clock tree built to the slew limit at the slow corner; in its first repair pass when this was written (same record)
+     - top
+     - routed (1 marker), first repair pass (routing)
+     - +0.104 (flow, repaired, old parasitics)
+     - 
+     - +0.100 (flow, fast)
+     - 1 (detailed route)
+     - not run
+     - 

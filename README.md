@@ -19,47 +19,48 @@ the middle with the stream and TAP ports on the west edge, and the 20 um
 channel between the tiles. The routed tile alone (R15) is in
 `runs/tvd_tile_routed.png`.
 
-**Not signed off.** No level has given SIGNOFF PASS. Both levels were rebuilt
-by `make` in runs R15 (tile) and R18 (top), and each was judged by a whole
-`signoff run` with `--record`, which gave SIGNOFF OPEN at both. The tile
-passes 27 checks; open is only TopMetal2 density, pending because the locked
-limits ask it of a partition that carries no TopMetal2. The top passes 27
-checks, DRC, routing, antennas, setup and hold among them; open are one clock
-pin at 172.6 ps of slew at the typical corner against 150 ps, and the
-comparison inside the tile, which the command can't make (a `tool:` row in
-`signoff/pending`; the tile's own LVS passes).
+**Not signed off.** The tile gives SIGNOFF PASS: R21, built by `make -k
+signoff` from an empty build folder at commit "Far clock sinks within two
+reaches of their driver keep their wire", passed a whole run with `--record`
+and a run with `--release`. The top's last whole run is R18's, on the R15
+tile under the limits before RTL freeze (SIGNOFF OPEN on one clock pin's
+slew and on the tool's comparison inside the tile). Under the present
+configuration, which counts each tile copy with its own run, R18's power,
+IR drop and LVS checks pass with R15 as the tile (309.6 mW, 1.197% against
+1.3%). The top's rebuild on R21 with the new clock tree (R22) had routed with
+one marker and was in its first repair pass, whose routing converged slowly
+(713 markers after seven passes), when this was written, so it is not judged
+here.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.858 ns; top: +0.161 ns in sign-off (tile by its Liberty view), +0.060 ns flat | R15, R18 |
-| hold, fast corner | >= 0 | tile: +0.041 ns; top: +0.118 ns in sign-off, +0.017 ns flat | R15, R18 |
-| scan shift at 25 MHz, slow corner | 40 ns | top: setup +0.643 ns in sign-off's shift mode, flat +0.460 ns | R18 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.161 ns in sign-off (tile by its Liberty view), +0.060 ns flat | R21; R18 on R15 |
+| hold, fast corner | >= 0 | tile: +0.073 ns; top: +0.118 ns in sign-off, +0.017 ns flat | R21; R18 on R15 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.423 ns; top: +0.643 ns in sign-off's shift mode, flat +0.460 ns | R21; R18 on R15 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.6% | R15, `scripts/layout_targets.py` |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,192 / 31,442 | R15, R18 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.399 ns, 0.607 ns | `scripts/clock_tree.py` on R15 and R18 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.941 ns, 0.323 ns (a miss); 1.071 ns, 0.021 ns | same |
-| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.030 ns, 0 of 768 registers earlier | same |
-| clock slew where the sign-off limits it (typical corner) | 150 ps | top: 172.6 ps at 1 of 4,606 pins (a miss); tile: 110.4 ps | R18, R15 |
+| tile utilization | 52% | 52.7% | R21 sign-off |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R21; R18 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,266 / 31,442 | R21; R18 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.399 ns, 0.573 ns | `scripts/clock_tree.py`, R21 under R18 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.909 ns, 0.259 ns; 1.071 ns, 0.021 ns | same |
+| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.041 ns, 0 of 768 registers earlier | same |
+| clock slew, every clock pin, every corner and mode | 150 ps | tile R21: no pin over but its clock input buffer, which R18's trunk end drives (232 ps at slow); top R18: 138 pins over at slow, 18 at typical, 2 at fast (304.8 ps); in sign-off (typical, register pins) tile 86.6 ps, top 172.6 ps | `scripts/clock_slew.py` on R21 under R18; R21, R18 |
 | plain channel | < 25 um | 20.16 um, no cells | R18, `scripts/layout_targets.py` |
-| static IR drop, top / tile (shares of 2%) | 0.6% / 1.0% | top 0.129% at 8.7 mW of its own cells; tile 0.094% at 65.2 mW | R18, R15 |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.197% with the four tiles' current (309.6 mW); tile 0.109% (75.5 mW); sum 1.306% against 1.6% | R18 on R15; R21 |
 | decap | >= 4% of free rows | tile 5.00%, top 5.29% | R15, R18 |
 | spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.40%, 114.6 um to the nearest spare cell, 132.7 um to the nearest group centre | R15, R18 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R18 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R15, R18 |
-| DRC, LVS on the filled, merged GDS | clean | tile: LVS pass, DRC 1 rule (TopMetal2 density); top: DRC 0, LVS pass outside the tile, the tile's interior not compared | R15, R18 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R21; R18 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the extra rules (862 rules), LVS pass with the tile trusted through its run | R21; R18 on R15 |
 | MBIST on both ports of all twelve macros | pass | pass on the final netlists of R15 and R18 | `scripts/mbist_netlist.py` |
 | line and branch coverage | 90% | 99.1% lines, 96.1% branches | R18, CI |
 | mutants (all / control) | 85% / 70% | 86.7% / 90% | R18, CI |
 
-Run names refer to `runs/runs.rst`, and records are in `runs/`. R15 and R18
-were built by `make` on the frozen RTL: the tile at commit "Tile gets a fix
-stage on its extracted routes", whose views the later sharing of its sizing
-procedures left byte for byte the same, and the top at commit "Top final
-stage prefixes cell and net names that begin with a digit". Their figures
-are in `runs/signoff.csv`. Record: `runs/2026-12-26-clean-routes.rst`.
+Run names refer to `runs/runs.rst`, and records are in `runs/`, this
+session's in `runs/2026-12-26-closure.rst`. The tile's figures are in
+`runs/signoff.csv` (R21); the top's row there is R18's.
 
 ### RTL freeze
 
@@ -76,45 +77,46 @@ reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed:
-- specification, interface, review table (`doc/`), reference model and its
-  tests, RTL of both levels, self-checking testbench (12 runs), RTL freeze;
-- the tile (R15): routed, repaired on its extracted routes, filled, merged
-  GDS, hand-off views (LEF, Liberty at slow, typical and fast, each written in
-  a session of its own, SPICE netlist), whole sign-off run with every check
-  passing but TopMetal2 density;
-- the top (R18): floorplan, scan chains (3 `clk` chains and one `tck` chain),
-  clock tree balanced to the tile views, global route with no overflow,
-  detailed route with no marker, two repair passes on the extracted routes,
-  fill, GDS merge and a whole sign-off run in which every check passes but
-  the clock-slew item and the tool's comparison inside the tile: among them
-  DRC, routing, antennas, setup, hold, electrical, LVS outside the tile,
-  bench, coverage, mutants, gate simulation, equivalence, crossings, power
-  and IR drop, with the top's row in `runs/signoff.csv`;
-- own checks on the final layouts (R15, R18): scan shift through all 20
-  chains, scan capture, the four-state simulation, MBIST on the final
-  netlists, layout targets (spare reach included), TopMetal2 spacing, the
-  stricter antenna deck at both levels, flat timing over both levels in
-  every mode at both corners, clock insertion and skew over both levels and
-  the SRAM capture rule;
-- metal density: every 800 um window of the merged top meets 25% on every
-  layer;
-- CI: model tests, `signoff run --only lock,design,bench,mutants,coverage` on
-  the top, the tile flow to global placement with its floorplan check, and
-  `signoff run --early` on both levels.
+- specification, interface, review table and integration notes (`doc/`),
+  reference model and its tests, RTL of both levels, self-checking testbench
+  (12 runs), the unit testbench of the collection, RTL freeze;
+- the tile (R21): routed, repaired on its extracted routes, filled, merged
+  GDS, views (LEF, Liberty at slow, typical and fast, each written in a
+  session of its own, SPICE netlist), SIGNOFF PASS in a whole run with
+  `--record` and in a `--release` run, both with the top's power window;
+- own checks of the tile alone on R21: scan shift through its four chains,
+  the four-state simulation, the stricter antenna deck; and over both levels
+  with R18's top: clock insertion, skew, the tile's spread and the SRAM
+  capture rule;
+- the top's measurements under the present configuration on R18 with R15:
+  power with the tiles (309.6 mW), IR drop with the tiles' current (1.197%),
+  LVS with the tile trusted through its run, DRC with the kit's extra rules
+  (0 markers);
+- `make signoff` builds the tile's views, layout and sign-off report before
+  the top's stages that read them;
+- `make handoff` and its checks, developed on R18 with R15: the timing
+  models agree with flat timing within 23 ps at every corner
+  (`scripts/timing_model_check.py`), the resolved SDCs read in plain
+  OpenSTA, the LEF reads back with every pin and tap;
+- CI: model tests, the unit testbench, `signoff run --only
+  lock,design,bench,mutants,coverage` on the top, the tile flow to global
+  placement with its floorplan check, and `signoff run --early` on both
+  levels.
 
-Open (each is in `signoff/pending` with its figure):
-- one clock pin of the top at 172.6 ps of slew at the typical corner against
-  150 ps (`u_weight.g_lane[1].low_4[5]`): the tree builder hung a register
-  1,000 um from the `sg13g2_buf_16` that drives this net, and the fix stage's
-  buffer beside that register leaves the long wire on the net. The cure is
-  in the clock tree stage (no register that far from its driver), which needs
-  a new top build;
-- the tile's own clock spread, 0.323 ns against 0.3 ns, since its tree leads
-  its macros by 0.14 ns so that no SRAM capture register is clocked before
-  its SRAM; a change there moves the tile's views and needs a new build of
-  both levels;
-- the tile's TopMetal2 density, and the top's LVS inside the tile, which the
-  command can't compare (see `signoff/pending`).
+Open:
+- the top on R21 (R22): its clock tree now keeps every clock pin under
+  0.14 ns of estimated slew at the slow corner (0.363 ns in R18), and its
+  detailed route ended with one marker, but its first repair pass was still
+  routing when this was written. Until it is judged, the top's last whole
+  run is R18's, with one clock pin at 172.6 ps at the typical corner and 138
+  pins over 150 ps at the slow corner in `scripts/clock_slew.py`;
+- the own checks that need the top's final layout (scan shift of the top's
+  chains, scan capture, MBIST on the final netlists, flat timing, the slew
+  check, layout targets, TopMetal2 spacing, the stricter antenna deck at the
+  top) were last run on R18 with R15, and `make handoff` and the release run
+  of the top wait for R22;
+- the tile's spread row in `signoff/pending` stays until the clock-tree
+  check passes on the final layouts of both levels.
 
 ## Building
 
