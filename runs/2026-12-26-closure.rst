@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Closure builds: tiles in the top's power, clock slew, spread
-==========================================================
+============================================================
 
 The limits changed at RTL freeze: IR-drop shares of 1.3% for the top and 0.3%
 for the tile, outline ceilings of 12,250,000 and 2,480,000 um2, and no
