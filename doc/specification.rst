@@ -757,7 +757,7 @@ Pins
      - ``bist_``, ``scan_``
      - 19
    * - top
-     - west, y = 1,613.22 to 1,768.62 um, Metal3 and Metal5 alternating at a
+     - west, y = 1,653.54 to 1,808.94 um, Metal3 and Metal5 alternating at a
        pitch of 0.84 um
      - south to north: scan, input stream, clocks and resets, output
        stream, TAP
@@ -1007,7 +1007,7 @@ ports                   level          clock    flops a chain
 ``scan_in/out[7:4]``    ``u_tile_ne``  ``clk``  as NW
 ``scan_in/out[11:8]``   ``u_tile_sw``  ``clk``  as NW
 ``scan_in/out[15:12]``  ``u_tile_se``  ``clk``  as NW
-``scan_in/out[18:16]``  top            ``clk``  1,421, 1,420, 1,420
+``scan_in/out[18:16]``  top            ``clk``  1,505, 1,505, 1,504
 ``scan_in/out[19]``     top            ``tck``  92, shifted in 91 cycles
 ======================  =============  =======  ========================
 
