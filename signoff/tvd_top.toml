@@ -61,7 +61,7 @@ reason = "each tile releases rst_n through its own tvd_reset_sync, which the til
 scheme = "other"
 from = ["trst_n"]
 modes = ["func"]
-reason = "IEEE 1149.1 test reset of the TAP and of the tck side of the MBIST crossings, asserted and released while tck is stopped"
+reason = "IEEE 1149.1 test reset of the TAP and of the tck side of the MBIST crossings; tms is held at 1 while it rises, so the TAP stays in Test-Logic-Reset whichever tck edge comes first"
 
 [[crossing]]
 scheme = "reset"
