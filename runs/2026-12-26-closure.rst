@@ -179,3 +179,31 @@ The pass's setup was +0.044 ns at the slow corner and it was repairing
 towards its 0.15 ns margin. The repair passes now catch RSZ-0074 alone,
 write it to their report and go on. R20 was not continued, since R21
 replaced its tile.
+
+R22: top on R21
+---------------
+
+R22 is the top on R21 with the kept clock-tree changes, built in the same
+folder as R21. At the clock tree stage::
+
+    far sinks moved to a near leaf, and buffers on the way to the rest: 4 14
+    buffers beside clock gates: 85, halfway along long clock wires: 12
+    tile pins 0.988 to 0.988 ns, matched within 0.000 ns, limit 1.70 ns
+    clk rising-edge registers 4514, 2.744 to 3.170 ns, mean 2.849 ns
+    worst slack max 0.27 (slow), worst slack min 0.05 (fast)
+
+Global route had no overflow and detailed route ended with one marker. The
+extracted routes read -1.236 ns of setup at the slow corner and -0.075 ns of
+hold at the fast corner; the first repair pass buffered 10 register clock
+pins 326 to 529 um from their drivers (sinks within two reaches that no leaf
+with room could take), touched 1,919 nets and reached +0.104 ns and +0.100 ns
+on the old parasitics. Its first round of routing then took about 20 router
+passes (3,962, 1,791, 1,085, 886, 795, 713, 463, 451, 153, 152, 104, ... 46,
+15 markers), against 7 in R18's. The 15 markers left are Metal2 spacing (12)
+and shorts (3) between x = 1,754 and 1,795 um and y = 1,687 and 1,787 um, at
+the die's centre where the channel meets the spine, the tile-pin buffers
+stand and R14's markers stood. The second round was routing at landing, so
+R22 has no sign-off run yet, and the own checks on the final top, ``make
+handoff`` from the final databases and the top's release run wait for it.
+The next change to try is to place the tile-pin buffers away from the
+channel's mouth, for example on the trunk's side of the spine's rows.

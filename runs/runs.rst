@@ -208,9 +208,9 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF PASS, also with ``--release``
      - 23,266 / 466,415
-   * - R22 top on R21, clock tree built to the slew limit at the slow corner; in its first repair pass when this was written (same record)
+   * - R22 top on R21, clock tree built to the slew limit at the slow corner; in the second round of its first repair pass at landing (same record)
      - top
-     - routed (1 marker), first repair pass (routing)
+     - routed (1 marker), first repair pass: 15 markers after its first round
      - +0.104 (flow, repaired, old parasitics)
      - 
      - +0.100 (flow, fast)

@@ -27,10 +27,11 @@ tile under the limits before RTL freeze (SIGNOFF OPEN on one clock pin's
 slew and on the tool's comparison inside the tile). Under the present
 configuration, which counts each tile copy with its own run, R18's power,
 IR drop and LVS checks pass with R15 as the tile (309.6 mW, 1.197% against
-1.3%). The top's rebuild on R21 with the new clock tree (R22) had routed with
-one marker and was in its first repair pass, whose routing converged slowly
-(713 markers after seven passes), when this was written, so it is not judged
-here.
+1.3%). The top's rebuild on R21 with the new clock tree (R22) routed with one
+marker, but its first repair pass routed slowly: about 20 router passes from
+3,962 markers down to 15 in its first round, against 7 passes in R18, with the
+markers at the die's centre where the new tile-pin buffers stand. It was in
+that pass's second round at landing, so it is not judged here.
 
 ## Targets and measured results
 
@@ -107,9 +108,10 @@ Open:
 - the top on R21 (R22): its clock tree now keeps every clock pin under
   0.14 ns of estimated slew at the slow corner (0.363 ns in R18), and its
   detailed route ended with one marker, but its first repair pass was still
-  routing when this was written. Until it is judged, the top's last whole
-  run is R18's, with one clock pin at 172.6 ps at the typical corner and 138
-  pins over 150 ps at the slow corner in `scripts/clock_slew.py`;
+  routing at landing (record `runs/2026-12-26-closure.rst`). Until it is
+  judged, the top's last whole run is R18's, with one clock pin at 172.6 ps
+  at the typical corner and 138 pins over 150 ps at the slow corner in
+  `scripts/clock_slew.py`;
 - the own checks that need the top's final layout (scan shift of the top's
   chains, scan capture, MBIST on the final netlists, flat timing, the slew
   check, layout targets, TopMetal2 spacing, the stricter antenna deck at the
