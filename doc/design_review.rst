@@ -268,7 +268,10 @@ run yet" wait for the final layouts.
      - serious
      - The entry gives no netlist. The tile's passing run on the same GDS
        stands for its interior, and each copy counts with that run's power.
-     - the top's whole run (power note, ``power_mw``, ``ir``), not run yet
+     - the top's power, IR and LVS checks on R18 with tile run R15: each
+       copy counted with 75.24 mW, 309.6 mW in all, 1.197% of drop, LVS with
+       the tile as a trusted black box. The top's whole run on R21 is not
+       run yet
    * - C-2. The drop shares did not fit the grid.
      - With the tiles' current, the top's feed bars, straps, tap cuts and
        spine grid drop about 11.5 mV (0.95%) against a 0.6% share, while the
@@ -300,10 +303,12 @@ run yet" wait for the final layouts.
      - serious
      - The tile's views, layout and sign-off report are prerequisites of
        the top's stages and of ``top-signoff``.
-     - the release build from a clean checkout, not run yet
+     - builds R19 to R22 by ``make -k signoff`` from an empty build folder,
+       in which the tile's views, layout and sign-off came first. The
+       release of both levels from a clean checkout is not run yet
    * - C-6. The hand-off SDC sourced a helper of the sign-off command.
      - Read on another machine, the SDC stops before any port delay is set.
      - moderate
      - ``make handoff`` writes each mode's SDC resolved, with the stream
        budgets' reference arrival as a number and a note of what it is.
-     - ``make handoff``: the 15 SDCs read in plain OpenSTA
+     - ``make handoff`` on R18 with R15: the 15 SDCs read in plain OpenSTA
