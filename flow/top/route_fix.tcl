@@ -206,6 +206,22 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     }
     global_route -end_incremental
     global_connect
+    # A repair over many nets is routed again whole on the guides: R22's first pass left 1,919 nets to
+    # the router, which took 110 minutes to come down to 15 markers and then stuck at 209 in the next
+    # round, while the whole die had routed in 32 minutes.
+    if {$touched > $FIX_REROUTE_NETS} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        report_line $report_file [format "round %d: %d touched nets over %d, every wire removed (%d nets) and the die routed again on its guides" \
+            $round $touched $FIX_REROUTE_NETS $cleared]
+    }
     set report $REPORTS/${to}_drc_$round.rpt
     detailed_route -output_drc $report {*}$route_options
     set touched 0
