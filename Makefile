@@ -33,3 +33,10 @@ early: tile-place-global top-synth
 # every level from a clean checkout to GDS, the sign-off command at each, then the own checks
 signoff: tile-signoff top-signoff
 	$(MAKE) own-checks
+
+# The release bars at each level, in runs of their own after the recorded whole runs, whose figures in
+# runs/signoff.csv they compare (the command refuses --record and --release in one run).
+.PHONY: release
+release:
+	signoff run signoff/tvd_tile.toml --release --out $(BUILD)/release/tvd_tile -j 4
+	signoff run signoff/tvd_top.toml --release --out $(BUILD)/release/tvd_top -j 11

@@ -145,7 +145,7 @@ $(TILE_STAMPS)/signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TI
 	    -files "$(TILE_SIGNOFF_SOURCES) $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/1_synth.v"
 
 $(TILE_SIGNOFF)/report.json: $(TILE_STAMPS)/signoff
-	signoff run signoff/tvd_tile.toml --record --release --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS'); test -s $@
+	signoff run signoff/tvd_tile.toml --record --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS'); test -s $@
 
 tile-signoff: $(TILE_SIGNOFF)/report.json
 	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_tile:", verdict); \

@@ -189,7 +189,7 @@ $(TOP_STAMPS)/signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_B
 	    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/1_synth.v $(TILE_SIGNOFF)/report.json"
 
 $(TOP_BUILD)/signoff/report.json: $(TOP_STAMPS)/signoff
-	signoff run signoff/tvd_top.toml --record --release --out $(TOP_BUILD)/signoff -j 11; test -s $@
+	signoff run signoff/tvd_top.toml --record --out $(TOP_BUILD)/signoff -j 11; test -s $@
 
 top-signoff: $(TOP_BUILD)/signoff/report.json
 	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_top:", verdict); \
