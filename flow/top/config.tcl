@@ -112,6 +112,10 @@ set PLACE_DENSITY 0.65
 # One free site beside every cell (R11) left more detailed-routing markers than none, since it packed
 # the spine's middle closer to the density limit.
 set PLACE_PADDING 0
+# a share of the rows near the die's centre kept free in global placement for the clock trees' buffers:
+# stripes of the first width (um) at the second pitch, within the half width of the centre line
+set PLACE_RESERVE_HALF_WIDTH 200.0
+set PLACE_RESERVE_STRIPE {3.0 10.0}
 set PLACE_PORT_BUFFER sg13g2_buf_2
 set PLACE_CASE_PORTS {scan_en scan_mode}
 set PLACE_SLEW_MARGIN 20
