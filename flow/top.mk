@@ -37,7 +37,7 @@ define top_reports
 	    $(call top_openroad,$(1)_report_shift_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_fast.log 2>&1
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-eco top-final top-gds top-signoff top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-eco top-shift top-final top-gds top-signoff top-inputs
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -47,6 +47,7 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-fix: $(TOP_BUILD)/5_3_fix.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
+top-shift: $(TOP_BUILD)/5_5_shift.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -130,7 +131,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 
 # A repair pass on a routed database's extraction: slew, capacitance, hold and setup repaired, far clock
 # pins buffered, antenna pins given diodes, and the touched nets routed again (flow/top/route_fix.tcl).
-# Arguments: the routed database, the pass's result, and the prefix of its extraction's log.
+# Arguments: the routed database, the pass's result, the prefix of its extraction's log, and the
+# environment of a pass in another mode than the flow's.
 define top_repair_pass
 $$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
@@ -138,20 +140,24 @@ $$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
 
 $$(TOP_BUILD)/$(2).odb: $$(TOP_STAMPS)/$(2) | $$(TOP_LOGS) $$(TOP_REPORTS)
-	FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(3)_extract) flow/top/route_extract.tcl > $$(TOP_LOGS)/$(3)_extract.log 2>&1
-	FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(2)) flow/top/route_fix.tcl > $$(TOP_LOGS)/$(2).log 2>&1
+	$(4) FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(3)_extract) flow/top/route_extract.tcl > $$(TOP_LOGS)/$(3)_extract.log 2>&1
+	$(4) FIX_FROM=$(1) FIX_TO=$(2) $$(call top_openroad,$(2)) flow/top/route_fix.tcl > $$(TOP_LOGS)/$(2).log 2>&1
 endef
 
 # the first pass on the detailed routes, and a second on the first pass's routes for what their
 # extraction still shows
 $(eval $(call top_repair_pass,5_2_route,5_3_fix,5_3))
 $(eval $(call top_repair_pass,5_3_fix,5_4_eco,5_4))
+# A third pass in shift mode, since the passes in the flow's mode see rst_n's path to the flops only through
+# its synchronizers: R23's first pass split a reset fanout net with a buffer 373 um from its loads, which
+# took rst_n's 5 ns bound in shift mode from +0.54 ns at the tree to -0.48 ns.
+$(eval $(call top_repair_pass,5_4_eco,5_5_shift,5_5,SIGNOFF_MODE=shift))
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_4_eco.odb $(TOP_TILE_DEPS) top-inputs
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
 	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_4_eco.odb"
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1

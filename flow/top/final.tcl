@@ -1,7 +1,7 @@
 source flow/top/open.tcl
 source flow/top/parasitics.tcl
 set ::clock_tree_built 1
-open_top 5_4_eco.odb
+open_top 5_5_shift.odb
 set block [ord::get_db_block]
 
 # The fix stages name their cells and nets after the stage (5_3_fix_antenna_0), and no Verilog identifier
