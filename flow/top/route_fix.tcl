@@ -62,6 +62,77 @@ foreach net [sta::find_all_clk_nets] {
     }
 }
 
+# Clock nets whose slowest load reads over FIX_CLOCK_SLEW at the slow corner on the extracted wires: a
+# load farther than FIX_CLOCK_SLEW_REACH from the driver gets a buffer halfway to it, and a nearer one a
+# stronger driver, or, behind a delay cell or gate that has none and only past the limit itself, a weaker
+# load, which drives its own net the worse; a cell is sized once a pass. R23's root wires ran 857
+# and 950 um from their wire buffers to the clk and tck trees' roots (0.183 and 0.208 ns), and 47 tree
+# pins were over 150 ps at the slow corner, where the tree stage's estimates had kept them under 0.13 ns.
+# New nets have no extracted wires, so each pass acts once on a net and the next pass reads the result.
+set slew_buffers 0
+set slew_sized 0
+set slew_resized {}
+foreach net [sta::find_all_clk_nets] {
+    set name [$net getName]
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[[$driver_inst getMaster] isBlock]} continue
+    lassign [iterm_centre [sta::sta_to_db_pin $driver]] driver_x driver_y
+    set near {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $FIX_CLOCK_SLEW} continue
+        lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $FIX_CLOCK_SLEW_REACH} {
+            insert_buffer -buffer_cell $FIX_CLOCK_SLEW_BUFFER -load_pins $pin \
+                -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+                -buffer_name ${to}_clock_slew_$slew_buffers -net_name ${to}_clock_slew_net_$slew_buffers
+            report_line $report_file [format "%s at %.1f ps, buffered halfway from %s" [get_full_name $pin] \
+                [expr {$slew * 1000.0}] [get_full_name $driver]]
+            incr slew_buffers
+        } else {
+            lappend near $pin $slew
+        }
+    }
+    if {![llength $near]} continue
+    set master [[$driver_inst getMaster] getName]
+    set index [lsearch -exact $FIX_CLOCK_SIZES $master]
+    set cell [expr {$index >= 0 ? [lindex $FIX_CLOCK_SIZES [expr {$index + 1}]] : ""}]
+    if {[dict exists $slew_resized [$driver_inst getName]]} {
+        report_line $report_file [format "%s at %.1f ps, left: its driver was sized in this pass" \
+            [get_full_name [lindex $near 0]] [expr {[lindex $near 1] * 1000.0}]]
+        continue
+    }
+    if {$cell ne ""} {
+        replace_cell [$driver_inst getName] $cell
+        dict set slew_resized [$driver_inst getName] 1
+        report_line $report_file [format "%s at %.1f ps, driver %s sized up from %s to %s" \
+            [get_full_name [lindex $near 0]] [expr {[lindex $near 1] * 1000.0}] [$driver_inst getName] $master $cell]
+        incr slew_sized
+        continue
+    }
+    foreach {pin slew} $near {
+        set load_inst [[sta::sta_to_db_pin $pin] getInst]
+        set load_master [[$load_inst getMaster] getName]
+        set index [lsearch -exact $FIX_CLOCK_SIZES $load_master]
+        set weaker [expr {$index > 0 ? [lindex $FIX_CLOCK_SIZES [expr {$index - 1}]] : ""}]
+        if {$slew <= $FIX_CLOCK_SLEW_LIMIT} continue
+        if {$weaker eq "" || [dict exists $slew_resized [$load_inst getName]]} {
+            report_line $report_file [format "%s at %.1f ps, left: no stronger driver nor weaker load" \
+                [get_full_name $pin] [expr {$slew * 1000.0}]]
+            continue
+        }
+        replace_cell [$load_inst getName] $weaker
+        dict set slew_resized [$load_inst getName] 1
+        report_line $report_file [format "%s at %.1f ps, load sized down from %s to %s" [get_full_name $pin] \
+            [expr {$slew * 1000.0}] $load_master $weaker]
+        incr slew_sized
+    }
+}
+report_line $report_file [format "clock pins over %.3f ns: %d buffered halfway, %d cells sized" $FIX_CLOCK_SLEW \
+    $slew_buffers $slew_sized]
+
 repair_design -slew_margin 0 -cap_margin 0
 # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
 size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
