@@ -208,6 +208,12 @@ set FIX_CLOCK_SLEW_LIMIT 0.15
 set FIX_CLOCK_SLEW_BUFFER sg13g2_buf_16
 # the clock buffers' drive strengths, weakest first, for sizing up a driver or down a load
 set FIX_CLOCK_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Bounds in shift mode on a port's path to tile pins (port, pins, ns at the slow corner). rst_n has 5.0 ns
+# to every flop (interface); R23's flat timing read the tile's part from the top's last driver to the
+# farthest tile flop at 3.547 ns against a required 4.652 ns (recovery 0.348 ns), which leaves the top
+# 1.105 ns to the tile pins.
+set FIX_SHIFT_PIN_BUDGETS {rst_n u_tile_*/rst_n 1.1}
+set FIX_SHIFT_BUFFER sg13g2_buf_16
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10
 

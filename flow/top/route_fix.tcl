@@ -133,6 +133,51 @@ foreach net [sta::find_all_clk_nets] {
 report_line $report_file [format "clock pins over %.3f ns: %d buffered halfway, %d cells sized" $FIX_CLOCK_SLEW \
     $slew_buffers $slew_sized]
 
+# In shift mode the tile's view times its rst_n pin against the func-mode check of its synchronizer, not
+# through the bypass to its flops, so this pass bounds the top's part of each listed port's path to the
+# tile pins by what the flat path leaves it (FIX_SHIFT_PIN_BUDGETS, derived in the configuration). The
+# buffers on the worst path are made the strongest, and then the port's own net gets one beside the port,
+# until the pins' arrival at the slow corner meets the bound or nothing is left to do.
+proc worst_arrival {port pins} {
+    set worst [list 0.0 ""]
+    foreach path [find_timing_paths -from [get_ports $port] -to [get_pins $pins] -path_delay max \
+        -group_path_count 100 -endpoint_path_count 1 -corner slow] {
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        if {$arrival > [lindex $worst 0]} {
+            set worst [list $arrival $path]
+        }
+    }
+    return $worst
+}
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    foreach {port pins budget} $FIX_SHIFT_PIN_BUDGETS {
+        lassign [worst_arrival $port $pins] arrival path
+        report_line $report_file [format "%s to %s: %.3f ns at the slow corner, bound %.3f ns" $port $pins $arrival $budget]
+        if {$arrival <= $budget} continue
+        foreach point [get_property $path points] {
+            set pin [sta::sta_to_db_pin [get_property $point pin]]
+            if {$pin eq "NULL" || ![$pin isOutputSignal] || ![is_buffer_inst [$pin getInst]]} continue
+            set master [[[$pin getInst] getMaster] getName]
+            if {$master ne $FIX_SHIFT_BUFFER} {
+                replace_cell [[$pin getInst] getName] $FIX_SHIFT_BUFFER
+                report_line $report_file [format "  %s sized up from %s to %s" [[$pin getInst] getName] $master $FIX_SHIFT_BUFFER]
+            }
+        }
+        lassign [worst_arrival $port $pins] arrival path
+        if {$arrival > $budget} {
+            set box [[$block findBTerm $port] getBBox]
+            set core [$block getCoreArea]
+            set x [ord::dbu_to_microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]]
+            set y [ord::dbu_to_microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]]
+            insert_buffer -buffer_cell $FIX_SHIFT_BUFFER -net [get_nets $port] -location [list $x $y] \
+                -buffer_name ${to}_${port}_port -net_name ${to}_${port}_port_net
+            lassign [worst_arrival $port $pins] arrival path
+            report_line $report_file [format "  a buffer beside the port %s" $port]
+        }
+        report_line $report_file [format "  %.3f ns after, the new nets without extracted wires" $arrival]
+    }
+}
+
 repair_design -slew_margin 0 -cap_margin 0
 # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
 size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
