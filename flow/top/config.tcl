@@ -199,15 +199,6 @@ set FIX_CAP_MARGIN 10
 # a register clock pin farther than this (um) from its net's driver gets a buffer beside it
 set FIX_CLOCK_REACH 300.0
 set FIX_CLOCK_BUFFER sg13g2_buf_8
-# a clock pin over this slew (ns) at the slow corner on the extracted wires, 20 ps under the 150 ps limit,
-# gets a buffer halfway from its driver when farther than the reach (um), or else a stronger driver
-set FIX_CLOCK_SLEW 0.13
-set FIX_CLOCK_SLEW_REACH 150.0
-# the SDC's limit on clock pins (ns), past which a load behind a gate or delay cell is sized down
-set FIX_CLOCK_SLEW_LIMIT 0.15
-set FIX_CLOCK_SLEW_BUFFER sg13g2_buf_16
-# the clock buffers' drive strengths, weakest first, for sizing up a driver or down a load
-set FIX_CLOCK_SIZES {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Bounds in shift mode on a port's path to tile pins (port, pins, ns at the slow corner). rst_n has 5.0 ns
 # to every flop (interface); R23's flat timing read the tile's part from the top's last driver to the
 # farthest tile flop at 3.547 ns against a required 4.652 ns (recovery 0.348 ns), which leaves the top
