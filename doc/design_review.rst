@@ -268,10 +268,9 @@ run yet" wait for the final layouts.
      - serious
      - The entry gives no netlist. The tile's passing run on the same GDS
        stands for its interior, and each copy counts with that run's power.
-     - the top's power, IR and LVS checks on R18 with tile run R15: each
-       copy counted with 75.24 mW, 309.6 mW in all, 1.197% of drop, LVS with
-       the tile as a trusted black box. The top's whole run on R21 is not
-       run yet
+     - the top's whole run R25 on tile run R21: each copy counted with the
+       tile run's power, 310.6 mW in all, 1.202% of drop, LVS with the tile
+       as a trusted black box
    * - C-2. The drop shares did not fit the grid.
      - With the tiles' current, the top's feed bars, straps, tap cuts and
        spine grid drop about 11.5 mV (0.95%) against a 0.6% share, while the
@@ -279,8 +278,8 @@ run yet" wait for the final layouts.
      - serious
      - Shares of 1.3% for the top and 0.3% for the tile, 1.6% in all
        (specification, Power grid).
-     - ``ir`` at both levels, the flat sum in the README. Tile R15 under the
-       new limits: 0.109%
+     - ``ir`` at both levels, the flat sum in the README: tile R21 0.109%,
+       top R25 1.202%, 1.311% in all
    * - C-3. The tile's power was averaged over the whole workload.
      - Without a power window the tile's 65.2 mW included the load passes
        and the drain, which the top's window leaves out, so each copy
@@ -288,7 +287,7 @@ run yet" wait for the final layouts.
      - moderate
      - The tile's sign-off takes the top's window (``iter_start_ns`` to
        ``iter_end_ns`` of ``+test=workload``).
-     - tile R15 under the new configuration: 75.2 mW
+     - tile R21 in the top's window: 75.5 mW
    * - C-4. Outline goals left less than a row.
      - Goals at the present outline fail on one more spine or tile row, or
        on feed bars 1 um wider, the one lever left on the top's drop.
@@ -303,12 +302,13 @@ run yet" wait for the final layouts.
      - serious
      - The tile's views, layout and sign-off report are prerequisites of
        the top's stages and of ``top-signoff``.
-     - builds R19 to R22 by ``make -k signoff`` from an empty build folder,
-       in which the tile's views, layout and sign-off came first. The
-       release of both levels from a clean checkout is not run yet
+     - builds R19 to R25 by ``make`` in clean clones, in which the tile's
+       views, layout and sign-off came first, and the release runs of R21
+       and R25 at the final commit. One ``make signoff`` from a fresh clone
+       in a single go is not run
    * - C-6. The hand-off SDC sourced a helper of the sign-off command.
      - Read on another machine, the SDC stops before any port delay is set.
      - moderate
      - ``make handoff`` writes each mode's SDC resolved, with the stream
        budgets' reference arrival as a number and a note of what it is.
-     - ``make handoff`` on R18 with R15: the 15 SDCs read in plain OpenSTA
+     - ``make handoff`` on R25 with R21: the 15 SDCs read in plain OpenSTA

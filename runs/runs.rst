@@ -208,12 +208,39 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF PASS, also with ``--release``
      - 23,266 / 466,415
-   * - R22 top on R21, clock tree built to the slew limit at the slow corner; in the second round of its first repair pass at landing (same record)
+   * - R22 top on R21, clock tree built to the slew limit at the slow corner; its first repair pass did not route, as an ECO (15, then 209 markers) nor as a whole-die route (222 after 11 passes) (same record)
      - top
-     - routed (1 marker), first repair pass: 15 markers after its first round
+     - routed (1 marker), first repair pass not routed
      - +0.104 (flow, repaired, old parasitics)
      - 
      - +0.100 (flow, fast)
      - 1 (detailed route)
      - not run
      - 
+   * - R23 top on R21, stripes kept free at the spine's middle in global placement, shift-mode repair pass; whole sign-off with ``--record`` (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.250 (func), +0.199 (shift)
+     - 0
+     - +0.118
+     - 0
+     - 0; SIGNOFF PASS; own checks: flat timing -0.624 ns (shift), 47 clock pins over 150 ps
+     - 31,771 / 641,848
+   * - R24 top, R23's routes with halfway clock buffers and the rst_n bound in the repair passes; whole sign-off with ``--record`` (same record)
+     - top
+     - routed, three repair passes, filled and merged GDS
+     - +0.201 (func), +0.239 (shift); flow's own report -0.03 (func)
+     - 0
+     - +0.063
+     - 0
+     - 0; SIGNOFF PASS; own checks: flat timing pass, 10 clock pins over 150 ps, skew over both levels 0.953 ns (limit 0.7)
+     - 32,054 / 649,143
+   * - R25 top on R21, R23 with the rst_n bound in the shift-mode pass; whole sign-off with ``--record`` and a release run (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.250 (func), +0.201 (shift)
+     - 0
+     - +0.118
+     - 0
+     - 0, also with the kit's extra rules; SIGNOFF PASS; own checks pass but clock slew (47 pins over 150 ps at slow)
+     - 31,772 / 641,929

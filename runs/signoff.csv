@@ -19,16 +19,16 @@ tvd_tile,wire_length_um,1.05599e+06
 tvd_top,bench_group_cycles,9274
 tvd_top,bench_iter_end_ns,179282
 tvd_top,bench_iter_start_ns,100803
-tvd_top,cell_area_um2,635289
+tvd_top,cell_area_um2,641929
 tvd_top,core_area_um2,1.09977e+07
 tvd_top,die_area_um2,1.19838e+07
-tvd_top,excepted_endpoints,2370
+tvd_top,excepted_endpoints,2384
 tvd_top,exceptions,16
-tvd_top,hold_slack_ns,0.117576
+tvd_top,hold_slack_ns,0.117538
 tvd_top,max_delays_ns,54.708
 tvd_top,period_ns,9.708
-tvd_top,power_mw,8.65592
-tvd_top,setup_slack_ns,0.16063
+tvd_top,power_mw,310.559
+tvd_top,setup_slack_ns,0.201375
 tvd_top,synth_cells,19293
-tvd_top,timed_endpoints,37287
-tvd_top,wire_length_um,2.15786e+06
+tvd_top,timed_endpoints,37294
+tvd_top,wire_length_um,2.22456e+06

@@ -13,55 +13,54 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R18: the four tiles in their mirrored
+The picture is the routed top of run R25: the four tiles in their mirrored
 orientations under the TopMetal2 supply straps, the spine of top logic across
 the middle with the stream and TAP ports on the west edge, and the 20 um
-channel between the tiles. The routed tile alone (R15) is in
+channel between the tiles. The routed tile alone (R21) is in
 `runs/tvd_tile_routed.png`.
 
-**Not signed off.** The tile gives SIGNOFF PASS: R21, built by `make -k
-signoff` from an empty build folder at commit "Far clock sinks within two
-reaches of their driver keep their wire", passed a whole run with `--record`
-and a run with `--release`. The top's last whole run is R18's, on the R15
-tile under the limits before RTL freeze (SIGNOFF OPEN on one clock pin's
-slew and on the tool's comparison inside the tile). Under the present
-configuration, which counts each tile copy with its own run, R18's power,
-IR drop and LVS checks pass with R15 as the tile (309.6 mW, 1.197% against
-1.3%). The top's rebuild on R21 with the new clock tree (R22) routed with one
-marker, but its first repair pass routed slowly: about 20 router passes from
-3,962 markers down to 15 in its first round, against 7 passes in R18, with the
-markers at the die's centre where the new tile-pin buffers stand. It was in
-that pass's second round at landing, so it is not judged here.
+**Both levels give SIGNOFF PASS; one own check is open.** The figures below
+come from one `make` build in a clean clone at commit "Top repair passes: the
+halfway clock buffers leave again": the tile is run R21 (its layout built by
+`make -k signoff` from an empty build folder, judged again at this commit)
+and the top is run R25 on it. Both whole sign-off runs with `--record` and
+both `--release` runs give SIGNOFF PASS. The top's power and IR drop
+count each tile copy with the tile run's own power. Every own check passes
+except the clock-slew check: 47 pins of the top's clock trees (buffer and
+delay-cell pins, no register or SRAM clock pin) are over 150 ps at the slow
+corner. It stands open in `signoff/pending` (record
+`runs/2026-12-26-closure.rst`).
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.161 ns in sign-off (tile by its Liberty view), +0.060 ns flat | R21; R18 on R15 |
-| hold, fast corner | >= 0 | tile: +0.073 ns; top: +0.118 ns in sign-off, +0.017 ns flat | R21; R18 on R15 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.423 ns; top: +0.643 ns in sign-off's shift mode, flat +0.460 ns | R21; R18 on R15 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.250 (func), +0.201 (shift) ns in sign-off (tile by its Liberty view), +0.108 ns flat | R21; R25 on R21 |
+| hold, fast corner | >= 0 | tile: +0.073 ns; top: +0.118 ns in sign-off, +0.047 ns flat | R21; R25 on R21 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.423 ns; top: +0.201 ns in sign-off's shift mode, flat +0.179 ns | R21; R25 on R21 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.179 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R25 on R21 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
 | tile utilization | 52% | 52.7% | R21 sign-off |
-| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R21; R18 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,266 / 31,442 | R21; R18 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.399 ns, 0.573 ns | `scripts/clock_tree.py`, R21 under R18 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.909 ns, 0.259 ns; 1.071 ns, 0.021 ns | same |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R21; R25 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,266 / 31,772 | R21; R25 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.386 ns, 0.548 ns | `scripts/clock_tree.py`, R25 on R21 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.832 ns, 0.257 ns; 1.131 ns, 0.003 ns | same |
 | SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.041 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock pin, every corner and mode | 150 ps | tile R21: no pin over but its clock input buffer, which R18's trunk end drives (232 ps at slow); top R18: 138 pins over at slow, 18 at typical, 2 at fast (304.8 ps); in sign-off (typical, register pins) tile 86.6 ps, top 172.6 ps | `scripts/clock_slew.py` on R21 under R18; R21, R18 |
-| plain channel | < 25 um | 20.16 um, no cells | R18, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.197% with the four tiles' current (309.6 mW); tile 0.109% (75.5 mW); sum 1.306% against 1.6% | R18 on R15; R21 |
-| decap | >= 4% of free rows | tile 5.00%, top 5.29% | R15, R18 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.40%, 114.6 um to the nearest spare cell, 132.7 um to the nearest group centre | R15, R18 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R18 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R21; R18 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the extra rules (862 rules), LVS pass with the tile trusted through its run | R21; R18 on R15 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R15 and R18 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R18, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R18, CI |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | not met: 47 pins over at slow (worst 207.6 ps at `clkbuf_0_tck/A`), 6 at typical (169.7 ps), none at fast, all of them buffer and delay-cell pins of the top's trees; no tile pin, register or SRAM clock pin over; in sign-off (typical, register pins) tile 86.6 ps, top 68.2 ps | `scripts/clock_slew.py`, R25 on R21 |
+| plain channel | < 25 um | 20.16 um, no cells | R25, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.202% with the four tiles' current (310.6 mW); tile 0.109% (75.5 mW); sum 1.311% against 1.6% | R25 on R21; R21 |
+| decap | >= 4% of free rows | tile 5.00%, top 5.31% | R21, R25 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.38%, 114.6 um to the nearest spare cell, 132.0 um to the nearest group centre | R21, R25 (`scripts/layout_targets.py`, flow report) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R25 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R21; R25 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules, LVS pass with the tile trusted through its run | R21; R25 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R21 and R25 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R25, CI |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | R25, CI |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, this
-session's in `runs/2026-12-26-closure.rst`. The tile's figures are in
-`runs/signoff.csv` (R21); the top's row there is R18's.
+session's in `runs/2026-12-26-closure.rst`. `runs/signoff.csv` holds the
+recorded figures of R21 and R25.
 
 ### RTL freeze
 
@@ -83,42 +82,46 @@ Closed:
   (12 runs), the unit testbench of the collection, RTL freeze;
 - the tile (R21): routed, repaired on its extracted routes, filled, merged
   GDS, views (LEF, Liberty at slow, typical and fast, each written in a
-  session of its own, SPICE netlist), SIGNOFF PASS in a whole run with
-  `--record` and in a `--release` run, both with the top's power window;
-- own checks of the tile alone on R21: scan shift through its four chains,
-  the four-state simulation, the stricter antenna deck; and over both levels
-  with R18's top: clock insertion, skew, the tile's spread and the SRAM
-  capture rule;
-- the top's measurements under the present configuration on R18 with R15:
-  power with the tiles (309.6 mW), IR drop with the tiles' current (1.197%),
-  LVS with the tile trusted through its run, DRC with the kit's extra rules
-  (0 markers);
+  session of its own, SPICE netlist), SIGNOFF PASS with `--record` and with
+  `--release` at the final commit, with the top's power window;
+- the top (R25 on R21): the spine's middle kept partly free in global
+  placement for the clock trees, detailed route with 0 markers, three repair
+  passes on the extracted routes (the third in shift mode, bounding rst_n's
+  path to the tile pins), filled and merged GDS, SIGNOFF PASS with
+  `--record` and with `--release`, power and IR drop with the four tiles'
+  current, LVS with the tile trusted through its run, DRC with the kit's
+  extra rules (`make top-drc-extra`);
+- own checks on the final layouts of both levels: scan shift through all 20
+  top chains and the tile's four, scan capture, the four-state simulation,
+  MBIST on the final netlists, flat timing in every mode at both corners,
+  clock insertion, skew and spread over both levels with the SRAM capture
+  rule, layout targets, TopMetal2 spacing, the stricter antenna deck at both
+  levels, and the hand-off timing models against flat timing;
+- `make handoff` from the final databases (R25, R21), with its manifest;
 - `make signoff` builds the tile's views, layout and sign-off report before
-  the top's stages that read them;
-- `make handoff` and its checks, developed on R18 with R15: the timing
-  models agree with flat timing within 23 ps at every corner
-  (`scripts/timing_model_check.py`), the resolved SDCs read in plain
-  OpenSTA, the LEF reads back with every pin and tap;
+  the top's stages that read them; `make release` runs the release bars;
 - CI: model tests, the unit testbench, `signoff run --only
   lock,design,bench,mutants,coverage` on the top, the tile flow to global
   placement with its floorplan check, and `signoff run --early` on both
   levels.
 
 Open:
-- the top on R21 (R22): its clock tree now keeps every clock pin under
-  0.14 ns of estimated slew at the slow corner (0.363 ns in R18), and its
-  detailed route ended with one marker, but its first repair pass was still
-  routing at landing (record `runs/2026-12-26-closure.rst`). Until it is
-  judged, the top's last whole run is R18's, with one clock pin at 172.6 ps
-  at the typical corner and 138 pins over 150 ps at the slow corner in
-  `scripts/clock_slew.py`;
-- the own checks that need the top's final layout (scan shift of the top's
-  chains, scan capture, MBIST on the final netlists, flat timing, the slew
-  check, layout targets, TopMetal2 spacing, the stricter antenna deck at the
-  top) were last run on R18 with R15, and `make handoff` and the release run
-  of the top wait for R22;
-- the tile's spread row in `signoff/pending` stays until the clock-tree
-  check passes on the final layouts of both levels.
+- clock slew: 47 pins of the top's clock trees read over 150 ps at the
+  slow corner (worst 207.6 ps at the `tck` tree's root buffer, behind a
+  950 um wire) and 6 at the typical corner, all buffer or delay-cell pins.
+  The tree stage keeps every clock pin under 0.13 ns on its estimate, but
+  the extracted wires of the upper tree levels read more. Buffers halfway along those wires (R24) brought the count down to 10
+  but raised the skew over both levels to 0.953 ns against 0.7, so they were
+  taken out again. The next step is to clone the loaded tree buffers in
+  parallel and to move the register tree's balance cells from beside the
+  clock port to the tree's root (`signoff/pending`);
+- every top build's global placement diverges near 13% overflow and keeps
+  its snapshot at about 16.6% (`GPL-0999`); the detailed placer legalizes
+  the rest. It is not changed;
+- the release from a fresh clone with `make signoff` in one go: the final
+  build is a clean clone whose stages were made by `make` at this commit or
+  at earlier commits whose inputs to them are equal in content, as the
+  stamps check.
 
 ## Building
 
