@@ -129,8 +129,9 @@ Release 1.0 is prepared at commit "Top repair passes: the halfway clock
 buffers leave again", with tile run R21 and top run R25. At that commit both
 levels give SIGNOFF PASS in whole runs with `--record` and in `--release`
 runs, `make handoff` builds the views from the final databases, and the
-timing models agree with flat timing within 50 ps. The figures of the
-release runs equal those in the table above and in `runs/signoff.csv`.
+timing models agree with flat timing within 50 ps. The release runs'
+comparison with the recorded figures in `runs/signoff.csv` passed, and the
+table above quotes the recorded runs.
 
 It is not yet released, for two reasons. The clock-slew own check fails (47
 pins of the top's trees over 150 ps at the slow corner), and the build was
