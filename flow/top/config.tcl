@@ -139,8 +139,18 @@ set CTS_BUFFER_DISTANCE 400
 # R18's one clock pin over the slew limit shared a net with a register 1,000 um from the driver
 set CTS_SINK_REACH 300.0
 set CTS_REACH_BUFFER sg13g2_buf_8
-# sign-off limits clock slew to 150 ps at the typical corner, and the tree is built to meet it at slow
-set CTS_SLEW_TARGET 0.13
+# sign-off limits clock slew to 150 ps at the typical corner, and the tree is built to meet it at slow. The
+# estimate below read up to 27 ps under R25's extracted slew on its clock pins above 0.1 ns, and on a
+# target of 0.13 ns R27's worst extracted pin read 144.8 ps, so the target leaves 30 ps. A target of
+# 0.115 ns needed 55 halfway buffers against 33 and widened the spread inside u_weight's trees.
+set CTS_SLEW_TARGET 0.12
+# Clock wire resistance (kohm/um) and capacitance (pF/um, scaled at each corner as PLACE_CAPACITANCE_SCALE)
+# of the tree stages' estimates. The kit's Metal5 figures read 0.76 of R25's extracted slew on average at
+# the slow corner over its 762 clock-tree buffer pins above 0.1 ns (RMS gap 32 ps), so that the tree
+# stage saw 1 pin over 0.15 ns where the extraction found 44; these figures read 0.97 (RMS gap 8 ps).
+set CTS_CLOCK_WIRE_RC {7.5e-4 2.0e-4}
+# rounds of the tree stage's slew repair, each on the estimates that the one before left
+set CTS_SLEW_ROUNDS 10
 set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TRUNK_STEP 400.0
 set CTS_PIN_BUFFER_OFFSET 4.0

@@ -50,41 +50,195 @@ foreach port {clk tck} {
 
 set ::clock_tree_built 1
 read_sdc $SDC
+# The tree builder lays out its tree on the placement estimate's clock layer, which spreads the nodes
+# as the sinks lie (R25); the slew repair below reads the clock wires as extracted (CTS_CLOCK_WIRE_RC).
+source flow/top/cts_rc.tcl
+cts_wire_rc
 estimate_parasitics -placement
 
-# Clock nets whose slowest pin is over the target at the slow corner: a gate's net gets a buffer beside
-# the gate, since the kit's clock gates come in one weak drive strength, and a buffer's net gets one
-# halfway to each load over half a reach away, where the tree builder left a long wire between levels.
-set gate_buffers 0
-set wire_buffers 0
-foreach net [sta::find_all_clk_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
-    set worst 0.0
-    foreach pin $loads {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+proc place_at {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+        [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# a buffer of the given cell ahead of loads that share a net, all edits made in the database
+set buffer_count 0
+proc odb_buffer {master name loads x y} {
+    set block [ord::get_db_block]
+    set number [incr ::buffer_count]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$number]
+    [$inst findITerm A] connect [[lindex $loads 0] getNet]
+    set net [odb::dbNet_create $block ${name}_net_$number]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
     }
-    if {$worst <= $CTS_SLEW_TARGET} continue
-    lassign [iterm_centre $driver] driver_x driver_y
-    if {![is_buffer_inst [$driver getInst]]} {
-        set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
-        insert_buffer -buffer_cell $CTS_REACH_BUFFER {*}$net_option -load_pins $loads -location [list $driver_x $driver_y] \
-            -buffer_name clock_drive -net_name clock_drive_net
-        incr gate_buffers
-        continue
+    place_at $inst $x $y
+}
+
+# A buffer's loads split in two halves along the longer side of their box, the second half on a copy of
+# the buffer beside it on the same input net, so that the node stays where the tree builder put it.
+set clone_count 0
+proc clone_split {driver loads} {
+    set block [ord::get_db_block]
+    set inst [$driver getInst]
+    set points [lmap iterm $loads {iterm_centre $iterm}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set second [lmap index [lrange $order [expr {[llength $loads] / 2}] end] {lindex $loads $index}]
+    set number [incr ::clone_count]
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_clone_$number]
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block clock_clone_net_$number]
+    $net setSigType CLOCK
+    [$clone findITerm X] connect $net
+    foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $net
     }
-    foreach pin $loads {
-        lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $CTS_SINK_REACH / 2.0} continue
-        insert_buffer -buffer_cell $CTS_REACH_BUFFER -load_pins $pin \
-            -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
-            -buffer_name clock_wire -net_name clock_wire_net
-        incr wire_buffers
+    lassign [iterm_centre [$inst findITerm X]] x y
+    place_at $clone $x $y
+}
+
+# a clock net's place in its tree: the net at the tree's head (a gate's output or a port's) and the
+# number of buffers from there
+proc tree_level {net} {
+    set level 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} {
+            return [list [$net getName] $level]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr level
     }
 }
-puts "buffers beside clock gates: $gate_buffers, halfway along long clock wires: $wire_buffers"
+
+# Loads that the tree builder hung far from their driver move to the nearest driver at the same level of
+# the same tree, where that one is at most half as far, so that they keep their number of levels (R25
+# hung the leaf buffer clkbuf_leaf_19 of u_weight.stage_4_clk 1,250 um from its level-3 buffer, with
+# two level-3 buffers of the same tree about 220 um from it, and the halfway buffer on that wire made
+# its registers the tree's latest). A net keeps at least one load.
+proc reassign_far_loads {reach} {
+    set drivers {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
+        dict lappend drivers [tree_level $net] [list $net {*}[iterm_centre $driver]]
+    }
+    set moved 0
+    foreach key [dict keys $drivers] {
+        set group [dict get $drivers $key]
+        if {[llength $group] < 2} continue
+        foreach entry $group {
+            lassign $entry net driver_x driver_y
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [iterm_centre $iterm] x y
+                set here [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$here <= $reach} continue
+                set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]
+                if {$loads < 2} continue
+                set best $here
+                set target ""
+                foreach other $group {
+                    lassign $other other_net other_x other_y
+                    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set target $other_net
+                    }
+                }
+                if {$target ne "" && $best <= $here / 2.0} {
+                    $iterm disconnect
+                    $iterm connect $target
+                    incr moved
+                }
+            }
+        }
+    }
+    return $moved
+}
+puts "far clock loads moved to a nearer driver at their level: [reassign_far_loads [expr {$CTS_SINK_REACH / 2.0}]]"
 estimate_parasitics -placement
+
+# Clock nets whose slowest pin is over the target at the slow corner, in rounds on fresh estimates until
+# none is. A gate's net gets a buffer beside the gate, since the kit's clock gates come in one weak drive
+# strength. A buffer's net of three or more loads is split in two by location onto a copy of its buffer,
+# and so is every other net of three or more loads at the same level of the same tree, so that all
+# sinks keep their number of levels and the branches' delays move together (R24's halfway buffers on
+# some loads of a net raised the skew over both levels to 0.953 ns). A buffer's net of one or two loads
+# gets a buffer halfway to each load over half a reach away.
+set gate_buffers 0
+set wire_buffers 0
+set clones 0
+for {set round 1} {$round <= $CTS_SLEW_ROUNDS} {incr round} {
+    set over {}
+    set levels {}
+    set split_levels {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
+        set level [tree_level $net]
+        dict lappend levels $level [list $net $driver $loads]
+        set worst 0.0
+        foreach pin $loads {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= $CTS_SLEW_TARGET} continue
+        lappend over [list $net $driver $loads $worst]
+        if {[is_buffer_inst [$driver getInst]] && [llength $loads] >= 3} {
+            dict set split_levels $level 1
+        }
+    }
+    puts [format "slew round %d: %d clock nets over %.3f ns" $round [llength $over] $CTS_SLEW_TARGET]
+    if {![llength $over]} break
+    if {$round == $CTS_SLEW_ROUNDS} {
+        foreach item $over {
+            lassign $item net driver loads worst
+            puts [format "  left over: %s %.3f ns, %d loads" [$net getName] $worst [llength $loads]]
+        }
+        break
+    }
+    foreach level [dict keys $split_levels] {
+        foreach item [dict get $levels $level] {
+            lassign $item net driver loads
+            if {[llength $loads] >= 3} {
+                clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}]
+                incr clones
+            }
+        }
+    }
+    foreach item $over {
+        lassign $item net driver
+        # the net's loads as they are now, with any copies split off below it this round
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        lassign [iterm_centre $driver] driver_x driver_y
+        if {![is_buffer_inst [$driver getInst]]} {
+            odb_buffer $CTS_REACH_BUFFER clock_drive $loads $driver_x $driver_y
+            incr gate_buffers
+            continue
+        }
+        if {[llength $loads] >= 3} continue
+        foreach iterm $loads {
+            lassign [iterm_centre $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $CTS_SINK_REACH / 2.0} continue
+            odb_buffer $CTS_REACH_BUFFER clock_wire [list $iterm] \
+                [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]
+            incr wire_buffers
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "buffers beside clock gates: $gate_buffers, buffers split by location: $clones, halfway along long clock wires: $wire_buffers"
 
 # tile trunk along the spine to the centre of the four tile pins
 set centre_x [mean [lmap iterm $tile_pins {lindex [pin_centre $iterm] 0}]]

@@ -1,6 +1,8 @@
 source flow/top/open.tcl
 set ::clock_tree_built 1
 open_top 4_1_tree.odb
+source flow/top/cts_rc.tcl
+cts_wire_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement

@@ -4,6 +4,8 @@ source flow/top/open.tcl
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 open_top 4_2_cts.odb
+source flow/top/cts_rc.tcl
+cts_wire_rc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $CTS_SHIFT_SETUP_MARGIN
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
