@@ -125,8 +125,9 @@ proc tree_level {net} {
 # the same tree, where that one is at most half as far, so that they keep their number of levels (R25
 # hung the leaf buffer clkbuf_leaf_19 of u_weight.stage_4_clk 1,250 um from its level-3 buffer, with
 # two level-3 buffers of the same tree about 220 um from it, and the halfway buffer on that wire made
-# its registers the tree's latest). A net keeps at least one load.
-proc reassign_far_loads {reach} {
+# its registers the tree's latest). A net keeps at least one load, and takes none past the fanout limit
+# of the kit's Liberty (R28 without that bound: 15 clock drivers at fanout 9 to 11 against 8).
+proc reassign_far_loads {reach fanout} {
     set drivers {}
     foreach net [sta::find_all_clk_nets] {
         set driver [$net getFirstOutput]
@@ -151,7 +152,8 @@ proc reassign_far_loads {reach} {
                 foreach other $group {
                     lassign $other other_net other_x other_y
                     set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-                    if {$distance < $best} {
+                    set taken [llength [lmap load [$other_net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+                    if {$distance < $best && $taken < $fanout} {
                         set best $distance
                         set target $other_net
                     }
@@ -166,7 +168,7 @@ proc reassign_far_loads {reach} {
     }
     return $moved
 }
-puts "far clock loads moved to a nearer driver at their level: [reassign_far_loads [expr {$CTS_SINK_REACH / 2.0}]]"
+puts "far clock loads moved to a nearer driver at their level: [reassign_far_loads [expr {$CTS_SINK_REACH / 2.0}] $CTS_CLUSTER_SIZE]"
 estimate_parasitics -placement
 
 # Clock nets whose slowest pin is over the target at the slow corner, in rounds on fresh estimates until
@@ -183,6 +185,7 @@ for {set round 1} {$round <= $CTS_SLEW_ROUNDS} {incr round} {
     set over {}
     set levels {}
     set split_levels {}
+    set wide {}
     foreach net [sta::find_all_clk_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -193,14 +196,19 @@ for {set round 1} {$round <= $CTS_SLEW_ROUNDS} {incr round} {
         foreach pin $loads {
             set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         }
+        if {[is_buffer_inst [$driver getInst]] && [llength $loads] > $CTS_CLUSTER_SIZE} {
+            # over the fanout limit, from copies split off below it: split too
+            lappend wide [list $net $driver $loads]
+        }
         if {$worst <= $CTS_SLEW_TARGET} continue
         lappend over [list $net $driver $loads $worst]
         if {[is_buffer_inst [$driver getInst]] && [llength $loads] >= 3} {
             dict set split_levels $level 1
         }
     }
-    puts [format "slew round %d: %d clock nets over %.3f ns" $round [llength $over] $CTS_SLEW_TARGET]
-    if {![llength $over]} break
+    puts [format "slew round %d: %d clock nets over %.3f ns, %d over fanout %d" $round [llength $over] \
+        $CTS_SLEW_TARGET [llength $wide] $CTS_CLUSTER_SIZE]
+    if {![llength $over] && ![llength $wide]} break
     if {$round == $CTS_SLEW_ROUNDS} {
         foreach item $over {
             lassign $item net driver loads worst
@@ -215,6 +223,13 @@ for {set round 1} {$round <= $CTS_SLEW_ROUNDS} {incr round} {
                 clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}]
                 incr clones
             }
+        }
+    }
+    foreach item $wide {
+        lassign $item net driver loads
+        if {![dict exists $split_levels [tree_level $net]]} {
+            clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}]
+            incr clones
         }
     }
     foreach item $over {
