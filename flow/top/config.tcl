@@ -217,6 +217,9 @@ set FIX_SHIFT_PIN_BUDGETS {rst_n u_tile_*/rst_n 1.1}
 set FIX_SHIFT_BUFFER sg13g2_buf_16
 # the kit's stricter antenna deck read two gates at 203.5 against 200 that the router's check had passed (R12)
 set FIX_ANTENNA_MARGIN 10
+# the buffer that splits a wire whose antenna rule a diode did not relieve (gate area 0.315 um2, three times
+# a delay cell's)
+set FIX_ANTENNA_BUFFER sg13g2_buf_4
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -216,6 +216,12 @@ proc antenna_pins {file} {
 # Where FIX_MARKER_NETS is set, the nets of the router's last markers lose their wires and are routed
 # again. Repair of antennas by the tool reroutes the whole die here, so each input pin that still
 # breaks a rule, or comes within the margin of it, gets a diode beside it, and its net is routed again.
+# The kit's Metal2 rule is a cumulative area ratio that a diode does not relieve: on R28, nine diodes in
+# three passes left bist_fail[15] at 258 against 200 at a delay cell's input. A pin that still breaks a
+# rule after its diode gets a buffer halfway from the net's driver, so that each gate takes part of the
+# wire.
+set diode_pins {}
+set antenna_buffers 0
 set diode [[ord::get_db] findMaster $ANTENNA_CELL]
 set diode_pin [lindex [lmap mterm [$diode getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
 set diodes 0
@@ -230,6 +236,21 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     set locked [lock_placed]
     global_route -start_incremental
     foreach iterm $pins {
+        set key [pin_name $iterm]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {[dict exists $diode_pins $key] && $driver ne "NULL"} {
+            lassign [iterm_centre $driver] driver_x driver_y
+            lassign [iterm_centre $iterm] x y
+            lappend nets [$iterm getNet]
+            insert_buffer -buffer_cell $FIX_ANTENNA_BUFFER -load_pins [get_pins $key] \
+                -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
+                -buffer_name ${to}_antenna_buffer -net_name ${to}_antenna_buffer_net
+            lappend nets [$iterm getNet]
+            report_line $report_file [format "round %d: %s gets a buffer halfway from its driver" $round $key]
+            incr antenna_buffers
+            continue
+        }
+        dict set diode_pins $key 1
         set inst [odb::dbInst_create $block $diode ${to}_antenna_$diodes]
         $inst setLocation {*}[[$iterm getInst] getLocation]
         $inst setPlacementStatus PLACED
@@ -276,7 +297,7 @@ check_antennas -report_file $REPORTS/${to}_antennas.txt -report_violating_nets
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }
-report_line $report_file [format "router markers %d, antenna nets %d, %d diodes added" [marker_count $report] \
-    [check_antennas] $diodes]
+report_line $report_file [format "router markers %d, antenna nets %d, %d diodes and %d antenna buffers added" \
+    [marker_count $report] [check_antennas] $diodes $antenna_buffers]
 file copy -force $report $REPORTS/${to}_drc.rpt
 save_top $to.odb
