@@ -304,8 +304,9 @@ run yet" wait for the final layouts.
        the top's stages and of ``top-signoff``.
      - builds R19 to R25 by ``make`` in clean clones, in which the tile's
        views, layout and sign-off came first, and the release runs of R21
-       and R25 at the final commit. One ``make signoff`` from a fresh clone
-       in a single go is not run
+       and R25. ``make signoff`` in a fresh clone with an empty build
+       folder, in one go: R26 on R22 and R28 on R23, each with the tile's
+       views, layout and sign-off before the top's stages
    * - C-6. The hand-off SDC sourced a helper of the sign-off command.
      - Read on another machine, the SDC stops before any port delay is set.
      - moderate

@@ -820,5 +820,8 @@ clock-slew check fails. It finds 47 clock tree pins over 150 ps at the slow
 corner (worst 207.6 ps, at the input of the ``tck`` tree's root buffer), 6
 at the typical corner and none at the fast corner, all of them pins of
 buffers and delay cells inside the top's trees; no register, SRAM or tile
-clock pin is over. The clock-slew check stands open in ``signoff/pending``. The README's targets table gives every
-figure with its run.
+clock pin is over. The clock trees of later commits meet the slew limit
+(top run R28 on tile run R23: 144.5 ps at worst, no pin over), but that
+build's top did not pass sign-off (clock fanout and one antenna net), so
+the views and figures here stay those of R25 and R21. The README's targets
+table gives every figure with its run.

@@ -244,3 +244,48 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0, also with the kit's extra rules; SIGNOFF PASS; own checks pass but clock slew (47 pins over 150 ps at slow)
      - 31,772 / 641,929
+   * - R26 top on R22, the design of R25 by ``make signoff`` in a fresh clone with an empty build folder; whole sign-off with ``--record`` (record ``2026-12-26-release.rst``)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.099 (func), +0.406 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0; SIGNOFF PASS; own checks: flat timing -0.020 ns (func), 44 clock pins over 150 ps
+     - 31,725 / 641,211
+   * - R22 tile, the same build (same record)
+     - tile
+     - routed, fix stage, filled GDS, views
+     - +0.750
+     - 0
+     - +0.070
+     - 0
+     - 0; SIGNOFF PASS
+     - 23,262 / 466,388
+   * - R27 top on R21 from R25's placement, clock slew repaired at the tree stage on fitted clock wires (target 0.13 ns); no sign-off run (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.08 (flow)
+     - 
+     - +0.10 (flow, fast)
+     - 0
+     - not run; worst clock pin 144.8 ps at slow on the flow's extraction
+     - 
+   * - R23 tile, release build at commit 75589db by ``make signoff`` from an empty build folder; whole sign-off with ``--record`` and a release run (same record)
+     - tile
+     - routed, fix stage, filled GDS, views
+     - +0.759
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS, also with ``--release``
+     - 23,260 / 466,361
+   * - R28 top on R23, the same build (target 0.12 ns); whole sign-off with ``--record`` (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.217 (func), +0.390 (shift)
+     - 0
+     - +0.116
+     - 0
+     - 0; SIGNOFF FAIL: fanout (15 clock drivers over 8), one antenna net; own checks: clock slew, clock tree, flat timing pass
+     - 31,631 / 641,459

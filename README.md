@@ -19,23 +19,41 @@ the middle with the stream and TAP ports on the west edge, and the 20 um
 channel between the tiles. The routed tile alone (R21) is in
 `runs/tvd_tile_routed.png`.
 
-**Both levels give SIGNOFF PASS; one own check is open.** The figures below
-come from one `make` build in a clean clone at commit "Top repair passes: the
-halfway clock buffers leave again": the tile is run R21 (its layout built by
-`make -k signoff` from an empty build folder, judged again at this commit)
-and the top is run R25 on it. Both whole sign-off runs with `--record` and
-both `--release` runs give SIGNOFF PASS. The top's power and IR drop
-count each tile copy with the tile run's own power. Every own check passes
-except the clock-slew check: 47 pins of the top's clock trees (buffer and
-delay-cell pins, no register or SRAM clock pin) are over 150 ps at the slow
-corner. It stands open in `signoff/pending` (record
-`runs/2026-12-26-closure.rst`).
+**Status: release 1.0 is not made.** Two designs stand.
+
+- The design of commit "Top repair passes: the halfway clock buffers leave
+  again" gives SIGNOFF PASS at both levels in each build made of it: R25 on
+  tile R21 in a clean clone, and R26 on tile R22 by `make signoff` in a fresh
+  clone with an empty build folder (commit "README: the release section says
+  what the release runs compared"). Its own clock-slew check fails (47 and
+  44 tree pins over 150 ps at the slow corner), and in R26 its flat timing
+  read -0.020 ns in `func` at the slow corner (R25: +0.108 ns).
+- The clock trees of commit "Top clock trees: slew repair at the tree stage
+  on clock wires fitted to the extraction, ..." meet the slew limit: R28 on
+  tile R23, by `make signoff` in a fresh clone with an empty build folder,
+  reads 144.5 ps at worst and no pin over, and its clock-tree and flat-timing
+  checks pass. Its tile gives SIGNOFF PASS, with `--record` and
+  `--release`, but its top gives SIGNOFF FAIL on two checks: 15 clock drivers
+  over the fanout limit of 8, from the tree stage's move of far loads, and
+  one antenna net (`bist_fail[15]`, 258 against 200 on Metal2), which nine
+  diodes of the repair passes did not relieve.
+- Both causes are fixed in the two commits after it: the move stops at the
+  fanout limit (R29, the top rebuilt from its tree stage with this change, is not yet judged), and a pin that a diode does not relieve gets
+  a buffer halfway along its wire (checked on R28's routed database by a
+  script, not yet in a build).
+
+Records: `runs/2026-12-26-release.rst` (this work), `runs/2026-12-26-closure.rst`.
 
 ## Targets and measured results
 
+The figures are those of R25 on R21, the last top build that gave SIGNOFF PASS
+at both levels (code of commit "Top repair passes: the halfway clock buffers
+leave again"), except where a row names R28 on R23 (commit "Top clock trees:
+slew repair at the tree stage ...").
+
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.250 (func), +0.201 (shift) ns in sign-off (tile by its Liberty view), +0.108 ns flat | R21; R25 on R21 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.250 (func), +0.201 (shift) ns in sign-off (tile by its Liberty view), +0.108 ns flat; R28 (sign-off failed on fanout and an antenna): +0.217 (func) and +0.390 (shift) ns in sign-off, +0.008 ns flat; R26: -0.020 ns flat | R21; R25 on R21; R28 on R23; R26 on R22 |
 | hold, fast corner | >= 0 | tile: +0.073 ns; top: +0.118 ns in sign-off, +0.047 ns flat | R21; R25 on R21 |
 | scan shift at 25 MHz, slow corner | 40 ns | tile: +4.423 ns; top: +0.201 ns in sign-off's shift mode, flat +0.179 ns | R21; R25 on R21 |
 | rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.179 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R25 on R21 |
@@ -43,10 +61,10 @@ corner. It stands open in `signoff/pending` (record
 | tile utilization | 52% | 52.7% | R21 sign-off |
 | outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R21; R25 |
 | cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,266 / 31,772 | R21; R25 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.386 ns, 0.548 ns | `scripts/clock_tree.py`, R25 on R21 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | R25: 3.386 ns, 0.548 ns; R28: 3.098 ns, 0.553 ns | `scripts/clock_tree.py`, R25 on R21; R28 on R23 |
 | tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.832 ns, 0.257 ns; 1.131 ns, 0.003 ns | same |
 | SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.041 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | not met: 47 pins over at slow (worst 207.6 ps at `clkbuf_0_tck/A`), 6 at typical (169.7 ps), none at fast, all of them buffer and delay-cell pins of the top's trees; no tile pin, register or SRAM clock pin over; in sign-off (typical, register pins) tile 86.6 ps, top 68.2 ps | `scripts/clock_slew.py`, R25 on R21 |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | R25: not met, 47 pins over at slow (worst 207.6 ps at `clkbuf_0_tck/A`), 6 at typical (169.7 ps), none at fast, all buffer and delay-cell pins of the top's trees. R28: met, worst 144.5 ps at slow (`clkbuf_3_0_0_u_weight.stage_1_clk/A`), 115.5 ps at typical, 99.9 ps at fast, no pin over | `scripts/clock_slew.py`, R25 on R21; R28 on R23 |
 | plain channel | < 25 um | 20.16 um, no cells | R25, `scripts/layout_targets.py` |
 | static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.202% with the four tiles' current (310.6 mW); tile 0.109% (75.5 mW); sum 1.311% against 1.6% | R25 on R21; R21 |
 | decap | >= 4% of free rows | tile 5.00%, top 5.31% | R21, R25 |
@@ -58,9 +76,9 @@ corner. It stands open in `signoff/pending` (record
 | line and branch coverage | 90% | 99.1% lines, 96.1% branches | R25, CI |
 | mutants (all / control) | 85% / 70% | 86.7% / 90% | R25, CI |
 
-Run names refer to `runs/runs.rst`, and records are in `runs/`, this
-session's in `runs/2026-12-26-closure.rst`. `runs/signoff.csv` holds the
-recorded figures of R21 and R25.
+Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
+in `runs/2026-12-26-release.rst`. `runs/signoff.csv` holds the figures that
+`signoff run --record` wrote for R21 and R25.
 
 ### RTL freeze
 
@@ -80,18 +98,24 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`),
   reference model and its tests, RTL of both levels, self-checking testbench
   (12 runs), the unit testbench of the collection, RTL freeze;
-- the tile (R21): routed, repaired on its extracted routes, filled, merged
-  GDS, views (LEF, Liberty at slow, typical and fast, each written in a
-  session of its own, SPICE netlist), SIGNOFF PASS with `--record` and with
-  `--release` at the final commit, with the top's power window;
-- the top (R25 on R21): the spine's middle kept partly free in global
+- the tile (R21, and again R22 and R23 from empty build folders): routed,
+  repaired on its extracted routes, filled, merged GDS, views (LEF, Liberty
+  at slow, typical and fast, each written in a session of its own, SPICE
+  netlist), SIGNOFF PASS with `--record` and with `--release` (R21, R23),
+  with the top's power window;
+- the top (R25 on R21, the design of commit "Top repair passes: the halfway
+  clock buffers leave again"): the spine's middle kept partly free in global
   placement for the clock trees, detailed route with 0 markers, three repair
   passes on the extracted routes (the third in shift mode, bounding rst_n's
   path to the tile pins), filled and merged GDS, SIGNOFF PASS with
   `--record` and with `--release`, power and IR drop with the four tiles'
   current, LVS with the tile trusted through its run, DRC with the kit's
   extra rules (`make top-drc-extra`);
-- own checks on the final layouts of both levels: scan shift through all 20
+- the clock trees built to the slew limit at the tree stage, on clock wires
+  fitted to R25's extraction, with far loads moved to a driver at their
+  level and loaded nets split onto copies of their buffer level by level
+  (R28: no pin over 150 ps at any corner);
+- own checks on R25's and R21's layouts: scan shift through all 20
   top chains and the tile's four, scan capture, the four-state simulation,
   MBIST on the final netlists, flat timing in every mode at both corners,
   clock insertion, skew and spread over both levels with the SRAM capture
@@ -99,45 +123,59 @@ Closed:
   levels, and the hand-off timing models against flat timing;
 - `make handoff` from the final databases (R25, R21), with its manifest;
 - `make signoff` builds the tile's views, layout and sign-off report before
-  the top's stages that read them; `make release` runs the release bars;
+  the top's stages that read them, and ran from empty build folders (R26 on
+  R22, R28 on R23); `make release` runs the release bars;
 - CI: model tests, the unit testbench, `signoff run --only
   lock,design,bench,mutants,coverage` on the top, the tile flow to global
   placement with its floorplan check, and `signoff run --early` on both
   levels.
 
 Open:
-- clock slew: 47 pins of the top's clock trees read over 150 ps at the
-  slow corner (worst 207.6 ps at the `tck` tree's root buffer, behind a
-  950 um wire) and 6 at the typical corner, all buffer or delay-cell pins.
-  The tree stage keeps every clock pin under 0.13 ns on its estimate, but
-  the extracted wires of the upper tree levels read more. Buffers halfway along those wires (R24) brought the count down to 10
-  but raised the skew over both levels to 0.953 ns against 0.7, so they were
-  taken out again. The next step is to clone the loaded tree buffers in
-  parallel and to move the register tree's balance cells from beside the
-  clock port to the tree's root (`signoff/pending`);
+- the top's sign-off at the last commit: R28 failed on the clock fanout
+  limit (15 drivers at 9 to 11 loads against 8) and on one antenna net
+  (`bist_fail[15]`, 258 against 200 on Metal2 at a delay cell's input).
+  The tree stage's move of far loads now stops at the limit
+  (R29, the top rebuilt from its tree stage with this change, is not yet judged); a pin that a diode does not relieve now gets a buffer
+  halfway along its wire, which has run on R28's routed database in a
+  separate script and not yet in a build. Both stand in `signoff/pending`;
+- the clock-slew check on the design that signs off: R25 and R26 read 47
+  and 44 tree pins over 150 ps at the slow corner. The trees of R28 meet
+  it (144.5 ps at worst) with the repair at the tree stage on clock wires
+  fitted to the extraction;
+- flat timing has little margin: R26 read -0.020 ns in `func` at the slow
+  corner on a path between two of `u_weight`'s gated trees, where R25 read
+  +0.108 ns from the same code, and R28 reads +0.008 ns. The flow's own
+  final report reads the same figures, while the sign-off's timing of the
+  top (tile by its Liberty view) reads +0.099 and +0.217 ns;
+- the tile's tree stage does not repeat: R21, R22 and R23 came from the
+  same placement database at the same thread count and gave three
+  different tree databases. The cause was not looked into;
 - every top build's global placement diverges near 13% overflow and keeps
   its snapshot at about 16.6% (`GPL-0999`); the detailed placer legalizes
   the rest. It is not changed;
-- the release from a fresh clone with `make signoff` in one go: the final
-  build is a clean clone whose stages were made by `make` at this commit or
-  at earlier commits whose inputs to them are equal in content, as the
-  stamps check.
+- release 1.0 (below).
 
-## Release 1.0 candidate
+## Release 1.0
 
-Release 1.0 is prepared at commit "Top repair passes: the halfway clock
-buffers leave again", with tile run R21 and top run R25. At that commit both
-levels give SIGNOFF PASS in whole runs with `--record` and in `--release`
-runs, `make handoff` builds the views from the final databases, and the
-timing models agree with flat timing within 50 ps. The release runs'
-comparison with the recorded figures in `runs/signoff.csv` passed, and the
-table above quotes the recorded runs.
+Release 1.0 is not made. `make signoff` ran twice in a fresh clone with an
+empty build folder:
 
-It is not yet released, for two reasons. The clock-slew own check fails (47
-pins of the top's trees over 150 ps at the slow corner), and the build was
-not made from an empty `build/` in one `make signoff`: its tile stages and
-the top's synthesis and floorplan were made in an earlier clean clone whose
-inputs to them are equal in content, and copied in.
+- R26 on R22, at commit "README: the release section says what the release
+  runs compared" (the design of R25): SIGNOFF PASS at both levels with
+  `--record`; own checks fail on clock slew (44 pins) and flat timing
+  (-0.020 ns). Its hand-off and release runs were not made.
+- R28 on R23, at commit "Top clock trees: slew repair at the tree stage on
+  clock wires fitted to the extraction, ...": the tile gives SIGNOFF PASS
+  with `--record` and `--release`; the top gives SIGNOFF FAIL (fanout,
+  antenna). Clock slew, clock tree and flat timing pass; the other own
+  checks, the hand-off views and the top's release run were not made.
+
+The earlier candidate, R25 on R21 in a clean clone whose tile stages came
+from another clean clone, gave SIGNOFF PASS with `--record` and `--release`
+at both levels, `make handoff` built its views, and `make top-drc-extra`
+read 0 markers on its merged GDS; it fails the clock-slew check. The next
+release build is `make signoff`, `make handoff` and `make release` at the
+last commit from an empty build folder.
 
 ## Building
 
