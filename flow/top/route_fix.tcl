@@ -241,6 +241,15 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
         if {[dict exists $diode_pins $key] && $driver ne "NULL"} {
             lassign [iterm_centre $driver] driver_x driver_y
             lassign [iterm_centre $iterm] x y
+            # the repair passes' diodes on the net leave with it, since they did not relieve the rule and
+            # count as loads of the net's driver (R29: eight on bist_fail[15], fanout 9 at the tile pin)
+            foreach load [[$iterm getNet] getITerms] {
+                set load_inst [$load getInst]
+                if {[[$load_inst getMaster] getName] eq $ANTENNA_CELL && [string match *_antenna_* [$load_inst getName]]} {
+                    $load disconnect
+                    odb::dbInst_destroy $load_inst
+                }
+            }
             lappend nets [$iterm getNet]
             insert_buffer -buffer_cell $FIX_ANTENNA_BUFFER -load_pins [get_pins $key] \
                 -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]] \
