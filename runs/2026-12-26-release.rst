@@ -242,13 +242,40 @@ Fixes after R28
   left 0 antenna nets and 0 router markers. That code path has not run
   inside a repair pass of a build.
 
-R29: the fanout bound on R28's placement
-----------------------------------------
+R29: the fanout bound and the antenna buffer on R28's placement
+---------------------------------------------------------------
 
-R29 is the top of commit "Top tree stage: far clock loads move only to a
-driver under the fanout limit, ..." rebuilt from its tree stage in a copy of
-R28's build (tile R23), so with the repair passes of R28 and without the
-antenna buffer. Its tree stage moved 87 far loads, put 102 buffers beside
-clock gates, split 57 nets and put 33 halfway buffers in five rounds, with
-no net over the fanout limit in any round. It was not judged by the time of
-this commit.
+R29 reran the top from its tree stage in a copy of R28's build (tile R23).
+Its tree stage and first two repair passes ran at commit "Top tree stage:
+far clock loads move only to a driver under the fanout limit, ...", its
+shift-mode pass, final database and GDS at commit "Top repair passes: a wire
+that gets an antenna buffer loses the passes' diodes on its net, ...". The
+final stage and GDS were run by their commands rather than by ``make``,
+whose stamps would have rebuilt the first two passes for the changed
+``route_fix.tcl``. It is an experiment, not a build at one commit.
+
+- Tree stage: 87 far loads moved, 102 buffers beside clock gates, 57 nets
+  split, 33 halfway buffers, in five rounds, no net over the fanout limit
+  in any round.
+- First pass: 1,514 nets touched, the die rerouted on its guides, 0
+  markers, one antenna net left (43 diodes). Second pass: 175 nets, 0
+  markers, the same antenna net left (3 more diodes on it).
+- Shift-mode pass, with the antenna buffer: round 1 gave ``hold8358/A`` one
+  more diode, round 2 its ``sg13g2_buf_4`` halfway from the tile pin
+  ``u_tile_sw/bist_fail[3]``, round 3 found 0 antenna pins; 0 markers. A
+  first run of this pass without the diode removal left eight diodes on
+  ``bist_fail[15]`` (fanout 9 at the tile pin), which led to the removal;
+  with it, the net holds the buffer and the global route's tile-edge diode.
+
+The whole sign-off run with ``--record`` gave SIGNOFF PASS: setup +0.245 ns
+(func) and +0.721 ns (shift) at the slow corner, hold +0.114 ns, 310.7 mW,
+IR drop 1.202%, DRC 0, LVS pass, antenna and electrical checks pass. Own
+checks run on it: clock tree pass (insertion 3.080 ns, skew over both levels
+0.522 ns), flat timing pass (+0.033 ns func, +0.566 ns shift, hold
++0.051 ns), clock slew FAIL: 2 pins at 151.2 ps at the slow corner,
+``clock_clone_51/A`` and ``clkbuf_1_0_0_u_weight.stage_2_clk/A`` (151.0 ps), both on ``clknet_0_u_weight.stage_2_clk``
+(four loads over 711 um, the net that read 144.8 ps in R27 and that the
+tree stage read under its target), none at typical (118.0 ps) or fast
+(103.5 ps). The other own checks, the hand-off views and the release runs
+were not made on R29.
+

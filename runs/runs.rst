@@ -289,3 +289,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF FAIL: fanout (15 clock drivers over 8), one antenna net; own checks: clock slew, clock tree, flat timing pass
      - 31,631 / 641,459
+   * - R29 top on R23, R28's build rerun from the tree stage with the fanout bound, and the antenna buffer in its shift-mode pass (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.245 (func), +0.721 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0; SIGNOFF PASS; own checks: clock tree, flat timing pass, clock slew 2 pins at 151.2 ps
+     - 31,583 / 640,901

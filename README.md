@@ -37,10 +37,15 @@ channel between the tiles. The routed tile alone (R21) is in
   over the fanout limit of 8, from the tree stage's move of far loads, and
   one antenna net (`bist_fail[15]`, 258 against 200 on Metal2), which nine
   diodes of the repair passes did not relieve.
-- Both causes are fixed in the two commits after it: the move stops at the
-  fanout limit (R29, the top rebuilt from its tree stage with this change, is not yet judged), and a pin that a diode does not relieve gets
-  a buffer halfway along its wire (checked on R28's routed database by a
-  script, not yet in a build).
+- Both causes are fixed in the commits after it: the move stops at the
+  fanout limit, and a pin that a diode does not relieve gets a buffer
+  halfway along its wire, with the passes' diodes on that net removed. R29,
+  R28's build with the top rerun from its tree stage on these fixes (its
+  first two repair passes from before the antenna fix, so an experiment
+  rather than a build at one commit), gives SIGNOFF PASS with `--record`
+  (setup +0.245 ns in func and +0.721 ns in shift at the slow corner, hold +0.114 ns, 310.7 mW, IR drop 1.202%, DRC 0, LVS pass); its clock-tree check (insertion 3.080 ns, skew 0.522 ns) and flat timing (+0.033 ns, hold +0.051 ns) pass, but its clock-slew check reads 2 pins at 151.2 ps at the slow corner (`clock_clone_51/A` and `clkbuf_1_0_0_u_weight.stage_2_clk/A` (151.0 ps), both on `clknet_0_u_weight.stage_2_clk`, four loads over 711 um), none at typical or fast.
+- The last commit has not been built from an empty build folder, so
+  release 1.0 is not made.
 
 Records: `runs/2026-12-26-release.rst` (this work), `runs/2026-12-26-closure.rst`.
 
@@ -114,7 +119,8 @@ Closed:
 - the clock trees built to the slew limit at the tree stage, on clock wires
   fitted to R25's extraction, with far loads moved to a driver at their
   level and loaded nets split onto copies of their buffer level by level
-  (R28: no pin over 150 ps at any corner);
+  (R28: no pin over 150 ps at any corner; R29: 2 pins at 151.2 ps at the
+  slow corner, the check's open item);
 - own checks on R25's and R21's layouts: scan shift through all 20
   top chains and the tile's four, scan capture, the four-state simulation,
   MBIST on the final netlists, flat timing in every mode at both corners,
@@ -134,14 +140,16 @@ Open:
 - the top's sign-off at the last commit: R28 failed on the clock fanout
   limit (15 drivers at 9 to 11 loads against 8) and on one antenna net
   (`bist_fail[15]`, 258 against 200 on Metal2 at a delay cell's input).
-  The tree stage's move of far loads now stops at the limit
-  (R29, the top rebuilt from its tree stage with this change, is not yet judged); a pin that a diode does not relieve now gets a buffer
-  halfway along its wire, which has run on R28's routed database in a
-  separate script and not yet in a build. Both stand in `signoff/pending`;
-- the clock-slew check on the design that signs off: R25 and R26 read 47
-  and 44 tree pins over 150 ps at the slow corner. The trees of R28 meet
-  it (144.5 ps at worst) with the repair at the tree stage on clock wires
-  fitted to the extraction;
+  Both are fixed, and R29, an experiment on R28's placement with both
+  fixes, gives SIGNOFF PASS; its clock-slew check fails on 2 pins at 151.2 ps at the slow corner, which stand in `signoff/pending`. A build of the last commit from
+  an empty build folder, with `make handoff` and `make release`, is the
+  next step;
+- the clock-slew check: R25 and R26 read 47 and 44 tree pins over 150 ps
+  at the slow corner. With the repair at the tree stage on clock wires
+  fitted to the extraction, R28 reads 144.5 ps at worst and no pin over,
+  but R29, which signs off, reads 2 pins at 151.2 ps on a four-load net
+  that the tree stage's estimate read under its 0.12 ns target
+  (`signoff/pending`);
 - flat timing has little margin: R26 read -0.020 ns in `func` at the slow
   corner on a path between two of `u_weight`'s gated trees, where R25 read
   +0.108 ns from the same code, and R28 reads +0.008 ns. The flow's own
@@ -169,6 +177,11 @@ empty build folder:
   with `--record` and `--release`; the top gives SIGNOFF FAIL (fanout,
   antenna). Clock slew, clock tree and flat timing pass; the other own
   checks, the hand-off views and the top's release run were not made.
+
+R29, an experiment on R28's build with the top rerun from its tree stage on
+the fixes (not from an empty build folder, nor at one commit), gives
+SIGNOFF PASS at the top with `--record`; its other own checks, hand-off views
+and release run were not made.
 
 The earlier candidate, R25 on R21 in a clean clone whose tile stages came
 from another clean clone, gave SIGNOFF PASS with `--record` and `--release`
