@@ -105,7 +105,7 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_STAMPS)/3_2_place | $(TOP_LOGS) $(TOP_REPORTS)
 # clock trees, the tile trunk and balance, repair at both corners and in shift mode
 $(TOP_STAMPS)/4_cts: $(TOP_BUILD)/3_2_place.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) CTS_* ROUTE_*" \
-	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl flow/top/cts_rc.tcl flow/lib/clock.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
+	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl flow/top/cts_rc.tcl flow/top/clock_split.tcl flow/lib/clock.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,4_1_tree) flow/top/cts.tcl > $(TOP_LOGS)/4_1_tree.log 2>&1
@@ -136,7 +136,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 define top_repair_pass
 $$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/top/clock_split.tcl \
 	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
 
 $$(TOP_BUILD)/$(2).odb: $$(TOP_STAMPS)/$(2) | $$(TOP_LOGS) $$(TOP_REPORTS)

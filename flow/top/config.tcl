@@ -209,6 +209,10 @@ set FIX_CAP_MARGIN 10
 # a register clock pin farther than this (um) from its net's driver gets a buffer beside it
 set FIX_CLOCK_REACH 300.0
 set FIX_CLOCK_BUFFER sg13g2_buf_8
+# A clock net with a load over this extracted slew (ns, worst corner) is split onto a copy of its buffer.
+# Sign-off holds clock pins to 150 ps at the typical corner and the own check at every corner; the 10 ps
+# left are for the new routes of the split nets.
+set FIX_CLOCK_SLEW 0.14
 # Bounds in shift mode on a port's path to tile pins (port, pins, ns at the slow corner). rst_n has 5.0 ns
 # to every flop (interface); R23's flat timing read the tile's part from the top's last driver to the
 # farthest tile flop at 3.547 ns against a required 4.652 ns (recovery 0.348 ns), which leaves the top

@@ -55,57 +55,7 @@ read_sdc $SDC
 source flow/top/cts_rc.tcl
 cts_wire_rc
 estimate_parasitics -placement
-
-proc place_at {inst x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] \
-        [expr {round($y * $dbu) - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-}
-
-# a buffer of the given cell ahead of loads that share a net, all edits made in the database
-set buffer_count 0
-proc odb_buffer {master name loads x y} {
-    set block [ord::get_db_block]
-    set number [incr ::buffer_count]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$number]
-    [$inst findITerm A] connect [[lindex $loads 0] getNet]
-    set net [odb::dbNet_create $block ${name}_net_$number]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    place_at $inst $x $y
-}
-
-# A buffer's loads split in two halves along the longer side of their box, the second half on a copy of
-# the buffer beside it on the same input net, so that the node stays where the tree builder put it.
-set clone_count 0
-proc clone_split {driver loads} {
-    set block [ord::get_db_block]
-    set inst [$driver getInst]
-    set points [lmap iterm $loads {iterm_centre $iterm}]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
-    set second [lmap index [lrange $order [expr {[llength $loads] / 2}] end] {lindex $loads $index}]
-    set number [incr ::clone_count]
-    set clone [odb::dbInst_create $block [$inst getMaster] clock_clone_$number]
-    [$clone findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $block clock_clone_net_$number]
-    $net setSigType CLOCK
-    [$clone findITerm X] connect $net
-    foreach iterm $second {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lassign [iterm_centre [$inst findITerm X]] x y
-    place_at $clone $x $y
-}
+source flow/top/clock_split.tcl
 
 # a clock net's place in its tree: the net at the tree's head (a gate's output or a port's) and the
 # number of buffers from there

@@ -2,6 +2,7 @@ source flow/top/open.tcl
 source flow/top/parasitics.tcl
 source flow/lib/eco.tcl
 source flow/lib/clock.tcl
+source flow/top/clock_split.tcl
 set ::clock_tree_built 1
 # the pass's routed database and its result, 5_2_route to 5_3_fix unless the environment names others
 set from [expr {[info exists ::env(FIX_FROM)] ? $::env(FIX_FROM) : "5_2_route"}]
@@ -61,6 +62,42 @@ foreach net [sta::find_all_clk_nets] {
         incr far
     }
 }
+
+# A clock net whose extracted slew at a load exceeds FIX_CLOCK_SLEW is split onto a copy of its buffer
+# beside it. The tree stage's estimate of the slew missed the extraction by up to 35 ps on single nets
+# (R29: 151.2 ps extracted at the slow corner on clknet_0_u_weight.stage_2_clk, four loads over 711 um,
+# against 116 ps estimated), so the routed wires decide here. The tiles' trunk stands apart. On R29's
+# routes (R32) this pass split four nets, and the clock-slew check then read 143.4 ps at worst.
+set slew_splits 0
+foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
+    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {[llength $loads] < 2} continue
+    set worst 0.0
+    set block_load 0
+    foreach pin $loads {
+        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+            set block_load 1
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$block_load || $worst <= $FIX_CLOCK_SLEW} continue
+    set name [$net getName]
+    # the copy is one more load on the buffer's input net, which the kit's Liberty holds to fanout 8
+    set input [[[$driver getInst] findITerm A] getNet]
+    set fanout [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$fanout >= $CTS_CLUSTER_SIZE} {
+        report_line $report_file [format "%s left at %.1f ps: its buffer's input net %s has %d loads" $name \
+            [expr {$worst * 1000.0}] [$input getName] $fanout]
+        continue
+    }
+    set clone [clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}] ${to}_clock_split]
+    report_line $report_file [format "%s split onto %s, %.1f ps at %d loads" $name [$clone getName] \
+        [expr {$worst * 1000.0}] [llength $loads]]
+    incr slew_splits
+}
+report_line $report_file [format "%d clock nets split over %.3f ns of extracted slew" $slew_splits $FIX_CLOCK_SLEW]
 
 # In shift mode the tile's view times its rst_n pin against the func-mode check of its synchronizer, not
 # through the bypass to its flops, so this pass bounds the top's part of each listed port's path to the
