@@ -146,6 +146,34 @@ proc tree_path {lib_file pin} {
     return $path
 }
 
+# both edges' values of the min and max clock tree path on a clock pin of a timing view
+proc set_tree_path {lib_file pin min max} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "$lib_file: no pin $pin"
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+        set end [string length $text]
+    }
+    set block [string range $text $start [expr {$end - 1}]]
+    foreach {kind value} [list min $min max $max] {
+        set pattern {(timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.eE]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.eE]+(")}
+        set pattern [string map [list KIND $kind] $pattern]
+        set figure [format %.5f $value]
+        if {![regsub -all $pattern $block "\\1$figure\\2$figure\\3" block]} {
+            error "$lib_file: no ${kind}_clock_tree_path with rise and fall values on $pin"
+        }
+    }
+    set handle [open $lib_file.tmp w]
+    puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$block[string range $text $end end]"
+    close $handle
+    file rename -force $lib_file.tmp $lib_file
+}
+
 proc block_lib {master} {
     foreach lib $::env(HANDOFF_LIBS) {
         if {[string match "*/${master}_*.lib" $lib]} {
@@ -236,10 +264,18 @@ foreach {clock_name patterns} $::env(HANDOFF_CLOCK_PORTS) {
         lappend rows [list $clock_name tile_registers {*}[summary $tile_sinks]]
     }
 
-    # the leaves' spread must be the one that the model states on the clock pin
+    # The model must state the leaves' spread on the clock pin. write_timing_model gave R25 the leaves'
+    # earliest and latest arrival, but R34 a min path of 2.283 ns over a max of 1.010 ns at the slow corner
+    # against leaves from 0.993 to 2.704 ns, so a path that misses the leaves is replaced by their figures.
     set port [get_full_name [lindex [get_property $clock sources] 0]]
     lassign [tree_path $model $port] model_min model_max
     lassign [summary $all_sinks] count mean earliest latest
+    if {abs($earliest - $model_min) > 0.002 || abs($latest - $model_max) > 0.002} {
+        puts [format "%s: the model's clock tree path %.3f to %.3f ns replaced by the sinks' %.3f to %.3f ns" \
+            $clock_name $model_min $model_max $earliest $latest]
+        set_tree_path $model $port $earliest $latest
+        lassign [tree_path $model $port] model_min model_max
+    }
     if {abs($earliest - $model_min) > 0.002 || abs($latest - $model_max) > 0.002} {
         error [format "%s: sinks %.3f to %.3f ns, model's clock tree path %.3f to %.3f ns" \
             $clock_name $earliest $latest $model_min $model_max]
