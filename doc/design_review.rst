@@ -268,9 +268,9 @@ run yet" wait for the final layouts.
      - serious
      - The entry gives no netlist. The tile's passing run on the same GDS
        stands for its interior, and each copy counts with that run's power.
-     - the top's whole run R25 on tile run R21: each copy counted with the
-       tile run's power, 310.6 mW in all, 1.202% of drop, LVS with the tile
-       as a trusted black box
+     - the top's whole runs R25 on tile run R21 and R34 on R33 (release
+       1.0): each copy counted with the tile run's power, 310.6 mW in all,
+       1.202% of drop, LVS with the tile as a trusted black box
    * - C-2. The drop shares did not fit the grid.
      - With the tiles' current, the top's feed bars, straps, tap cuts and
        spine grid drop about 11.5 mV (0.95%) against a 0.6% share, while the
@@ -278,8 +278,8 @@ run yet" wait for the final layouts.
      - serious
      - Shares of 1.3% for the top and 0.3% for the tile, 1.6% in all
        (specification, Power grid).
-     - ``ir`` at both levels, the flat sum in the README: tile R21 0.109%,
-       top R25 1.202%, 1.311% in all
+     - ``ir`` at both levels, the flat sum in the README: tile R21 and R33
+       0.109%, top R25 and R34 1.202%, 1.311% in all
    * - C-3. The tile's power was averaged over the whole workload.
      - Without a power window the tile's 65.2 mW included the load passes
        and the drain, which the top's window leaves out, so each copy
@@ -287,7 +287,7 @@ run yet" wait for the final layouts.
      - moderate
      - The tile's sign-off takes the top's window (``iter_start_ns`` to
        ``iter_end_ns`` of ``+test=workload``).
-     - tile R21 in the top's window: 75.5 mW
+     - tiles R21 and R33 in the top's window: 75.5 mW
    * - C-4. Outline goals left less than a row.
      - Goals at the present outline fail on one more spine or tile row, or
        on feed bars 1 um wider, the one lever left on the top's drop.
@@ -305,11 +305,13 @@ run yet" wait for the final layouts.
      - builds R19 to R25 by ``make`` in clean clones, in which the tile's
        views, layout and sign-off came first, and the release runs of R21
        and R25. ``make signoff`` in a fresh clone with an empty build
-       folder, in one go: R26 on R22 and R28 on R23, each with the tile's
-       views, layout and sign-off before the top's stages
+       folder, in one go: R26 on R22, R28 on R23, R31 on R30 and R34 on R33
+       (release 1.0), each with the tile's views, layout and sign-off before
+       the top's stages
    * - C-6. The hand-off SDC sourced a helper of the sign-off command.
      - Read on another machine, the SDC stops before any port delay is set.
      - moderate
      - ``make handoff`` writes each mode's SDC resolved, with the stream
        budgets' reference arrival as a number and a note of what it is.
-     - ``make handoff`` on R25 with R21: the 15 SDCs read in plain OpenSTA
+     - ``make handoff`` on R25 with R21 and on R34 with R33: the 15 SDCs read
+       in plain OpenSTA

@@ -298,3 +298,48 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF PASS; own checks: clock tree, flat timing pass, clock slew 2 pins at 151.2 ps
      - 31,583 / 640,901
+   * - R30 tile, ``make signoff`` at 8d4f2af from an empty build folder; whole sign-off with ``--record`` (record ``2026-12-26-release-1.0.rst``)
+     - tile
+     - routed, repaired, filled and merged GDS, views
+     - +0.746
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS
+     - 23,266 / 466,404
+   * - R31 top on R30, the same build; sign-off stopped after its routing, LVS and timing results (same record)
+     - top
+     - routed, three repair passes (3 markers left), filled and merged GDS
+     - +0.10 (flow's final report)
+     - not read
+     - +0.10 (flow's final report)
+     - 0
+     - 1 short (VSS to net5880 on Metal3); SIGNOFF FAIL on routing and LVS
+     - not read
+   * - R32 top on R23, R29's shift-mode repair pass again with clock nets over 0.14 ns of extracted slew split; ``signoff run --only timing`` and three own checks (same record)
+     - top
+     - routed (0 markers), filled and merged GDS
+     - +0.178 (func), +0.721 (shift)
+     - 0
+     - +0.084
+     - 0
+     - not run; own checks: clock slew (143.4 ps), clock tree, flat timing pass
+     - not read
+   * - R33 tile, release 1.0: ``make signoff`` at a652aca from an empty build folder; whole sign-off with ``--record`` and a release run (same record)
+     - tile
+     - routed, repaired, filled and merged GDS, views
+     - +0.755
+     - 0
+     - +0.069
+     - 0
+     - 0; SIGNOFF PASS, also with ``--release``
+     - 23,252 / 466,306
+   * - R34 top on R33, release 1.0, the same build; whole sign-off with ``--record`` and a release run (same record)
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.283 (func), +0.623 (shift)
+     - 0
+     - +0.084
+     - 0
+     - 0, also with the kit's extra rules; SIGNOFF PASS, also with ``--release``; every own check passes (the timing models at 1650180)
+     - 31,635 / 641,855

@@ -13,77 +13,67 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R25: the four tiles in their mirrored
-orientations under the TopMetal2 supply straps, the spine of top logic across
-the middle with the stream and TAP ports on the west edge, and the 20 um
-channel between the tiles. The routed tile alone (R21) is in
+The picture is the routed top of run R34, release 1.0: the four tiles in
+their mirrored orientations under the TopMetal2 supply straps, the spine of
+top logic across the middle with the stream and TAP ports on the west edge,
+and the 20 um channel between the tiles. The routed tile alone (R33) is in
 `runs/tvd_tile_routed.png`.
 
-**Status: release 1.0 is not made.** Two designs stand.
+**Status: release 1.0 is made at commit 1650180** ("Hand-off timing model: a
+clock tree path that misses the sinks' ..."). Its layouts come from
+`make signoff` at the commit before it, a652aca, in a fresh clone with an
+empty build folder: tile run R33 and top run R34 on R33. The hand-off
+views and the timing-model check were made again at 1650180 in the same
+build folder, since that commit changes only the hand-off model script.
 
-- The design of commit "Top repair passes: the halfway clock buffers leave
-  again" gives SIGNOFF PASS at both levels in each build made of it: R25 on
-  tile R21 in a clean clone, and R26 on tile R22 by `make signoff` in a fresh
-  clone with an empty build folder (commit "README: the release section says
-  what the release runs compared"). Its own clock-slew check fails (47 and
-  44 tree pins over 150 ps at the slow corner), and in R26 its flat timing
-  read -0.020 ns in `func` at the slow corner (R25: +0.108 ns).
-- The clock trees of commit "Top clock trees: slew repair at the tree stage
-  on clock wires fitted to the extraction, ..." meet the slew limit: R28 on
-  tile R23, by `make signoff` in a fresh clone with an empty build folder,
-  reads 144.5 ps at worst and no pin over, and its clock-tree and flat-timing
-  checks pass. Its tile gives SIGNOFF PASS, with `--record` and
-  `--release`, but its top gives SIGNOFF FAIL on two checks: 15 clock drivers
-  over the fanout limit of 8, from the tree stage's move of far loads, and
-  one antenna net (`bist_fail[15]`, 258 against 200 on Metal2), which nine
-  diodes of the repair passes did not relieve.
-- Both causes are fixed in the commits after it: the move stops at the
-  fanout limit, and a pin that a diode does not relieve gets a buffer
-  halfway along its wire, with the passes' diodes on that net removed. R29,
-  R28's build with the top rerun from its tree stage on these fixes (its
-  first two repair passes from before the antenna fix, so an experiment
-  rather than a build at one commit), gives SIGNOFF PASS with `--record`
-  (setup +0.245 ns in func and +0.721 ns in shift at the slow corner, hold +0.114 ns, 310.7 mW, IR drop 1.202%, DRC 0, LVS pass); its clock-tree check (insertion 3.080 ns, skew 0.522 ns) and flat timing (+0.033 ns, hold +0.051 ns) pass, but its clock-slew check reads 2 pins at 151.2 ps at the slow corner (`clock_clone_51/A` and `clkbuf_1_0_0_u_weight.stage_2_clk/A` (151.0 ps), both on `clknet_0_u_weight.stage_2_clk`, four loads over 711 um), none at typical or fast.
-- The last commit has not been built from an empty build folder, so
-  release 1.0 is not made.
+- SIGNOFF PASS at both levels, each in a whole run with `--record` and in a
+  release run with `--release`.
+- Every own check passes on the final layouts, among them clock slew (no
+  pin over 150 ps at any corner, worst 143.4 ps at slow), the clock tree
+  over both levels (insertion 3.097 ns, skew 0.536 ns) and flat timing
+  (+0.177 ns setup in `func` at slow, +0.044 ns hold at fast). At a652aca
+  the timing-model check failed, because `make handoff` stopped on the
+  model's clock tree path (below); at 1650180 both pass.
+- `make handoff` built the hand-off views from R34 and R33, and the kit's
+  extra DRC rules read no marker on R34's merged GDS (`make top-drc-extra`).
+- `signoff/pending` is empty.
 
-Records: `runs/2026-12-26-release.rst` (this work), `runs/2026-12-26-closure.rst`.
+Records: `runs/2026-12-26-release-1.0.rst` (this build and the clock-slew
+fix before it), `runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
 
 ## Targets and measured results
 
-The figures are those of R25 on R21, the last top build that gave SIGNOFF PASS
-at both levels (code of commit "Top repair passes: the halfway clock buffers
-leave again"), except where a row names R28 on R23 (commit "Top clock trees:
-slew repair at the tree stage ...").
+The figures are those of release 1.0: top run R34 on tile run R33, built by
+`make signoff` at commit a652aca in a fresh clone with an empty build folder.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.747 ns; top: +0.250 (func), +0.201 (shift) ns in sign-off (tile by its Liberty view), +0.108 ns flat; R28 (sign-off failed on fanout and an antenna): +0.217 (func) and +0.390 (shift) ns in sign-off, +0.008 ns flat; R26: -0.020 ns flat | R21; R25 on R21; R28 on R23; R26 on R22 |
-| hold, fast corner | >= 0 | tile: +0.073 ns; top: +0.118 ns in sign-off, +0.047 ns flat | R21; R25 on R21 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.423 ns; top: +0.201 ns in sign-off's shift mode, flat +0.179 ns | R21; R25 on R21 |
-| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.179 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R25 on R21 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.755 ns; top: +0.283 (func), +0.623 (shift) ns in sign-off (tile by its Liberty view), +0.177 ns flat | R33; R34 on R33 |
+| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.084 ns in sign-off, +0.044 ns flat | R33; R34 on R33 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.437 ns; top: +0.623 ns in sign-off's shift mode, flat +0.507 ns | R33; R34 on R33 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.507 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R34 on R33 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.7% | R21 sign-off |
-| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R21; R25 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,266 / 31,772 | R21; R25 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | R25: 3.386 ns, 0.548 ns; R28: 3.098 ns, 0.553 ns | `scripts/clock_tree.py`, R25 on R21; R28 on R23 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.832 ns, 0.257 ns; 1.131 ns, 0.003 ns | same |
-| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.041 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | R25: not met, 47 pins over at slow (worst 207.6 ps at `clkbuf_0_tck/A`), 6 at typical (169.7 ps), none at fast, all buffer and delay-cell pins of the top's trees. R28: met, worst 144.5 ps at slow (`clkbuf_3_0_0_u_weight.stage_1_clk/A`), 115.5 ps at typical, 99.9 ps at fast, no pin over | `scripts/clock_slew.py`, R25 on R21; R28 on R23 |
-| plain channel | < 25 um | 20.16 um, no cells | R25, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.202% with the four tiles' current (310.6 mW); tile 0.109% (75.5 mW); sum 1.311% against 1.6% | R25 on R21; R21 |
-| decap | >= 4% of free rows | tile 5.00%, top 5.31% | R21, R25 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.38%, 114.6 um to the nearest spare cell, 132.0 um to the nearest group centre | R21, R25 (`scripts/layout_targets.py`, flow report) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R25 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R21; R25 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules, LVS pass with the tile trusted through its run | R21; R25 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R21 and R25 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R25, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R25, CI |
+| tile utilization | 52% | 52.7% | R33 sign-off |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R33; R34 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,252 / 31,635 | R33; R34 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.097 ns, 0.536 ns | `scripts/clock_tree.py`, R34 on R33 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.833 ns, 0.257 ns; 1.116 ns, 0.002 ns | same |
+| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.043 ns, 0 of 768 registers earlier | same |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.4 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register; the top's own pins 137.7 ps at worst), 110.3 ps at typical, 95.8 ps at fast | `scripts/clock_slew.py`, R34 on R33 |
+| plain channel | < 25 um | 20.16 um, no cells | R34, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.202% with the four tiles' current (310.6 mW); tile 0.109% (75.5 mW); sum 1.311% against 1.6% | R34 on R33; R33 |
+| decap | >= 4% of free rows | tile 5.00%, top 5.25% | R33, R34 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.39%, 114.6 um to the nearest spare cell, 132.8 um to the nearest group centre | R33, R34 (`scripts/layout_targets.py`, flow report) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R34 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R33; R34 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra`), LVS pass with the tile trusted through its run | R33; R34 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R33 and R34 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R34 sign-off, CI |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | R34 sign-off, CI |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
-in `runs/2026-12-26-release.rst`. `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote for R21 and R25.
+in `runs/2026-12-26-release-1.0.rst`. `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote for R33 and R34.
 
 ### RTL freeze
 
@@ -103,92 +93,78 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`),
   reference model and its tests, RTL of both levels, self-checking testbench
   (12 runs), the unit testbench of the collection, RTL freeze;
-- the tile (R21, and again R22 and R23 from empty build folders): routed,
-  repaired on its extracted routes, filled, merged GDS, views (LEF, Liberty
-  at slow, typical and fast, each written in a session of its own, SPICE
-  netlist), SIGNOFF PASS with `--record` and with `--release` (R21, R23),
-  with the top's power window;
-- the top (R25 on R21, the design of commit "Top repair passes: the halfway
-  clock buffers leave again"): the spine's middle kept partly free in global
-  placement for the clock trees, detailed route with 0 markers, three repair
-  passes on the extracted routes (the third in shift mode, bounding rst_n's
-  path to the tile pins), filled and merged GDS, SIGNOFF PASS with
+- the tile (R33): routed, repaired on its extracted routes, filled, merged
+  GDS, views (LEF, Liberty at slow, typical and fast, each written in a
+  session of its own, SPICE netlist), SIGNOFF PASS with `--record` and with
+  `--release`, with the top's power window;
+- the top (R34 on R33): the spine's middle kept partly free in global
+  placement for the clock trees, clock trees built to the slew limit on
+  clock wires fitted to the extraction, detailed route with 0 markers, three
+  repair passes on the extracted routes (the third in shift mode, bounding
+  rst_n's path to the tile pins), with clock nets over 0.14 ns of extracted
+  slew split onto copies of their buffers and antenna pins that a diode does
+  not relieve given a buffer, filled and merged GDS, SIGNOFF PASS with
   `--record` and with `--release`, power and IR drop with the four tiles'
   current, LVS with the tile trusted through its run, DRC with the kit's
   extra rules (`make top-drc-extra`);
-- the clock trees built to the slew limit at the tree stage, on clock wires
-  fitted to R25's extraction, with far loads moved to a driver at their
-  level and loaded nets split onto copies of their buffer level by level
-  (R28: no pin over 150 ps at any corner; R29: 2 pins at 151.2 ps at the
-  slow corner, the check's open item);
-- own checks on R25's and R21's layouts: scan shift through all 20
-  top chains and the tile's four, scan capture, the four-state simulation,
-  MBIST on the final netlists, flat timing in every mode at both corners,
-  clock insertion, skew and spread over both levels with the SRAM capture
-  rule, layout targets, TopMetal2 spacing, the stricter antenna deck at both
-  levels, and the hand-off timing models against flat timing;
-- `make handoff` from the final databases (R25, R21), with its manifest;
-- `make signoff` builds the tile's views, layout and sign-off report before
-  the top's stages that read them, and ran from empty build folders (R26 on
-  R22, R28 on R23); `make release` runs the release bars;
+- own checks on R34's and R33's layouts, all passing: scan shift through
+  all 20 top chains and the tile's four, scan capture, the four-state
+  simulation, MBIST on the final netlists, flat timing in every mode at both
+  corners, clock insertion, skew and spread over both levels with the SRAM
+  capture rule, clock slew at every corner and mode, layout targets,
+  TopMetal2 spacing, the stricter antenna deck at both levels, and the
+  hand-off timing models against flat timing;
+- `make handoff` from the final databases (R34, R33), with its manifest;
+- release 1.0 (below);
 - CI: model tests, the unit testbench, `signoff run --only
   lock,design,bench,mutants,coverage` on the top, the tile flow to global
   placement with its floorplan check, and `signoff run --early` on both
   levels.
 
-Open:
-- the top's sign-off at the last commit: R28 failed on the clock fanout
-  limit (15 drivers at 9 to 11 loads against 8) and on one antenna net
-  (`bist_fail[15]`, 258 against 200 on Metal2 at a delay cell's input).
-  Both are fixed, and R29, an experiment on R28's placement with both
-  fixes, gives SIGNOFF PASS; its clock-slew check fails on 2 pins at 151.2 ps at the slow corner, which stand in `signoff/pending`. A build of the last commit from
-  an empty build folder, with `make handoff` and `make release`, is the
-  next step;
-- the clock-slew check: R25 and R26 read 47 and 44 tree pins over 150 ps
-  at the slow corner. With the repair at the tree stage on clock wires
-  fitted to the extraction, R28 reads 144.5 ps at worst and no pin over,
-  but R29, which signs off, reads 2 pins at 151.2 ps on a four-load net
-  that the tree stage's estimate read under its 0.12 ns target
-  (`signoff/pending`);
-- flat timing has little margin: R26 read -0.020 ns in `func` at the slow
-  corner on a path between two of `u_weight`'s gated trees, where R25 read
-  +0.108 ns from the same code, and R28 reads +0.008 ns. The flow's own
-  final report reads the same figures, while the sign-off's timing of the
-  top (tile by its Liberty view) reads +0.099 and +0.217 ns;
-- the tile's tree stage does not repeat: R21, R22 and R23 came from the
-  same placement database at the same thread count and gave three
+Open, none of them a failing check:
+- the top's repair passes go on when the router leaves markers. R31, a
+  build of the commit before the release (8d4f2af), kept one Metal3 short
+  between a signal net and a VSS via stack of a spine strap through all
+  three passes, each pass reporting it (3 markers), and its sign-off failed
+  on routing and LVS; R34 routed with 0 markers. A pass neither stops nor
+  moves such a net off the strap when a marker stays;
+- the tile's tree stage does not repeat: R21, R22, R23, R30 and R33 came
+  from the same placement database at the same thread count and gave
   different tree databases. The cause was not looked into;
 - every top build's global placement diverges near 13% overflow and keeps
   its snapshot at about 16.6% (`GPL-0999`); the detailed placer legalizes
   the rest. It is not changed;
-- release 1.0 (below).
+- flat timing has varied between builds of one design (R25 +0.108 ns, R26
+  -0.020 ns in `func` at slow); the release build reads +0.177 ns.
 
 ## Release 1.0
 
-Release 1.0 is not made. `make signoff` ran twice in a fresh clone with an
-empty build folder:
+Release 1.0 is commit 1650180. Its build, in a fresh clone with an empty
+build folder:
 
-- R26 on R22, at commit "README: the release section says what the release
-  runs compared" (the design of R25): SIGNOFF PASS at both levels with
-  `--record`; own checks fail on clock slew (44 pins) and flat timing
-  (-0.020 ns). Its hand-off and release runs were not made.
-- R28 on R23, at commit "Top clock trees: slew repair at the tree stage on
-  clock wires fitted to the extraction, ...": the tile gives SIGNOFF PASS
-  with `--record` and `--release`; the top gives SIGNOFF FAIL (fanout,
-  antenna). Clock slew, clock tree and flat timing pass; the other own
-  checks, the hand-off views and the top's release run were not made.
+| step | commit | runs | result |
+|---|---|---|---|
+| `make signoff`: tile flow, tile sign-off with `--record`, top flow, top sign-off with `--record`, own checks | a652aca | tile R33, top R34 | SIGNOFF PASS at both levels; every own check passes but the timing-model check, which needs `make handoff` |
+| `signoff run --release` on the tile | a652aca | R33 | SIGNOFF PASS, with the lock compared and the recorded figures matched |
+| `signoff run --release` on the top | a652aca | R34 | SIGNOFF PASS, with the lock compared and the recorded figures matched |
+| `make top-drc-extra` | a652aca | R34 | DRC pass with the kit's extra rules, no marker |
+| `make handoff` | a652aca | R34, R33 | stopped: OpenSTA's `write_timing_model` gave the `clk` pin a min clock tree path over its max (2.283 and 1.010 ns at slow, against sinks from 0.993 to 2.704 ns), which the model script's check refuses |
+| `make handoff`, `make timing-model` | 1650180 | R34, R33 | views built, the clock tree path written from the sinks' arrivals at each corner; timing-model check PASS (model within 50 ps of flat timing on every stream and TAP port path, at each corner) |
 
-R29, an experiment on R28's build with the top rerun from its tree stage on
-the fixes (not from an empty build folder, nor at one commit), gives
-SIGNOFF PASS at the top with `--record`; its other own checks, hand-off views
-and release run were not made.
+At 1650180 `make` redid only the hand-off targets: the content stamps of
+every flow and sign-off stage matched, as 1650180 changes only
+`flow/handoff/model.tcl`. The manifest names the commit with `-dirty`,
+because the recorded runs rewrite `runs/signoff.csv` in the clone, as
+`--record` does. The recorded runs found no lock beside the clone and
+marked that check not applicable; the release runs compared it. The targets
+table above gives the figures of these runs, and `runs/signoff.csv` holds
+the recorded ones. The commits after 1650180 change only documents, `runs/`
+and `signoff/pending`, which is now empty because the clock-slew row it
+held passes.
 
-The earlier candidate, R25 on R21 in a clean clone whose tile stages came
-from another clean clone, gave SIGNOFF PASS with `--record` and `--release`
-at both levels, `make handoff` built its views, and `make top-drc-extra`
-read 0 markers on its merged GDS; it fails the clock-slew check. The next
-release build is `make signoff`, `make handoff` and `make release` at the
-last commit from an empty build folder.
+Both levels are signed off by SIGNOFF PASS. Not signed off are the
+estimates that the integration notes mark as such, and everything at the
+chip level.
 
 ## Building
 
