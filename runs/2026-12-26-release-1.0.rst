@@ -241,3 +241,21 @@ Clock arrival from the ``clk`` pin without derates (``clock_insertion.txt``):
    * - fast
      - 1.103 (1.027 to 1.171) ns
      - 0.443 to 1.185 ns
+
+The tile's tree stage
+=====================
+
+R21, R22, R23, R30 and R33 came from placement databases with equal content
+and gave different tree databases. The tile's tree stage
+(``flow/tile/cts.tcl``) was run twice on R33's ``3_3_spares.odb`` at four
+threads, with the database written after each step. Both runs were equal
+after the tree builder and after its legalization, and first differed after
+the skew trim. There the two runs paired the trim's buffers with their
+sinks differently: the delay buffers of ``delay_early_sinks``
+(``clock_pad*`` on the ``capture_clk`` leaves) and those of
+``delay_early_captures`` (``capture_skew8203`` drove ``u_a_data[24]`` in one
+run and ``u_b_data[24]`` in the other), 276 nets in all, because the sinks
+come from the tree and the macros' fan-out in an order that is not fixed. The
+setup and hold repair that follow then differ too. Sorting the sinks by name
+before they are buffered is the likely cure. It was not made, since it
+changes the tile's stages after release 1.0.

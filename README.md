@@ -130,7 +130,14 @@ Open, none of them a failing check:
   moves such a net off the strap when a marker stays;
 - the tile's tree stage does not repeat: R21, R22, R23, R30 and R33 came
   from the same placement database at the same thread count and gave
-  different tree databases. The cause was not looked into;
+  different tree databases. Two runs of the stage on R33's placement, with
+  the database saved after each step, were equal through the tree and its
+  legalization and first differed after the skew trim: its buffers
+  (`delay_early_sinks` and `delay_early_captures` in `flow/lib/clock.tcl`)
+  took their sinks in another order, so buffers and sinks were paired
+  differently and every repair after them went its own way. Putting those
+  sinks in name order is the likely cure; it is not made, because it
+  changes the tile's stages after the release;
 - every top build's global placement diverges near 13% overflow and keeps
   its snapshot at about 16.6% (`GPL-0999`); the detailed placer legalizes
   the rest. It is not changed;
