@@ -143,6 +143,10 @@ Open, none of them a failing check:
   the rest. It is not changed;
 - flat timing has varied between builds of one design (R25 +0.108 ns, R26
   -0.020 ns in `func` at slow); the release build reads +0.177 ns.
+- OpenSTA's `write_timing_model` wrote R34's `clk` clock tree path with its
+  min over its max at every corner, where it had written R25's correctly.
+  The hand-off now writes the sinks' measured arrivals in its place; the
+  cause inside the writer was not looked into.
 
 ## Release 1.0
 
