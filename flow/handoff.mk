@@ -7,7 +7,8 @@ HANDOFF_TILE_MODES := func shift
 HANDOFF_CLOCKS := clk tck
 HANDOFF_CLOCK_PORTS := clk {s_axis_* m_axis_*} tck {tms tdi tdo tdo_en}
 
-# the flow writes no run name into a build, so each level's comes from the command line
+# A level's recorded run keeps the name given to make signoff, its commit and its report's digest beside
+# the build, and the manifest reads them from there.
 RUN_NAME ?= unnamed
 TOP_RUN_NAME ?= $(RUN_NAME)
 TILE_RUN_NAME ?= $(RUN_NAME)
@@ -130,7 +131,9 @@ $(HANDOFF)/spare_cells.tsv: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb s
 
 # the manifest, once every file is written and every check has passed
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES:%=$(HANDOFF)/%) $(HANDOFF_CHECKS:%=$(HANDOFF_WORK)/%) flow/handoff/manifest.py \
+    flow/handoff/run_name.py $(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv \
     | $(HANDOFF_LOGS)
-	python3 flow/handoff/manifest.py --dir $(HANDOFF) --out $@ --run tvd_top=$(TOP_RUN_NAME) --run tvd_tile=$(TILE_RUN_NAME) \
+	python3 flow/handoff/manifest.py --dir $(HANDOFF) --out $@ --run tvd_top=$(TOP_BUILD)/signoff_run.tsv \
+	    --run tvd_tile=$(TILE_BUILD)/signoff_run.tsv \
 	    $(HANDOFF_TOP_FILES:%=%=tvd_top) $(HANDOFF_TILE_FILES:%=%=tvd_tile) $(HANDOFF_BOTH_FILES:%=%=tvd_top,tvd_tile) \
 	    $(call handoff_log,manifest)

@@ -146,6 +146,7 @@ $(TILE_STAMPS)/signoff: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.odb $(TI
 
 $(TILE_SIGNOFF)/report.json: $(TILE_STAMPS)/signoff
 	signoff run signoff/tvd_tile.toml --record --out $(TILE_SIGNOFF) -j $(shell $(TILE_VALUE) 'set THREADS'); test -s $@
+	python3 flow/handoff/run_name.py write --name '$(TILE_RUN_NAME)' --report $@ --out $(TILE_BUILD)/signoff_run.tsv
 
 tile-signoff: $(TILE_SIGNOFF)/report.json
 	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_tile:", verdict); \

@@ -196,6 +196,7 @@ $(TOP_STAMPS)/signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(TOP_B
 
 $(TOP_BUILD)/signoff/report.json: $(TOP_STAMPS)/signoff
 	signoff run signoff/tvd_top.toml --record --out $(TOP_BUILD)/signoff -j 11; test -s $@
+	python3 flow/handoff/run_name.py write --name '$(TOP_RUN_NAME)' --report $@ --out $(TOP_BUILD)/signoff_run.tsv
 
 top-signoff: $(TOP_BUILD)/signoff/report.json
 	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_top:", verdict); \
