@@ -154,5 +154,8 @@ if fill:
                             float(keep), skip_macros == "1", pieces)
         print(f"gds: {name} fill {filled:.0f} um2, {100 * filled / area:.2f} % of the die, {time.time() - start:.0f} s")
 
-merged.write(out_file)
+# no dates in the stream, so that two builds of one layout give the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_file, options)
 print(f"gds: {out_file} written, {sum(1 for _ in merged.each_cell())} cells")
