@@ -1,3 +1,18 @@
+# Object handles sort by their address in memory, and the clock net finder returns a set in that order,
+# which can change from run to run. A list whose order decides which cells are added, and under which
+# names, is put in name order first.
+proc sort_by_name {objects} {
+    return [lmap pair [lsort -unique -index 0 [lmap object $objects {list [get_full_name $object] $object}]] {lindex $pair 1}]
+}
+
+proc sort_db_by_name {objects} {
+    return [lmap pair [lsort -unique -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $pair 1}]
+}
+
+proc clock_nets {} {
+    return [sort_db_by_name [sta::find_all_clk_nets]]
+}
+
 # clock sinks: register clock pins and the macros' clock pins
 proc clock_sinks {} {
     set sinks {}
@@ -22,7 +37,7 @@ proc clock_sinks {} {
             }
         }
     }
-    return [lsort -unique $sinks]
+    return [sort_by_name $sinks]
 }
 
 # {pin {early late object}}: rising clock arrival at each sink at one corner, derates included
@@ -95,7 +110,7 @@ proc macro_captures {} {
                 }
             }
         }
-        dict set found [$inst getName] [list $clocks [lsort -unique $captures]]
+        dict set found [$inst getName] [list $clocks [sort_by_name $captures]]
     }
     return $found
 }
@@ -310,7 +325,7 @@ proc buffer_loads {pins cell name} {
 # into groups of neighbouring loads, each behind a buffer of its own.
 proc split_wide_clock_nets {size cell} {
     set added 0
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets] {
         set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]
         if {[llength $loads] <= $size} continue
         set placed {}
@@ -360,7 +375,7 @@ proc clock_domain_net {net} {
 # buffers from the driver, one for each reach of wire. Tree buffers are left where the builder put them.
 proc reach_far_sinks {reach size cell} {
     set leaves {}
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
         set sinks 0
@@ -379,7 +394,7 @@ proc reach_far_sinks {reach size cell} {
 
     set moved 0
     set added 0
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [iterm_centre $driver] driver_x driver_y

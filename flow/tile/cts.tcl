@@ -96,7 +96,7 @@ foreach port [all_inputs] {
     }
 }
 set short {}
-foreach pin [lsort -unique $endpoints] {
+foreach pin [sort_by_name $endpoints] {
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $CTS_HOLD_PAD_MARGIN} {
         lappend short $pin

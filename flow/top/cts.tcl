@@ -79,7 +79,7 @@ proc tree_level {net} {
 # of the kit's Liberty (R28 without that bound: 15 clock drivers at fanout 9 to 11 against 8).
 proc reassign_far_loads {reach fanout} {
     set drivers {}
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
         dict lappend drivers [tree_level $net] [list $net {*}[iterm_centre $driver]]
@@ -136,7 +136,7 @@ for {set round 1} {$round <= $CTS_SLEW_ROUNDS} {incr round} {
     set levels {}
     set split_levels {}
     set wide {}
-    foreach net [sta::find_all_clk_nets] {
+    foreach net [clock_nets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set loads [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"]

@@ -154,7 +154,7 @@ foreach iterm $roots {
         incr branch_pads [pad_branch [list $iterm] $below $latest]
     }
 }
-set registers [register_clock_pins clk]
+set registers [lsort [register_clock_pins clk]]
 
 # the whole top tree waits for the tile pins plus the tile latency, by delay cells at its root
 set target [expr {max($latest, [branch_arrival $tile_sinks] + $tile_latency)}]

@@ -65,7 +65,7 @@ for name, start in reach.items():
 # straps over every tile strap, from the bar of their own net on one edge to the other
 half = units(config.number("PDN_STRAP_WIDTH")) // 2
 centres = {}
-for name, x1, x2 in sorted(straps, key=lambda strap: strap[1]):
+for name, x1, x2 in sorted(straps, key=lambda strap: (strap[1], strap[2], strap[0])):
     centre = (x1 + x2) // 2
     centre -= centre % units(config.number("MFG_GRID"))
     if centres.setdefault(centre, name) != name:

@@ -43,7 +43,7 @@ foreach pin [sta::all_registers -clock_pins] {
         lappend sinks [get_full_name $pin]
     }
 }
-foreach net [sta::find_all_clk_nets] {
+foreach net [clock_nets] {
     set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
     if {[llength $driver] != 1} continue
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
@@ -69,7 +69,7 @@ foreach net [sta::find_all_clk_nets] {
 # against 116 ps estimated), so the routed wires decide here. The tiles' trunk stands apart. On R29's
 # routes (R32) this pass split four nets, and the clock-slew check then read 143.4 ps at worst.
 set slew_splits 0
-foreach net [sta::find_all_clk_nets] {
+foreach net [clock_nets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
     set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
@@ -205,7 +205,7 @@ proc marker_nets {report} {
             lappend nets $net
         }
     }
-    return [lsort -unique $nets]
+    return [sort_db_by_name $nets]
 }
 
 proc marker_count {report} {
@@ -310,7 +310,7 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     foreach {inst master} $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach net [lsort -unique $nets] {
+    foreach net [sort_db_by_name $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
