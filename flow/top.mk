@@ -156,8 +156,8 @@ $(eval $(call top_repair_pass,5_4_eco,5_5_shift,5_5,SIGNOFF_MODE=shift))
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
 $(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
-	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb"
+	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image_routed.tcl \
+	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_GDS:.gds=.odb)"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
@@ -166,8 +166,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	REPORT_CORNER=fast $(call top_openroad,6_clock_fast) flow/top/clock_report.tcl > $(TOP_LOGS)/6_clock_fast.log 2>&1
 	$(call top_python,6_spares) flow/top/spare_cells.py report $@ $(TOP_REPORTS)/spare_cells.txt \
 	    > $(TOP_LOGS)/6_spares.log 2>&1
-	IMAGE_STAGE=6_final IMAGE_NAME=tvd_top_routed $(call top_openroad,6_image) flow/top/image.tcl \
-	    > $(TOP_LOGS)/6_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(call top_openroad,6_image) -gui flow/top/image_routed.tcl > $(TOP_LOGS)/6_image.log 2>&1
 
 # stream-out with the kit's cells and the tile's layout merged in, metal fill in the top cell only
 $(TOP_STAMPS)/6_final_gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS) $(TOP_TILE_DEPS) top-inputs

@@ -230,7 +230,7 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # the kit's rules are nominal, so the slow corner takes 12% more capacitance and the fast one 12% less
 set RCX_CAPACITANCE_SCALE {slow 1.12 typ 1.0 fast 0.88}
-set IMAGE_WIDTH 900
+set IMAGE_WIDTH 1200
 
 # stream-out fill, outside the tiles, which carry their own: TRANS keep-out, die edge keep-out and the
 # cells skipped; Activ square size, pitch and keep-out; then for each metal its name, GDS layer, square
