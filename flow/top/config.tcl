@@ -109,6 +109,10 @@ set PDN_TAP_DEPTH 2.0
 
 # placement
 set PLACE_DENSITY 0.65
+# The density penalty grows more slowly than the placer's default (1.05 an iteration), since the scan
+# flops, 18.2 um wide against 6.4 um bins, left lumps of overflow that diverged near 13% at any density
+# from 0.60 to 0.70. At 1.03 the placer reaches its 10% target in about 650 iterations.
+set PLACE_MAX_PHI_COEF 1.03
 # One free site beside every cell (R11) left more detailed-routing markers than none, since it packed
 # the spine's middle closer to the density limit.
 set PLACE_PADDING 0

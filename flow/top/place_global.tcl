@@ -44,7 +44,7 @@ puts [format "%d stripes of %.1f um every %.1f um kept free within %.1f um of th
 
 # global placement in the spine
 set_placement_padding -global -left $PLACE_PADDING -right $PLACE_PADDING
-global_placement -density $PLACE_DENSITY -timing_driven -skip_io
+global_placement -density $PLACE_DENSITY -max_phi_coef $PLACE_MAX_PHI_COEF -timing_driven -skip_io
 foreach blockage $reserve {
     odb::dbBlockage_destroy $blockage
 }
