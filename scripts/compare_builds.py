@@ -3,7 +3,9 @@ import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 # stage results of each level in flow order, then the final files and views
 LEVELS = {
@@ -34,6 +36,17 @@ def digest(path):
     return sha.hexdigest()
 
 
+# a database's DEF, since its bytes can differ in what the tools keep beside the design
+def def_digest(path, work):
+    out = os.path.join(work, hashlib.sha256(path.encode()).hexdigest()[:16] + ".def")
+    script = os.path.join(work, "write_def.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {path}\nwrite_def {out}\n")
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script], check=True,
+                   capture_output=True)
+    return digest(out)
+
+
 def figures(build, level):
     path = os.path.join(build, level, "signoff", "report.json")
     if not os.path.isfile(path):
@@ -48,6 +61,7 @@ parser.add_argument("second", help="the other build folder")
 options = parser.parse_args()
 
 differ = 0
+work = tempfile.mkdtemp(prefix="compare_builds_")
 for level, files in LEVELS.items():
     first_differ = None
     for name in files:
@@ -58,7 +72,11 @@ for level, files in LEVELS.items():
             differ += 1
             continue
         same = digest(paths[0]) == digest(paths[1])
-        print(f"{level}\t{name}\t{'equal' if same else 'differ'}")
+        note = ""
+        if not same and name.endswith(".odb"):
+            same = def_digest(paths[0], work) == def_digest(paths[1], work)
+            note = " (DEF equal, database bytes differ)" if same else ""
+        print(f"{level}\t{name}\t{'equal' if same else 'differ'}{note}")
         if not same:
             differ += 1
             first_differ = first_differ or name
