@@ -136,7 +136,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 define top_repair_pass
 $$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/top/clock_split.tcl \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/markers.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/top/clock_split.tcl \
 	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
 
 $$(TOP_BUILD)/$(2).odb: $$(TOP_STAMPS)/$(2) | $$(TOP_LOGS) $$(TOP_REPORTS)
@@ -156,8 +156,8 @@ $(eval $(call top_repair_pass,5_4_eco,5_5_shift,5_5,SIGNOFF_MODE=shift))
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
 $(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
-	    -files "flow/top/final.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py flow/top/image_routed.tcl \
-	    $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_GDS:.gds=.odb)"
+	    -files "flow/top/final.tcl flow/top/markers.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py \
+	    flow/top/image_routed.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_GDS:.gds=.odb)"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
@@ -211,3 +211,28 @@ top-drc-extra: $(TOP_BUILD)/6_final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tvd_top.toml > $(TOP_BUILD)/drc_extra/tvd_top.toml
 	grep -q '^extra_rules = true$$' $(TOP_BUILD)/drc_extra/tvd_top.toml
 	signoff run $(TOP_BUILD)/drc_extra/tvd_top.toml --only drc --out $(TOP_BUILD)/drc_extra/signoff -j 4
+
+# The router marker check of the repair passes and the final stage (flow/top/markers.tcl) must stop on a
+# routed database with one planted Metal3 short to VSS, naming the planted net, and pass the database it
+# was made from.
+TOP_MARKER_SOURCE ?= $(TOP_BUILD)/5_5_shift.odb
+TOP_MARKER_WORK := $(TOP_BUILD)/marker_bad
+top_marker_check = MARKER_DB=$(1) MARKER_NAME=$(2) MARKER_REPORTS=$(TOP_MARKER_WORK) taskset -c $(TOP_CPUS) \
+    openroad -no_init -no_splash -exit tests/route_markers.tcl > $(TOP_MARKER_WORK)/$(2).log 2>&1
+
+.PHONY: top-marker-bad
+top-marker-bad:
+	mkdir -p $(TOP_MARKER_WORK)
+	taskset -c $(TOP_CPUS) openroad -python -exit tests/route_short.py $(TOP_MARKER_SOURCE) $(TOP_MARKER_WORK)/short.odb \
+	    > $(TOP_MARKER_WORK)/plant.log 2>&1
+	@net=$$(sed -n 's/^route_short: \(\S*\) drawn .*/\1/p' $(TOP_MARKER_WORK)/plant.log); \
+	$(call top_marker_check,$(TOP_MARKER_WORK)/short.odb,short); status=$$?; \
+	cat $(TOP_MARKER_WORK)/short_markers.txt; \
+	if [ -z "$$net" ] || [ $$status -eq 0 ] || ! grep -q "^Short on Metal3 .*net:VSS.*net:$$net\|^Short on Metal3 .*net:$$net.*net:VSS" \
+	    $(TOP_MARKER_WORK)/short_markers.txt; then \
+	    echo "FAIL top-marker-bad: the check did not stop on the short planted on $$net"; exit 1; fi
+	@$(call top_marker_check,$(TOP_MARKER_SOURCE),clean); status=$$?; \
+	cat $(TOP_MARKER_WORK)/clean_markers.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^router markers 0$$' $(TOP_MARKER_WORK)/clean_markers.txt; then \
+	    echo "FAIL top-marker-bad: the check did not pass $(TOP_MARKER_SOURCE)"; exit 1; fi; \
+	echo "PASS top-marker-bad"

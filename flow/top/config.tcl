@@ -91,10 +91,15 @@ set SPARE_SHARE 1.0
 set PDN_TILE_LAYER TopMetal1
 set PDN_RAIL_WIDTH 0.44
 set PDN_SPINE_STRAP_WIDTH 6.0
-# Each spine strap's via stacks, one on every rail, close a 6 um column of Metal2 to Metal5, and with
+# Via stacks as wide as the spine straps closed a 6 um column of Metal2 to Metal5 at every rail, and with
 # a strap under every TopMetal2 strap 15% of the spine's width was closed. The rails' own drop between
 # straps 151 um apart is a few microvolts, so the spine takes every second pair.
 set PDN_SPINE_STRAP_STEP 2
+# Two cuts a level make 42 ohm a stack against 12 ohm with fourteen, for some 8 uA a stack on average
+# (the top's own 9 mW over about 900 stacks a net). Their 0.7 um landings, on the routing tracks, close
+# three Metal2 tracks of a rail against thirteen.
+set PDN_SPINE_VIA_COLUMNS 2
+set PDN_SPINE_VIA_ONGRID {Metal2 Metal3 Metal4 Metal5}
 set PDN_STRAP_LAYER TopMetal2
 set PDN_STRAP_WIDTH 20.0
 set PDN_WIDE_SPACING 5.0

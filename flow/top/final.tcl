@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 open_top 5_5_shift.odb
 set block [ord::get_db_block]
 
+# router markers on the last repair pass's routes
+source flow/top/markers.tcl
+file delete -force $BUILD_DIR/6_final.odb $BUILD_DIR/6_final.def $BUILD_DIR/6_final.v
+check_router_markers 6_final_input
+
 # The fix stages name their cells and nets after the stage (5_3_fix_antenna_0), and no Verilog identifier
 # may begin with a digit, so each such name takes a prefix before any netlist is written (R18).
 foreach object [concat [$block getInsts] [$block getNets]] {

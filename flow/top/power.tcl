@@ -47,7 +47,12 @@ foreach {net centre} [spine_straps] {
     add_pdn_stripe -grid spine -layer $PDN_TILE_LAYER -width $PDN_SPINE_STRAP_WIDTH -nets $net \
         -offset [expr {$centre - $core_left}] -pitch $core_width -number_of_straps 1
 }
-add_pdn_connect -grid spine -layers [list Metal1 $PDN_TILE_LAYER]
+# The stacks from the rails to the spine straps are kept to PDN_SPINE_VIA_COLUMNS cuts and their landings
+# put on the routing tracks. Stacks as wide as the strap closed a 5.6 um column of Metal2 to Metal5 across
+# every rail, so a net with pins in rows on both sides of a rail under a strap had no crossing there, and
+# R31's net5880 kept a Metal3 short on a VSS landing through every repair pass.
+add_pdn_connect -grid spine -layers [list Metal1 $PDN_TILE_LAYER] -max_columns $PDN_SPINE_VIA_COLUMNS \
+    -ongrid $PDN_SPINE_VIA_ONGRID
 
 # the drawn straps and bars join the spine straps, the tiles' supply pins and the bars along every overlap
 define_pdn_grid -name top -existing

@@ -346,4 +346,10 @@ if {![design_is_routed]} {
 report_line $report_file [format "router markers %d, antenna nets %d, %d diodes and %d antenna buffers added" \
     [marker_count $report] [check_antennas] $diodes $antenna_buffers]
 file copy -force $report $REPORTS/${to}_drc.rpt
+
+# router markers on the result
+source flow/top/markers.tcl
+file delete -force $BUILD_DIR/$to.odb
+check_router_markers $to
+
 save_top $to.odb
