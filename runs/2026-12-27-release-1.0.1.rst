@@ -1,0 +1,251 @@
+=================================================
+Repeatable builds, router markers, release 1.0.1
+=================================================
+
+Release 1.0 (R33, R34) signed off both levels on one build, but a second
+build of the same commit could not be expected to give the same layouts:
+the tile's tree stage gave a new tree on every run, the top's repair passes
+carried a router short to the GDS in R31, and every top build's global
+placement diverged. This record covers the causes and fixes, two builds of
+one commit side by side, and release 1.0.1 made from one of them. The RTL,
+the constraints and every locked limit are those of release 1.0; only flow
+scripts changed.
+
+Repeatable stages
+=================
+
+Cause
+-----
+
+``clock_sinks`` and ``macro_captures`` in ``flow/lib/clock.tcl`` ended with
+``lsort -unique`` on object handles, and ``sta::find_all_clk_nets`` returns a
+set. Handle strings sort by memory address, so both orders could change
+from run to run. The sink order decides how the skew trim
+(``delay_early_sinks``, ``delay_early_captures``) pairs its buffers with
+sinks and what they are named, and every repair after it went its own way.
+Two unchanged runs of the tile's tree stage on R33's placement first
+differed at ``capture_skew8178`` (1,241 DEF lines and 860 netlist lines
+apart). The top's tree stage happened to repeat.
+
+Fix
+---
+
+Sinks, macro captures and clock nets are taken in name order
+(``sort_by_name``, ``sort_db_by_name``, ``clock_nets``), which covers the skew
+trim, ``advance_late_sinks``, ``early_captures``, ``split_wide_clock_nets`` and
+``reach_far_sinks``. The tile's hold-pad endpoints, the top's far-load and
+slew rounds, the root pad target of the balance step (a mean over
+``all_registers`` in tool order), the repair passes' marker nets and wire
+removal, and the spine's strap set in ``flow/top/power.py`` (sorted on one
+coordinate) were put in a fixed order too. Every other loop in ``flow/lib``,
+``flow/tile`` and ``flow/top`` was read: the rest iterate in database order,
+test membership only, or write reports.
+
+Two runs of each stage, on one input database at the flow's thread count
+(tile 4, top 8), side by side on separate cores, each database written out
+as DEF and netlist after the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - input
+     - DEF and netlist
+     - database bytes
+   * - tile tree (4_1_cts, 4_2_shift)
+     - R33 ``3_3_spares.odb``
+     - equal
+     - equal
+   * - top tree (4_1_tree, 4_2_balance, 4_3_shift)
+     - R34 ``3_2_place.odb``
+     - equal
+     - equal
+   * - top repair pass 5_4 (extraction and ``route_fix.tcl``)
+     - R34 ``5_3_fix.odb``
+     - equal, SPEF equal but for its date
+     - equal
+   * - tile and top global placement and placement
+     - R33, R34 ``2_floorplan.odb``
+     - equal
+     - equal
+   * - top floorplan
+     - R34 ``1_synth.v``
+     - equal
+     - equal
+
+Router markers that stay
+========================
+
+Cause
+-----
+
+Each via stack from a spine rail up to a spine strap had 14 cuts a level and
+was 5.6 um wide from Metal2 to Metal5, at every rail under every strap, with
+its landings off the Metal2 track grid. Where a stack crosses a rail it
+closed 13 Metal2 tracks, and no layer below Metal6 could cross the rail
+within its width. R31's ``net5880`` has pins in the rows on both sides of the
+rail under the stack at x = 1,898.48 um. The router saw the stacks as
+obstructions, but a repair pass's marker round reroutes only the marker's
+own net with its neighbours fixed, and the only way left was over the
+stack's Metal3 landing, so the short stayed through every pass.
+
+Fix
+---
+
+The stacks are kept to two cuts a level (``PDN_SPINE_VIA_COLUMNS``), with
+their landings on the routing tracks of Metal2 to Metal5
+(``PDN_SPINE_VIA_ONGRID``). A 0.7 um landing closes three Metal2 tracks of a
+rail instead of thirteen. The stack's resistance rises from about 12 to
+42 ohm, against some 8 uA a stack on average. On a copy of R31's ``5_4_eco``
+with the new stacks, ``net5880`` rerouted alone, as a marker round does,
+crossed the rail on Metal2 under the strap with 0 markers, where the old
+stacks gave the same Metal3 short as R31.
+
+Stop
+----
+
+Each repair pass, after its last routing, and the final stage, on its input,
+run the router's own check over the whole die (``flow/top/markers.tcl``,
+``drt::check_drc``) and stop with an error and a list of the markers (type,
+layer, box, nets) if any is found; a pass then leaves no database under its
+name. ``tests/route_short.py`` plants a Metal3 wire of a signal net over the
+VSS via landing nearest the die's centre, and ``make top-marker-bad`` runs the
+check on that database and on the routed one it came from. On R34's
+``5_5_shift.odb`` it stopped on the planted database with
+``Short on Metal3 at (1637.03, 1731.56) - (1642.65, 1731.76): net:net4616
+net:VSS`` and passed the original (0 markers). ``flow/top/final.tcl`` on the
+planted database stopped in the same way and removed the old result.
+
+Global placement at the top
+===========================
+
+Cause
+-----
+
+Every top build diverged near iteration 330 and went back to its snapshot
+of iteration 329, at 17.4% overflow against a target of 10% (``GPL-0999``). Runs without the reserve stripes, without
+``-timing_driven``, without the port buffers, without pin density
+adjustment, with a centred initial placement, or at densities of 0.60 and
+0.70 diverged alike, between iterations 324 and 340. The placer's bins are
+6.4 x 6.6 um, sized from the mean cell, while 65% of the spine's movable
+area is 4,606 scan flops (``sg13g2_sdfrbp_1``) 18.2 um wide. On R34's
+snapshot every 100 um column of the spine is within its capacity, yet
+overflow is 0.246 on single bins, 0.106 over 2 x 2 bins and 0.045 over
+4 x 4: what remains are lumps one or two bins wide, which the density
+penalty, growing up to 1.05 an iteration, pushes around faster than they
+settle.
+
+Attempts
+--------
+
+Two attempts were made from that cause; a third would have varied the same
+two settings. Both converge. Figures in ``func``, from R34's floorplan, taken
+to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global placement
+     - HPWL, global / legal (m)
+     - displacement, mean / worst (um)
+     - setup slow, hold fast after placement (ns)
+     - global route wire (m), usage, overflow
+     - setup slow, hold fast after global route (ns)
+   * - R34 (default)
+     - reverts to iteration 329, 17.4%
+     - 1.002 / 1.727
+     - 3.3 / 107.9
+     - +0.057, +0.150
+     - 2.794, 22.77%, 0
+     - +0.107, +0.012
+   * - 256 x 256 bins
+     - 9.95% at iteration 316
+     - 1.021 / 1.743
+     - 4.2 / 107.9
+     - +0.071, +0.150
+     - 2.872, 23.18%, 0
+     - +0.120, +0.019
+   * - penalty growth 1.03 (taken)
+     - 9.93% at iteration 646
+     - 0.929 / 1.653
+     - 2.9 / 107.9
+     - +0.094, +0.151
+     - 2.716, 22.05%, 0
+     - +0.110, +0.002
+
+The worst displacement is a scan port buffer moved in from the die edge, the
+same in every run. ``PLACE_MAX_PHI_COEF`` = 1.03 is taken: it gives the best
+placement setup, the shortest wire and the lowest usage on every layer, for
+about 15 s more placement. After the tree its setup reads +0.326 against
++0.345 ns, and the global-route repair added 170 hold buffers against 1.
+``-timing_driven`` was seen to change nothing in these runs; that was not
+looked into further.
+
+Flat timing against the top's sign-off
+======================================
+
+On R34 the flat timing check reads +0.177 ns of setup in ``func`` at slow
+and the top's sign-off +0.283 ns, on the same path
+(``u_weight.g_lane[0].octave_1[3]`` to ``u_weight.g_lane[0].high_2[5]/D``);
+on ``u_weight.g_lane[2].octave_1[2]/D`` they read +0.209 and +0.398 ns. The
+whole gap comes from the standard-cell Liberty. The flow and the flat check
+read the kit's Liberty (revision 0.1.4), which gives every input pin a
+capacitance range (``sg13g2_buf_1/A`` rises at 1.960 to 2.290 fF around
+2.150 fF); sign-off reads its own copy of the kit's views (revision 0.1.3),
+which repeats the nominal value. The timer takes the upper bound on late
+paths and the lower on early ones, so every late load is 1 to 3% heavier.
+Parasitics, derates (0.95/1.05) and uncertainty are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term, func, slow (ns)
+     - flat ``high_2[5]``
+     - sign-off ``high_2[5]``
+     - flat ``octave_1[2]``
+     - sign-off ``octave_1[2]``
+   * - launch clock
+     - 2.7762
+     - 2.7475
+     - 2.8699
+     - 2.8416
+   * - data path (cells / nets)
+     - 8.4089 (8.1863 / 0.2225)
+     - 8.3374 (8.1167 / 0.2207)
+     - 8.3273 (8.1587 / 0.1688)
+     - 8.1822 (8.0168 / 0.1652)
+   * - capture clock
+     - 2.4748
+     - 2.5100
+     - 2.5529
+     - 2.5865
+   * - reconvergence pessimism removed
+     - 0.1699
+     - 0.1398
+     - 0.0928
+     - 0.0744
+   * - slack
+     - +0.1774
+     - +0.2831
+     - +0.2089
+     - +0.3978
+
+Cross-runs settle it: the flat session with sign-off's Liberty reads
++0.2831 and +0.3978 ns, the kit's Liberty with its ranges removed +0.2832
+and +0.3976 ns, and sign-off's session with the kit's Liberty +0.1774 and
++0.2089 ns. Reading the tiles by their Liberty view or by their netlists
+moves neither path; the tile's ``clk`` load is 85.5 fF in the view and about
+84 fF flat, 4.5 ps apart at the trunk driver, which lies off both paths. At
+hold the flat check reads +0.044 ns with the kit's Liberty and +0.069 ns
+with sign-off's, on a tile SRAM path.
+
+The repair passes open the design with the kit's Liberty (``open_top`` in
+``flow/top/open.tcl``), so they already time the figure that flat timing
+reads: R34's final database timed their way gives +0.1774 and +0.2089 ns.
+Their margins (``FIX_SETUP_MARGIN`` 0.15 ns, ``FIX_HOLD_MARGIN`` 0.1 ns) are
+kept against it, and sign-off reads 0.1 to 0.2 ns more on these paths. No
+change was made. The other build of 1ce772c (flat +0.086 ns on
+``octave_1[2]``, sign-off +0.229 ns) was not available to time again; its
+gap of 0.143 ns lies between the two measured here. Only ``func`` was timed,
+at slow for setup and at fast for hold.

@@ -122,27 +122,19 @@ Closed:
   levels.
 
 Open, none of them a failing check:
-- the top's repair passes go on when the router leaves markers. R31, a
-  build of the commit before the release (8d4f2af), kept one Metal3 short
-  between a signal net and a VSS via stack of a spine strap through all
-  three passes, each pass reporting it (3 markers), and its sign-off failed
-  on routing and LVS; R34 routed with 0 markers. A pass neither stops nor
-  moves such a net off the strap when a marker stays;
-- the tile's tree stage does not repeat: R21, R22, R23, R30 and R33 came
-  from the same placement database at the same thread count and gave
-  different tree databases. Two runs of the stage on R33's placement, with
-  the database saved after each step, were equal through the tree and its
-  legalization and first differed after the skew trim: its buffers
-  (`delay_early_sinks` and `delay_early_captures` in `flow/lib/clock.tcl`)
-  took their sinks in another order, so buffers and sinks were paired
-  differently and every repair after them went its own way. Putting those
-  sinks in name order is the likely cure; it is not made, because it
-  changes the tile's stages after the release;
-- every top build's global placement diverges near 13% overflow and keeps
-  its snapshot at about 16.6% (`GPL-0999`); the detailed placer legalizes
-  the rest. It is not changed;
-- flat timing has varied between builds of one design (R25 +0.108 ns, R26
-  -0.020 ns in `func` at slow); the release build reads +0.177 ns.
+- release 1.0.1, whose flow changes are on `main` after 1ce772c and
+  described in `runs/2026-12-27-release-1.0.1.rst`, is not yet made: the
+  tile's and the top's stages now repeat from one input at a fixed thread
+  count (clock sinks and nets taken in name order), the spine's via stacks
+  no longer close the rails to routing (R31's short), the repair passes and
+  the final stage stop on router markers, and the top's global placement
+  converges without `GPL-0999` (density penalty growth 1.03). Two builds of
+  one commit side by side are still to be compared;
+- flat timing reads 0.1 to 0.2 ns less setup slack than the top's sign-off
+  on the same paths (R34: +0.177 against +0.283 ns), because the flow and
+  the flat check read the kit's cell Liberty, whose input pins carry a
+  capacitance range, and sign-off its own copy without one. The repair
+  passes keep their margins against the flat figure;
 - OpenSTA's `write_timing_model` wrote R34's `clk` clock tree path with its
   min over its max at every corner, where it had written R25's correctly.
   The hand-off now writes the sinks' measured arrivals in its place; the
