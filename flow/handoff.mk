@@ -129,9 +129,16 @@ $(HANDOFF)/spare_cells.tsv: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb s
 	openroad -python -exit -threads 2 scripts/spare_map.py --tile-odb $(TILE_BUILD)/6_final.odb \
 	    --top-odb $(TOP_BUILD)/6_final.odb --out $@ $(call handoff_log,spare_map)
 
-# the manifest, once every file is written and every check has passed
+$(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv:
+	@echo "no $@: the level's recorded run (make signoff) writes it"; exit 1
+
+# The manifest, once every file is written and every check has passed. It is written at every make handoff,
+# since it names the commit of the checkout, which can move without any file of the hand-off changing.
+.PHONY: handoff-checkout
+handoff-checkout:
+
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES:%=$(HANDOFF)/%) $(HANDOFF_CHECKS:%=$(HANDOFF_WORK)/%) flow/handoff/manifest.py \
-    flow/handoff/run_name.py $(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv \
+    flow/handoff/run_name.py $(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv handoff-checkout \
     | $(HANDOFF_LOGS)
 	python3 flow/handoff/manifest.py --dir $(HANDOFF) --out $@ --run tvd_top=$(TOP_BUILD)/signoff_run.tsv \
 	    --run tvd_tile=$(TILE_BUILD)/signoff_run.tsv \
