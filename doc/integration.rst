@@ -762,7 +762,10 @@ Views
 ``make handoff`` builds the views of the block in ``build/handoff`` from the
 final databases of both levels, each timing view in a session with one
 corner loaded, and lists every file with its size, SHA-256, commit and runs
-in ``manifest.tsv``:
+in ``manifest.tsv``. A run is named as ``make signoff`` recorded it, with its
+commit, verdict and the digest of its sign-off report, and the manifest is
+refused when the build's report or the top's GDS is not the one that run
+signed off:
 
 .. list-table::
    :header-rows: 1
