@@ -83,6 +83,10 @@ for level, files in LEVELS.items():
     verdicts = [figures(build, level) for build in (options.first, options.second)]
     for key in sorted(set(verdicts[0][1]) | set(verdicts[1][1])):
         values = [verdict[1].get(key) for verdict in verdicts]
+        # the wall time of a simulation is not a figure of the design
+        if key.endswith("_simulation_s"):
+            print(f"{level}\tfigure {key}\tnot compared {values[0]} {values[1]}")
+            continue
         if values[0] != values[1]:
             print(f"{level}\tfigure {key}\tdiffer {values[0]} {values[1]}")
             differ += 1
