@@ -95,10 +95,10 @@ set PDN_SPINE_STRAP_WIDTH 6.0
 # a strap under every TopMetal2 strap 15% of the spine's width was closed. The rails' own drop between
 # straps 151 um apart is a few microvolts, so the spine takes every second pair.
 set PDN_SPINE_STRAP_STEP 2
-# Two cuts a level make 42 ohm a stack against 12 ohm with fourteen, for some 8 uA a stack on average
-# (the top's own 9 mW over about 900 stacks a net). Their 0.7 um landings, on the routing tracks, close
-# three Metal2 tracks of a rail against thirteen.
-set PDN_SPINE_VIA_COLUMNS 2
+# Four cuts a level, on the routing tracks, close about five Metal2 tracks of a rail against thirteen for
+# stacks as wide as the strap. Two cuts (R36) put 3.6 mV across the stack that fed the worst rail, 86 uA
+# through about 42 ohm, and the top's drop read 1.323% against its 1.3% limit.
+set PDN_SPINE_VIA_COLUMNS 4
 set PDN_SPINE_VIA_ONGRID {Metal2 Metal3 Metal4 Metal5}
 set PDN_STRAP_LAYER TopMetal2
 set PDN_STRAP_WIDTH 20.0
