@@ -249,3 +249,88 @@ change was made. The other build of 1ce772c (flat +0.086 ns on
 ``octave_1[2]``, sign-off +0.229 ns) was not available to time again; its
 gap of 0.143 ns lies between the two measured here. Only ``func`` was timed,
 at slow for setup and at fast for hold.
+
+Two builds of one commit (R35, R36 and R37, R38)
+=================================================
+
+Two fresh clones of the same commits, each with an empty build folder, were
+built side by side on cores of their own at the pinned thread counts. In
+each, ``make tile-signoff`` ran at ca68e4c (the tile's flow and its recorded
+sign-off, tile runs R35 and R37 on three cores each); once the tile's GDS
+was written, the clone was moved to bb3ad36, which changes only top scripts
+and documents, and ``make top-gds`` then ``make signoff`` ran on seven cores
+each (top runs R36 and R38). In both, ``make signoff`` found every tile
+stamp equal and ran no tile stage again. A top stage took about 100 minutes
+of flow with five cores for its first 35 minutes and seven after, and the
+top's sign-off 35 minutes.
+
+``scripts/compare_builds.py`` on the two build folders:
+
+.. code-block:: text
+
+   tvd_tile  every stage database, netlist, DEF, SPEF (date aside), view and GDS   equal
+   tvd_tile  5_1_grt.odb   equal (DEF equal, database bytes differ)
+   tvd_tile  figure rtl_simulation_s   not compared 4.289 4.432
+   tvd_tile  verdict   PASS, PASS
+   tvd_top   every stage database from 1_synth.v to 6_final.odb, netlist, DEF, SPEF, GDS   equal
+   tvd_top   verdict   FAIL, FAIL
+   FAIL compare_builds: 1 differences
+
+The tile's ``5_1_grt.odb`` differs in bytes between the builds, while its
+DEF, its routing guides and its log are equal and the next stage's database
+is equal to the byte; what the database keeps beside the design there was
+not found. The GDS of both levels is equal to the byte, since the stream is
+now written without dates. Every sign-off figure of both levels is equal but
+the simulation's wall time.
+
+Both top runs fail sign-off on one item, IR drop: 1.3227% against 1.3%
+(15.9 mV at ``antenna_u_tile_se_595``, on the spine's bottom rail at x =
+1,757 um). Against R34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R33 / R34 (release 1.0)
+     - R35 / R36 = R37 / R38
+   * - tile setup, hold (ns)
+     - +0.755, +0.069
+     - +0.758, +0.069
+   * - tile cells
+     - 23,252
+     - 23,247
+   * - top setup func, shift at slow (ns)
+     - +0.283, +0.623
+     - +0.178, +0.899
+   * - top hold at fast (ns)
+     - +0.084
+     - +0.112
+   * - top cells, area (um2)
+     - 31,635, 641,855
+     - 31,393, 638,496
+   * - top wire (m)
+     - 2.230
+     - 2.155
+   * - power with the four tiles (mW)
+     - 310.6
+     - 311.0
+   * - top IR drop
+     - 1.202%
+     - 1.323% (fail)
+   * - verdict, tile / top
+     - PASS / PASS
+     - PASS / FAIL
+
+The drop comes from the via stacks' two cuts a level. In R36's solution the
+stack at x = 1,677.6 um that feeds the worst rail carries 86 uA through
+about 42 ohm (20 ohm a cut on each of four via levels, halved), 3.6 mV,
+where fourteen cuts gave about 12 ohm. The worst point lies on that rail
+some 70 to 100 um from the stacks on either side. The first repair pass of
+both builds also stopped its setup repair at once on ``RSZ-0074`` (no tree
+from the global routes of ``u_weight.g_lane[1].octave[3]``, after
+``GRT-0304`` on ``halo_x_in[39]``), at -0.689 ns; the second pass repaired
+setup to +0.158 ns on the flow's Liberty, and sign-off read +0.178 ns.
+
+No release was made from these builds. ``make release`` was started on R35
+and R36 and stopped by hand once the top's sign-off had failed. The own
+checks run on R38.

@@ -343,3 +343,39 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0, also with the kit's extra rules; SIGNOFF PASS, also with ``--release``; every own check passes (the timing models at 1650180)
      - 31,635 / 641,855
+   * - R35 tile: ``make tile-signoff`` at ca68e4c from an empty build folder (tree sinks in name order); whole sign-off with ``--record``
+     - tile
+     - routed, repaired, filled and merged GDS, views
+     - +0.758
+     - 0
+     - +0.069
+     - 0
+     - 0; SIGNOFF PASS
+     - 23,247 / 466,279
+   * - R36 top on R35, the same clone moved to bb3ad36 (converging global placement, two-cut spine via stacks, marker stop); whole sign-off with ``--record``
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - +0.178 (func), +0.899 (shift)
+     - 0
+     - +0.112
+     - 0
+     - 0; SIGNOFF FAIL on IR drop, 1.323% against 1.3%
+     - 31,393 / 638,496
+   * - R37 tile, a second clone built side by side with R35
+     - tile
+     - as R35
+     - +0.758
+     - 0
+     - +0.069
+     - 0
+     - 0; SIGNOFF PASS; every stage file and figure equal to R35's
+     - 23,247 / 466,279
+   * - R38 top on R37, side by side with R36
+     - top
+     - as R36
+     - +0.178 (func), +0.899 (shift)
+     - 0
+     - +0.112
+     - 0
+     - 0; SIGNOFF FAIL on IR drop as R36; every stage file, the GDS and every figure equal to R36's
+     - 31,393 / 638,496

@@ -13,38 +13,43 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R34, release 1.0: the four tiles in
-their mirrored orientations under the TopMetal2 supply straps, the spine of
-top logic across the middle with the stream and TAP ports on the west edge,
-and the 20 um channel between the tiles. The routed tile alone (R33) is in
-`runs/tvd_tile_routed.png`.
+The picture is the routed top of run R36, a build toward release 1.0.1,
+with the supply straps and the signal wiring left out. The four tiles are outlined and
+named, with their three SRAMs each in cyan, drawn from the tile's own
+database in each tile's orientation. The spine's standard cells lie across
+the middle, and the clock trunk (red) runs from the `clk` port on the west
+edge through its buffers to the four tiles' clock pins at the centre. The
+routed tile alone (R35) is in `runs/tvd_tile_routed.png`.
 
-**Status: release 1.0 is made at commit 1650180** ("Hand-off timing model: a
-clock tree path that misses the sinks' ..."). Its layouts come from
-`make signoff` at the commit before it, a652aca, in a fresh clone with an
-empty build folder: tile run R33 and top run R34 on R33. The hand-off
-views and the timing-model check were made again at 1650180 in the same
-build folder, since that commit changes only the hand-off model script.
+**Status: release 1.0 (commit 1650180, tile run R33, top run R34) is the
+released design. Release 1.0.1 is not made yet.** The flow changes meant
+for it are on `main`: the flow's stages repeat from one input at a fixed
+thread count, the repair passes and the final stage stop on router
+markers, the spine's via stacks leave the rails crossable, and the top's
+global placement converges. Two builds of one commit side by side (tile
+R35 and R37, top R36 and R38) gave equal databases, netlists, DEF, SPEF and
+GDS at every stage of both levels and equal sign-off figures: SIGNOFF PASS
+at the tile and SIGNOFF FAIL at the top on IR drop alone, 1.323% against
+1.3%, because the via stacks had been cut to two cuts a level. Commit
+2606240 gives them four; its top build (R39, on R35's tile) is described in
+`runs/2026-12-27-release-1.0.1.rst`.
 
-- SIGNOFF PASS at both levels, each in a whole run with `--record` and in a
-  release run with `--release`.
-- Every own check passes on the final layouts, among them clock slew (no
-  pin over 150 ps at any corner, worst 143.4 ps at slow), the clock tree
-  over both levels (insertion 3.097 ns, skew 0.536 ns) and flat timing
-  (+0.177 ns setup in `func` at slow, +0.044 ns hold at fast). At a652aca
-  the timing-model check failed, because `make handoff` stopped on the
-  model's clock tree path (below); at 1650180 both pass.
-- `make handoff` built the hand-off views from R34 and R33, and the kit's
-  extra DRC rules read no marker on R34's merged GDS (`make top-drc-extra`).
+- Release 1.0: SIGNOFF PASS at both levels, in whole runs with `--record`
+  and in release runs with `--release`; every own check passes on its
+  layouts; `make handoff` built its views, and the kit's extra DRC rules
+  read no marker on its merged GDS.
 - `signoff/pending` is empty.
 
-Records: `runs/2026-12-26-release-1.0.rst` (this build and the clock-slew
-fix before it), `runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
+Records: `runs/2026-12-27-release-1.0.1.rst` (the flow changes and the two
+builds), `runs/2026-12-26-release-1.0.rst` (release 1.0),
+`runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
 
 ## Targets and measured results
 
 The figures are those of release 1.0: top run R34 on tile run R33, built by
 `make signoff` at commit a652aca in a fresh clone with an empty build folder.
+The builds since then are compared with them in
+`runs/2026-12-27-release-1.0.1.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -114,22 +119,44 @@ Closed:
   capture rule, clock slew at every corner and mode, layout targets,
   TopMetal2 spacing, the stricter antenna deck at both levels, and the
   hand-off timing models against flat timing;
-- `make handoff` from the final databases (R34, R33), with its manifest;
+- `make handoff` from the final databases (R34, R33), with its manifest,
+  which names each level's recorded run from the build (name, commit,
+  verdict and report digest) and refuses a report or GDS that is not the
+  one that run signed off;
 - release 1.0 (below);
+- repeatable stages: clock sinks, macro captures and clock nets are taken
+  in name order, and two runs each of the tile's and the top's tree stage,
+  a top repair pass, both levels' placement and the top floorplan gave
+  equal databases; two whole builds (R35/R36, R37/R38) were equal at every
+  stage of both levels, GDS included (`scripts/compare_builds.py`);
+- router markers stop the build: each repair pass and the final stage run
+  the router's check over the whole die and stop with the markers listed;
+  `make top-marker-bad` plants a short (`tests/route_short.py`) and sees
+  the check stop on it;
+- the cause of R31's short (spine via stacks 5.6 um wide that closed every
+  rail to routing under a strap) and the top's global placement divergence
+  (flops three bins wide against the density penalty's growth), both fixed;
 - CI: model tests, the unit testbench, `signoff run --only
   lock,design,bench,mutants,coverage` on the top, the tile flow to global
   placement with its floorplan check, and `signoff run --early` on both
   levels.
 
-Open, none of them a failing check:
-- release 1.0.1, whose flow changes are on `main` after 1ce772c and
-  described in `runs/2026-12-27-release-1.0.1.rst`, is not yet made: the
-  tile's and the top's stages now repeat from one input at a fixed thread
-  count (clock sinks and nets taken in name order), the spine's via stacks
-  no longer close the rails to routing (R31's short), the repair passes and
-  the final stage stop on router markers, and the top's global placement
-  converges without `GPL-0999` (density penalty growth 1.03). Two builds of
-  one commit side by side are still to be compared;
+Open:
+- release 1.0.1 is not made. The two equal builds of bb3ad36 fail the top's
+  IR drop (1.323% against 1.3%) with two-cut via stacks. Commit 2606240
+  gives the stacks four cuts; its top build R39 is in the record, and two
+  equal builds of one commit that pass at both levels, the release runs,
+  `make handoff` and `make timing-model` are still to be made;
+- the first repair pass of R36 and R38 stopped its setup repair at once on
+  `RSZ-0074` (no tree from the global routes of one net, after `GRT-0304`
+  on another); the second pass repaired setup;
+- the tile's `5_1_grt.odb` differs in bytes between equal builds, with
+  equal DEF, guides and log, and the next stage equal; the cause was not
+  found;
+- `-timing_driven` was seen to change nothing in the top's global
+  placement; not looked into;
+- the kit's extra DRC rules were not run on a layout with the new via
+  stacks to the end of this record;
 - flat timing reads 0.1 to 0.2 ns less setup slack than the top's sign-off
   on the same paths (R34: +0.177 against +0.283 ns), because the flow and
   the flat check read the kit's cell Liberty, whose input pins carry a
@@ -182,6 +209,8 @@ chip level.
 | `make handoff` | the hand-off views in `build/handoff/` from the final databases, with a manifest (`doc/integration.rst`) |
 | `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
 | `make own-checks` | the project's own checks (`scripts/`) |
+| `make top-marker-bad` | the router marker check on a routed top with one planted short, which must stop, and on the database it came from, which must pass |
+| `python3 scripts/compare_builds.py A B` | two build folders compared stage by stage and by their sign-off figures |
 | `make cases` | regenerate `tests/cases/` from the model |
 
 `make signoff` rebuilds the tile and the top to GDS, runs the sign-off command
