@@ -332,5 +332,31 @@ from the global routes of ``u_weight.g_lane[1].octave[3]``, after
 setup to +0.158 ns on the flow's Liberty, and sign-off read +0.178 ns.
 
 No release was made from these builds. ``make release`` was started on R35
-and R36 and stopped by hand once the top's sign-off had failed. The own
-checks run on R38.
+and R36 and stopped by hand once the top's sign-off had failed. Since
+``make signoff`` stops at a failed sign-off, ``make own-checks`` was run by
+hand on R37 and R38 and passed every check (R35 and R36, being equal, were
+not checked again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - R37 / R38
+     - R33 / R34
+   * - flat timing, setup func / shift at slow, hold at fast (ns)
+     - +0.065 / +0.673, +0.044
+     - +0.177 / +0.507, +0.044
+   * - clock insertion, skew over both levels (ns)
+     - 3.107, 0.525
+     - 3.097, 0.536
+   * - clock slew, worst at slow / typical / fast (ps)
+     - 145.9 / 112.7 / 102.7
+     - 143.4 / 110.3 / 95.8
+   * - scan shift, scan capture, four-state, MBIST netlist, layout targets,
+       TopMetal2 spacing, strict antenna at both levels, timing models
+     - pass
+     - pass
+
+The hand-off that the timing-model check made names its runs as recorded,
+for example ``tvd_top R38 (commit bb3ad361afc1, FAIL, report
+6fa5b3e7fd31)``, where a plain ``make handoff`` wrote ``unnamed`` before.

@@ -30,7 +30,9 @@ global placement converges. Two builds of one commit side by side (tile
 R35 and R37, top R36 and R38) gave equal databases, netlists, DEF, SPEF and
 GDS at every stage of both levels and equal sign-off figures: SIGNOFF PASS
 at the tile and SIGNOFF FAIL at the top on IR drop alone, 1.323% against
-1.3%, because the via stacks had been cut to two cuts a level. Commit
+1.3%, because the via stacks had been cut to two cuts a level. Every own
+check passed on R37 and R38 (flat timing +0.065 ns setup in `func` at slow,
++0.044 ns hold). Commit
 2606240 gives them four; its top build (R39, on R35's tile) is described in
 `runs/2026-12-27-release-1.0.1.rst`.
 
