@@ -114,7 +114,10 @@ check on that database and on the routed one it came from. On R34's
 ``5_5_shift.odb`` it stopped on the planted database with
 ``Short on Metal3 at (1637.03, 1731.56) - (1642.65, 1731.76): net:net4616
 net:VSS`` and passed the original (0 markers). ``flow/top/final.tcl`` on the
-planted database stopped in the same way and removed the old result.
+planted database stopped in the same way and removed the old result. On
+R38's ``5_5_shift.odb`` (two-cut stacks) ``make top-marker-bad`` stopped on
+``Short on Metal3 at (1639.3200, 1731.5600) - (1640.0400, 1731.7600):
+net:_06708_ net:VSS`` and passed the original, in under two minutes.
 
 Global placement at the top
 ===========================
