@@ -363,3 +363,28 @@ not checked again):
 The hand-off that the timing-model check made names its runs as recorded,
 for example ``tvd_top R38 (commit bb3ad361afc1, FAIL, report
 6fa5b3e7fd31)``, where a plain ``make handoff`` wrote ``unnamed`` before.
+
+Four-cut via stacks (R39)
+=========================
+
+Commit 2606240 gives the spine's via stacks four cuts a level. R39 is its
+top, built by ``make top-gds`` and ``make top-signoff`` in a fresh clone
+whose ``build/tvd_tile`` is a copy of R35's (every tile stamp matched, so
+no tile stage ran). It is a single build, not yet a pair.
+
+Global placement converged again, detailed routing left 0 markers and the
+first repair pass repaired setup to +0.169 ns on the flow's Liberty, with
+no ``RSZ-0074``. The second pass reached only +0.096 ns before its routes,
+and the final extraction read -0.147 ns on one endpoint in ``func`` at slow
+on the flow's Liberty, the next one at +0.09 ns.
+
+The top's sign-off, read as far as it had run when this record was
+written: IR drop passes, 14.5 mV or 1.212% at VDD and 1.198% at VSS from
+its own solution files (R36 and R38: 1.323%, R34: 1.202%), and routing,
+power, equivalence, gate simulation, electrical, clocks and every other
+item read so far pass but one. Setup misses on one endpoint in ``func`` and
+``tap`` at slow: -0.046 ns, ``u_weight.g_lane[2].octave_1[0]/Q`` to
+``u_weight.g_lane[2].high_2[13]/D``, 1 of 9,916 endpoints. The last repair
+pass works in shift mode, so nothing repaired ``func`` after the second
+pass's routes. A scripted ECO stage on the routed database for such a last
+miss is the next step; it was not written in this session.

@@ -379,3 +379,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF FAIL on IR drop as R36; every stage file, the GDS and every figure equal to R36's
      - 31,393 / 638,496
+   * - R39 top on R35's tile (a copy), at 2606240: four-cut spine via stacks; ``make top-gds`` and ``make top-signoff`` in a fresh clone; a single build
+     - top
+     - routed (0 markers), three repair passes, filled and merged GDS
+     - -0.046 (func, one endpoint)
+     - -0.046
+     - see record
+     - 0
+     - 0; IR drop passes (1.212%); SIGNOFF FAIL on setup, one endpoint
+     - see record
