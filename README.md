@@ -32,9 +32,10 @@ GDS at every stage of both levels and equal sign-off figures: SIGNOFF PASS
 at the tile and SIGNOFF FAIL at the top on IR drop alone, 1.323% against
 1.3%, because the via stacks had been cut to two cuts a level. Every own
 check passed on R37 and R38 (flat timing +0.065 ns setup in `func` at slow,
-+0.044 ns hold). Commit
-2606240 gives them four; its top build (R39, on R35's tile) is described in
-`runs/2026-12-27-release-1.0.1.rst`.
++0.044 ns hold). Commit 2606240 gives the stacks four cuts a level. Its top
+build R39 (on R35's tile, a single build) passes IR drop at 1.212% but
+misses setup by 0.046 ns on one endpoint in `func` at slow, which the
+repair passes left after the second pass's routes.
 
 - Release 1.0: SIGNOFF PASS at both levels, in whole runs with `--record`
   and in release runs with `--release`; every own check passes on its
@@ -145,10 +146,12 @@ Closed:
 
 Open:
 - release 1.0.1 is not made. The two equal builds of bb3ad36 fail the top's
-  IR drop (1.323% against 1.3%) with two-cut via stacks. Commit 2606240
-  gives the stacks four cuts; its top build R39 is in the record, and two
-  equal builds of one commit that pass at both levels, the release runs,
-  `make handoff` and `make timing-model` are still to be made;
+  IR drop (1.323% against 1.3%) with two-cut via stacks. With four cuts
+  (2606240, R39) IR drop passes, and one endpoint misses setup by
+  0.046 ns in `func` at slow. A scripted ECO stage on the routed database
+  for such a last miss, then two equal builds of one commit that pass at
+  both levels, the release runs, `make handoff` and `make timing-model`
+  are still to be made;
 - the first repair pass of R36 and R38 stopped its setup repair at once on
   `RSZ-0074` (no tree from the global routes of one net, after `GRT-0304`
   on another); the second pass repaired setup;
@@ -157,8 +160,9 @@ Open:
   found;
 - `-timing_driven` was seen to change nothing in the top's global
   placement; not looked into;
-- the kit's extra DRC rules were not run on a layout with the new via
-  stacks to the end of this record;
+- the kit's extra DRC rules (`make top-drc-extra`) were started on R36's
+  GDS and had not finished when this was written; they were not run on
+  R39;
 - flat timing reads 0.1 to 0.2 ns less setup slack than the top's sign-off
   on the same paths (R34: +0.177 against +0.283 ns), because the flow and
   the flat check read the kit's cell Liberty, whose input pins carry a
