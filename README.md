@@ -122,10 +122,10 @@ Closed:
   capture rule, clock slew at every corner and mode, layout targets,
   TopMetal2 spacing, the stricter antenna deck at both levels, and the
   hand-off timing models against flat timing;
-- `make handoff` from the final databases (R34, R33), with its manifest,
-  which names each level's recorded run from the build (name, commit,
-  verdict and report digest) and refuses a report or GDS that is not the
-  one that run signed off;
+- `make handoff` from the final databases (R34, R33), with its manifest.
+  The manifest now names each level's recorded run from the build (name,
+  commit, verdict and report digest) and refuses a report or GDS that is
+  not the one that run signed off (first made on R37 and R38);
 - release 1.0 (below);
 - repeatable stages: clock sinks, macro captures and clock nets are taken
   in name order, and two runs each of the tile's and the top's tree stage,
