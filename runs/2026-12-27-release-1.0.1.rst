@@ -381,8 +381,9 @@ on the flow's Liberty, the next one at +0.09 ns.
 The top's sign-off, read as far as it had run when this record was
 written: IR drop passes, 14.5 mV or 1.212% at VDD and 1.198% at VSS from
 its own solution files (R36 and R38: 1.323%, R34: 1.202%), and routing,
-power, equivalence, gate simulation, electrical, clocks and every other
-item read so far pass but one. Setup misses on one endpoint in ``func`` and
+LVS, power, equivalence, gate simulation, electrical, clocks, mutants and
+every other item read so far pass but one. DRC was still running (35
+minutes in) when the session ended, so R39 has no whole verdict. Setup misses on one endpoint in ``func`` and
 ``tap`` at slow: -0.046 ns, ``u_weight.g_lane[2].octave_1[0]/Q`` to
 ``u_weight.g_lane[2].high_2[13]/D``, 1 of 9,916 endpoints. The last repair
 pass works in shift mode, so nothing repaired ``func`` after the second
