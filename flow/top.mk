@@ -37,7 +37,7 @@ define top_reports
 	    $(call top_openroad,$(1)_report_shift_fast) flow/top/report.tcl > $(TOP_LOGS)/$(1)_report_shift_fast.log 2>&1
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-eco top-shift top-final top-gds top-signoff top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-fix top-eco top-shift top-setup top-final top-gds top-signoff top-inputs
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -48,6 +48,7 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-fix: $(TOP_BUILD)/5_3_fix.odb
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 top-shift: $(TOP_BUILD)/5_5_shift.odb
+top-setup: $(TOP_BUILD)/5_7_setup.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -136,7 +137,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/5_2_route | $(TOP_LOGS) $(TOP_REPORTS)
 define top_repair_pass
 $$(TOP_STAMPS)/$(2): $$(TOP_BUILD)/$(1).odb $$(TOP_TILE_DEPS) top-inputs
 	@$$(TOP_STAMP) $$@ $$(TOP_CONFIG) -vars "$$(TOP_KIT_VARS) $$(TOP_TIMED_VARS) ROUTE_* DRT_* FIX_* ANTENNA_* GRT_ANTENNA_* RCX_*" \
-	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/markers.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/top/clock_split.tcl \
+	    -files "flow/top/route_extract.tcl flow/top/route_fix.tcl flow/top/setup_eco.tcl flow/top/markers.tcl flow/top/parasitics.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/top/clock_split.tcl \
 	    $$(TOP_TIMED_FILES) $$(TOP_BUILD)/$(1).odb"
 
 $$(TOP_BUILD)/$(2).odb: $$(TOP_STAMPS)/$(2) | $$(TOP_LOGS) $$(TOP_REPORTS)
@@ -152,12 +153,16 @@ $(eval $(call top_repair_pass,5_3_fix,5_4_eco,5_4))
 # its synchronizers: R23's first pass split a reset fanout net with a buffer 373 um from its loads, which
 # took rst_n's 5 ns bound in shift mode from +0.54 ns at the tree to -0.48 ns.
 $(eval $(call top_repair_pass,5_4_eco,5_5_shift,5_5,SIGNOFF_MODE=shift))
+# Two setup ECO stages in the flow's mode on the last routes (flow/top/setup_eco.tcl); the second judges the
+# first's moves on their extracted routes, and each leaves the database as it is when no path misses.
+$(eval $(call top_repair_pass,5_5_shift,5_6_setup,5_6,FIX_ECO=1))
+$(eval $(call top_repair_pass,5_6_setup,5_7_setup,5_7,FIX_ECO=1))
 
 # fill cells, final database, DEF, netlist and parasitics, then the final reports
-$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_DEPS) top-inputs
+$(TOP_STAMPS)/6_final: $(TOP_BUILD)/5_7_setup.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) ROUTE_* CTS_* FILL_* RCX_* SPARE_* IMAGE_*" \
 	    -files "flow/top/final.tcl flow/top/markers.tcl flow/top/parasitics.tcl flow/top/clock_report.tcl flow/top/spare_cells.py \
-	    flow/top/image_routed.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_5_shift.odb $(TOP_TILE_GDS:.gds=.odb)"
+	    flow/top/image_routed.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/5_7_setup.odb $(TOP_TILE_GDS:.gds=.odb)"
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,6_final) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
@@ -215,7 +220,7 @@ top-drc-extra: $(TOP_BUILD)/6_final.gds
 # The router marker check of the repair passes and the final stage (flow/top/markers.tcl) must stop on a
 # routed database with one planted Metal3 short to VSS, naming the planted net, and pass the database it
 # was made from.
-TOP_MARKER_SOURCE ?= $(TOP_BUILD)/5_5_shift.odb
+TOP_MARKER_SOURCE ?= $(TOP_BUILD)/5_7_setup.odb
 TOP_MARKER_WORK := $(TOP_BUILD)/marker_bad
 top_marker_check = MARKER_DB=$(1) MARKER_NAME=$(2) MARKER_REPORTS=$(TOP_MARKER_WORK) taskset -c $(TOP_CPUS) \
     openroad -no_init -no_splash -exit tests/route_markers.tcl > $(TOP_MARKER_WORK)/$(2).log 2>&1

@@ -15,7 +15,8 @@ LEVELS = {
                  "views/tvd_tile_slow.lib", "views/tvd_tile_typ.lib", "views/tvd_tile_fast.lib", "views/tvd_tile.lef"],
     "tvd_top": ["1_synth.v", "2_1_link.odb", "2_floorplan.odb", "3_1_gpl.odb", "3_1_scan.odb", "3_1_spares.odb",
                 "3_2_place.odb", "4_1_tree.odb", "4_1_balanced.odb", "4_2_cts.odb", "4_cts.odb", "5_1_grt.odb",
-                "5_2_route.odb", "5_3_fix.odb", "5_4_eco.odb", "5_5_shift.odb", "6_final.odb", "6_final.v", "6_final.def",
+                "5_2_route.odb", "5_3_fix.odb", "5_4_eco.odb", "5_5_shift.odb", "5_6_setup.odb",
+                "5_7_setup.odb", "6_final.odb", "6_final.v", "6_final.def",
                 "6_final_slow.spef", "6_final_typ.spef", "6_final_fast.spef", "6_final.gds"],
 }
 

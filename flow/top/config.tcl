@@ -233,6 +233,13 @@ set FIX_ANTENNA_MARGIN 10
 # the buffer that splits a wire whose antenna rule a diode did not relieve (gate area 0.315 um2, three times
 # a delay cell's)
 set FIX_ANTENNA_BUFFER sg13g2_buf_4
+# The setup ECO stages after the passes (flow/top/setup_eco.tcl), in the flow's mode: paths under the
+# target (ns, slow corner, the flow's own Liberty, which reads lower than sign-off's) get a buffer on
+# their slowest net, where its transition at the path's load exceeds FIX_ECO_SLEW (ns).
+set FIX_ECO_SETUP_TARGET 0.05
+set FIX_ECO_PATHS 20
+set FIX_ECO_SLEW 0.5
+set FIX_ECO_BUFFER sg13g2_buf_4
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

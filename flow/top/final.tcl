@@ -1,7 +1,7 @@
 source flow/top/open.tcl
 source flow/top/parasitics.tcl
 set ::clock_tree_built 1
-open_top 5_5_shift.odb
+open_top 5_7_setup.odb
 set block [ord::get_db_block]
 
 # router markers on the last repair pass's routes

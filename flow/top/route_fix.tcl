@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 # the pass's routed database and its result, 5_2_route to 5_3_fix unless the environment names others
 set from [expr {[info exists ::env(FIX_FROM)] ? $::env(FIX_FROM) : "5_2_route"}]
 set to [expr {[info exists ::env(FIX_TO)] ? $::env(FIX_TO) : "5_3_fix"}]
+set eco [expr {[info exists ::env(FIX_ECO)] && $::env(FIX_ECO)}]
 open_top $from.odb
 set block [ord::get_db_block]
 
@@ -33,129 +34,136 @@ set before [net_pins]
 set locked [lock_placed]
 global_route -start_incremental
 
-# A register that the tree builder hung on a net far from the net's driver gets a buffer beside it, since
-# one such clock pin, 1,000 um from its driver, read 236.8 ps of slew at the typical corner (R17).
-set far 0
-# The tiles' clock pins stand apart, since their trunk is built to the tiles' budget.
-set sinks {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend sinks [get_full_name $pin]
-    }
-}
-foreach net [clock_nets] {
-    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
-    if {[llength $driver] != 1} continue
-    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        if {[get_full_name $pin] ni $sinks} continue
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-        set reach [expr {hypot($x - $dx, $y - $dy) / [$block getDbUnitsPerMicron]}]
-        if {$reach > $FIX_CLOCK_REACH} {
-            lappend loads $pin $reach
+# An ECO stage (FIX_ECO set) makes only the setup moves of flow/top/setup_eco.tcl, and a repair pass the
+# moves below.
+if {$eco} {
+    source flow/top/setup_eco.tcl
+    report_line $report_file [format "%d buffers added" [setup_eco $to [list report_line $report_file]]]
+} else {
+    # A register that the tree builder hung on a net far from the net's driver gets a buffer beside it, since
+    # one such clock pin, 1,000 um from its driver, read 236.8 ps of slew at the typical corner (R17).
+    set far 0
+    # The tiles' clock pins stand apart, since their trunk is built to the tiles' budget.
+    set sinks {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend sinks [get_full_name $pin]
         }
     }
-    foreach {pin reach} $loads {
-        buffer_loads [list $pin] $FIX_CLOCK_BUFFER ${to}_clock_$far
-        report_line $report_file [format "%s buffered, %.1f um from the driver of %s" [get_full_name $pin] $reach [$net getName]]
-        incr far
-    }
-}
-
-# A clock net whose extracted slew at a load exceeds FIX_CLOCK_SLEW is split onto a copy of its buffer
-# beside it. The tree stage's estimate of the slew missed the extraction by up to 35 ps on single nets
-# (R29: 151.2 ps extracted at the slow corner on clknet_0_u_weight.stage_2_clk, four loads over 711 um,
-# against 116 ps estimated), so the routed wires decide here. The tiles' trunk stands apart. On R29's
-# routes (R32) this pass split four nets, and the clock-slew check then read 143.4 ps at worst.
-set slew_splits 0
-foreach net [clock_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
-    set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    if {[llength $loads] < 2} continue
-    set worst 0.0
-    set block_load 0
-    foreach pin $loads {
-        if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
-            set block_load 1
-        }
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$block_load || $worst <= $FIX_CLOCK_SLEW} continue
-    set name [$net getName]
-    # the copy is one more load on the buffer's input net, which the kit's Liberty holds to fanout 8
-    set input [[[$driver getInst] findITerm A] getNet]
-    set fanout [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$fanout >= $CTS_CLUSTER_SIZE} {
-        report_line $report_file [format "%s left at %.1f ps: its buffer's input net %s has %d loads" $name \
-            [expr {$worst * 1000.0}] [$input getName] $fanout]
-        continue
-    }
-    set clone [clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}] ${to}_clock_split]
-    report_line $report_file [format "%s split onto %s, %.1f ps at %d loads" $name [$clone getName] \
-        [expr {$worst * 1000.0}] [llength $loads]]
-    incr slew_splits
-}
-report_line $report_file [format "%d clock nets split over %.3f ns of extracted slew" $slew_splits $FIX_CLOCK_SLEW]
-
-# In shift mode the tile's view times its rst_n pin against the func-mode check of its synchronizer, not
-# through the bypass to its flops, so this pass bounds the top's part of each listed port's path to the
-# tile pins by what the flat path leaves it (FIX_SHIFT_PIN_BUDGETS, derived in the configuration). The
-# buffers on the worst path are made the strongest, and then the port's own net gets one beside the port,
-# until the pins' arrival at the slow corner meets the bound or nothing is left to do.
-proc worst_arrival {port pins} {
-    set worst [list 0.0 ""]
-    foreach path [find_timing_paths -from [get_ports $port] -to [get_pins $pins] -path_delay max \
-        -group_path_count 100 -endpoint_path_count 1 -corner slow] {
-        set arrival [get_property [lindex [get_property $path points] end] arrival]
-        if {$arrival > [lindex $worst 0]} {
-            set worst [list $arrival $path]
-        }
-    }
-    return $worst
-}
-if {$::env(SIGNOFF_MODE) eq "shift"} {
-    foreach {port pins budget} $FIX_SHIFT_PIN_BUDGETS {
-        lassign [worst_arrival $port $pins] arrival path
-        report_line $report_file [format "%s to %s: %.3f ns at the slow corner, bound %.3f ns" $port $pins $arrival $budget]
-        if {$arrival <= $budget} continue
-        foreach point [get_property $path points] {
-            set pin [sta::sta_to_db_pin [get_property $point pin]]
-            if {$pin eq "NULL" || ![$pin isOutputSignal] || ![is_buffer_inst [$pin getInst]]} continue
-            set master [[[$pin getInst] getMaster] getName]
-            if {$master ne $FIX_SHIFT_BUFFER} {
-                replace_cell [[$pin getInst] getName] $FIX_SHIFT_BUFFER
-                report_line $report_file [format "  %s sized up from %s to %s" [[$pin getInst] getName] $master $FIX_SHIFT_BUFFER]
+    foreach net [clock_nets] {
+        set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            if {[get_full_name $pin] ni $sinks} continue
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            set reach [expr {hypot($x - $dx, $y - $dy) / [$block getDbUnitsPerMicron]}]
+            if {$reach > $FIX_CLOCK_REACH} {
+                lappend loads $pin $reach
             }
         }
-        lassign [worst_arrival $port $pins] arrival path
-        if {$arrival > $budget} {
-            set box [[$block findBTerm $port] getBBox]
-            set core [$block getCoreArea]
-            set x [ord::dbu_to_microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]]
-            set y [ord::dbu_to_microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]]
-            insert_buffer -buffer_cell $FIX_SHIFT_BUFFER -net [get_nets $port] -location [list $x $y] \
-                -buffer_name ${to}_${port}_port -net_name ${to}_${port}_port_net
-            lassign [worst_arrival $port $pins] arrival path
-            report_line $report_file [format "  a buffer beside the port %s" $port]
+        foreach {pin reach} $loads {
+            buffer_loads [list $pin] $FIX_CLOCK_BUFFER ${to}_clock_$far
+            report_line $report_file [format "%s buffered, %.1f um from the driver of %s" [get_full_name $pin] $reach [$net getName]]
+            incr far
         }
-        report_line $report_file [format "  %.3f ns after, the new nets without extracted wires" $arrival]
     }
-}
 
-repair_design -slew_margin 0 -cap_margin 0
-# three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
-size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
-repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
-# The resizer can stop on a net whose incremental global route it cannot rebuild (RSZ-0074 on a port
-# buffer's net in R20's second pass, at +0.044 ns before any move). The pass then goes on with what it has,
-# and the extracted routes are timed again below.
-if {[catch {repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -sequence "sizeup,swap,buffer"} message]} {
-    if {![string match *RSZ-0074* $message]} {
-        error $message
+    # A clock net whose extracted slew at a load exceeds FIX_CLOCK_SLEW is split onto a copy of its buffer
+    # beside it. The tree stage's estimate of the slew missed the extraction by up to 35 ps on single nets
+    # (R29: 151.2 ps extracted at the slow corner on clknet_0_u_weight.stage_2_clk, four loads over 711 um,
+    # against 116 ps estimated), so the routed wires decide here. The tiles' trunk stands apart. On R29's
+    # routes (R32) this pass split four nets, and the clock-slew check then read 143.4 ps at worst.
+    set slew_splits 0
+    foreach net [clock_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
+        set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        if {[llength $loads] < 2} continue
+        set worst 0.0
+        set block_load 0
+        foreach pin $loads {
+            if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+                set block_load 1
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$block_load || $worst <= $FIX_CLOCK_SLEW} continue
+        set name [$net getName]
+        # the copy is one more load on the buffer's input net, which the kit's Liberty holds to fanout 8
+        set input [[[$driver getInst] findITerm A] getNet]
+        set fanout [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$fanout >= $CTS_CLUSTER_SIZE} {
+            report_line $report_file [format "%s left at %.1f ps: its buffer's input net %s has %d loads" $name \
+                [expr {$worst * 1000.0}] [$input getName] $fanout]
+            continue
+        }
+        set clone [clone_split $driver [lmap pin $loads {sta::sta_to_db_pin $pin}] ${to}_clock_split]
+        report_line $report_file [format "%s split onto %s, %.1f ps at %d loads" $name [$clone getName] \
+            [expr {$worst * 1000.0}] [llength $loads]]
+        incr slew_splits
     }
-    report_line $report_file "setup repair stopped by RSZ-0074: $message"
+    report_line $report_file [format "%d clock nets split over %.3f ns of extracted slew" $slew_splits $FIX_CLOCK_SLEW]
+
+    # In shift mode the tile's view times its rst_n pin against the func-mode check of its synchronizer, not
+    # through the bypass to its flops, so this pass bounds the top's part of each listed port's path to the
+    # tile pins by what the flat path leaves it (FIX_SHIFT_PIN_BUDGETS, derived in the configuration). The
+    # buffers on the worst path are made the strongest, and then the port's own net gets one beside the port,
+    # until the pins' arrival at the slow corner meets the bound or nothing is left to do.
+    proc worst_arrival {port pins} {
+        set worst [list 0.0 ""]
+        foreach path [find_timing_paths -from [get_ports $port] -to [get_pins $pins] -path_delay max \
+            -group_path_count 100 -endpoint_path_count 1 -corner slow] {
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            if {$arrival > [lindex $worst 0]} {
+                set worst [list $arrival $path]
+            }
+        }
+        return $worst
+    }
+    if {$::env(SIGNOFF_MODE) eq "shift"} {
+        foreach {port pins budget} $FIX_SHIFT_PIN_BUDGETS {
+            lassign [worst_arrival $port $pins] arrival path
+            report_line $report_file [format "%s to %s: %.3f ns at the slow corner, bound %.3f ns" $port $pins $arrival $budget]
+            if {$arrival <= $budget} continue
+            foreach point [get_property $path points] {
+                set pin [sta::sta_to_db_pin [get_property $point pin]]
+                if {$pin eq "NULL" || ![$pin isOutputSignal] || ![is_buffer_inst [$pin getInst]]} continue
+                set master [[[$pin getInst] getMaster] getName]
+                if {$master ne $FIX_SHIFT_BUFFER} {
+                    replace_cell [[$pin getInst] getName] $FIX_SHIFT_BUFFER
+                    report_line $report_file [format "  %s sized up from %s to %s" [[$pin getInst] getName] $master $FIX_SHIFT_BUFFER]
+                }
+            }
+            lassign [worst_arrival $port $pins] arrival path
+            if {$arrival > $budget} {
+                set box [[$block findBTerm $port] getBBox]
+                set core [$block getCoreArea]
+                set x [ord::dbu_to_microns [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]]
+                set y [ord::dbu_to_microns [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]]
+                insert_buffer -buffer_cell $FIX_SHIFT_BUFFER -net [get_nets $port] -location [list $x $y] \
+                    -buffer_name ${to}_${port}_port -net_name ${to}_${port}_port_net
+                lassign [worst_arrival $port $pins] arrival path
+                report_line $report_file [format "  a buffer beside the port %s" $port]
+            }
+            report_line $report_file [format "  %.3f ns after, the new nets without extracted wires" $arrival]
+        }
+    }
+
+    repair_design -slew_margin 0 -cap_margin 0
+    # three output buffers kept 636.5 fF against 600 fF on the extracted wires (R14)
+    size_tight_drivers $FIX_SLEW_MARGIN $FIX_CAP_MARGIN [list report_line $report_file]
+    repair_timing -hold -hold_margin $FIX_HOLD_MARGIN
+    # The resizer can stop on a net whose incremental global route it cannot rebuild (RSZ-0074 on a port
+    # buffer's net in R20's second pass, at +0.044 ns before any move). The pass then goes on with what it has,
+    # and the extracted routes are timed again below.
+    if {[catch {repair_timing -setup -setup_margin $FIX_SETUP_MARGIN -sequence "sizeup,swap,buffer"} message]} {
+        if {![string match *RSZ-0074* $message]} {
+            error $message
+        }
+        report_line $report_file "setup repair stopped by RSZ-0074: $message"
+    }
 }
 foreach {inst master} $locked {
     if {[[$inst getMaster] getName] ne $master} {
