@@ -35,8 +35,13 @@ signoff: tile-signoff top-signoff
 	$(MAKE) own-checks
 
 # The release bars at each level, in runs of their own after the recorded whole runs, whose figures in
-# runs/signoff.csv they compare (the command refuses --record and --release in one run).
-.PHONY: release
-release:
+# runs/signoff.csv they compare (the command refuses --record and --release in one run). The two levels'
+# runs are independent, so make -j2 release runs them side by side.
+.PHONY: release release-tile release-top
+release: release-tile release-top
+
+release-tile:
 	signoff run signoff/tvd_tile.toml --release --out $(BUILD)/release/tvd_tile -j 4
+
+release-top:
 	signoff run signoff/tvd_top.toml --release --out $(BUILD)/release/tvd_top -j 11

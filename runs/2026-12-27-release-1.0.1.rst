@@ -389,3 +389,84 @@ minutes in) when the session ended, so R39 has no whole verdict. Setup misses on
 pass works in shift mode, so nothing repaired ``func`` after the second
 pass's routes. A scripted ECO stage on the routed database for such a last
 miss is the next step; it was not written in this session.
+
+R39's DRC was stopped with the session and not run again: R39 is followed
+by the ECO stages below, whose GDS is a different one.
+
+The kit's extra DRC rules on R36's GDS (two-cut stacks), started by
+``make top-drc-extra`` on one core, finished after the session had ended:
+DRC passes, 3 of 3 items, no marker, in 8,699 s.
+
+Setup ECO stages (134e0bf)
+==========================
+
+Cause
+-----
+
+R39's path was read with ``report_checks`` on the extraction of each pass's
+routes (the flow's Liberty, slow corner, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the path
+     - after the first pass's routes
+     - after the second pass's routes
+   * - ``_28566_`` sg13g2_xnor2_1: load, delay
+     - 0.057 pF, 0.865 ns
+     - 0.071 pF, 1.016 ns
+   * - ``fanout4143``: cell, delay
+     - sg13g2_buf_2, 0.595 ns
+     - sg13g2_buf_4, 0.597 ns
+   * - ``fanout4142``: delay
+     - 0.439 ns
+     - 0.399 ns
+   * - ``_28629_`` sg13g2_a221oi_1: load, transition, delay
+     - 0.117 pF, 2.315 ns, 1.865 ns
+     - 0.117 pF, 2.314 ns, 1.882 ns
+   * - ``_28630_`` sg13g2_a21oi_2: load, delay
+     - 0.162 pF, 1.298 ns
+     - 0.162 pF, 1.297 ns
+   * - slack at ``u_weight.g_lane[2].high_2[13]/D``
+     - -0.008 ns
+     - -0.147 ns
+
+The second pass sized ``fanout4143`` up and the legalizer moved it 12.5 um.
+Both its nets lost their wires and were routed again, and the xnor's net
+came back 25% heavier. The pass judged its moves with the old parasitics on
+untouched nets and read +0.096 ns; after its routes the path had lost
+0.139 ns against the first pass's routes. The path's largest stage lay
+untouched through every pass: ``_28629_``, an sg13g2_a221oi_1 at
+x = 1,343.5 um, drives ``_28630_`` at x = 1,711.7 um over 368 um of wire,
+2.3 ns of transition. The kit has no stronger a221oi, so only a buffer
+helps there, and no pass had put one in.
+
+Fix
+---
+
+Two ECO stages follow the shift-mode pass, ``5_6_setup`` and ``5_7_setup``
+(``flow/top/setup_eco.tcl``, run by ``flow/top/route_fix.tcl`` with
+``FIX_ECO=1``, each on its own extraction of the last routes, in ``func``).
+Each takes the paths under ``FIX_ECO_SETUP_TARGET`` (0.05 ns at slow on the
+flow's Liberty, which reads 0.1 to 0.2 ns lower than sign-off's), finds on
+each the load pin with the slowest transition, and where that exceeds
+``FIX_ECO_SLEW`` (0.5 ns) puts an ``FIX_ECO_BUFFER`` (sg13g2_buf_4) beside
+the net's driver, carrying all the net's loads. New cells are legalized
+with the placed ones locked, the touched nets are routed again, and the
+pass's antenna rounds and marker stop apply as in the repair passes. A
+stage with no path under the target, no antenna pin near its limit and
+no router marker routes nothing. The second stage's
+extraction is the check of the first's moves.
+
+On R39's routes (a copy of its build at 134e0bf, by hand, each step the
+make recipe's command):
+
+- ``5_6_setup``: 1 endpoint under the target at -0.147 ns; net ``_05667_``
+  (driven by ``_28629_``, 1 load, 2.315 ns at ``_28630_/B1``) got an
+  sg13g2_buf_4; 2 nets routed again, 0 markers, 0 antenna nets.
+- ``5_7_setup``: on the extraction of those routes the worst setup is
+  +0.090 ns at slow (``u_weight.g_lane[0].high_2[6]/D``, untouched), hold
+  +0.271 ns at slow and +0.100 ns at fast; no endpoint under the target, so
+  nothing was done.
+- ``6_final``: +0.090 ns setup and +0.27 ns hold at slow, +0.10 ns hold at
+  fast, in ``func`` on the final extraction.

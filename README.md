@@ -209,9 +209,9 @@ chip level.
 | `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
-| `make top-route`, `make top-fix`, `make top-eco`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair on the extracted routes and its second pass, fill and GDS merge, and sign-off |
+| `make top-route`, `make top-fix`, `make top-eco`, `make top-shift`, `make top-setup`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair passes on the extracted routes (the second, and the third in shift mode), the two setup ECO stages, fill and GDS merge, and sign-off |
 | `make signoff` | every level to GDS, `signoff run --record` at each, then the own checks |
-| `make release` | `signoff run --release` at each level after `make signoff`: the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
+| `make -j2 release` | `signoff run --release` at each level after `make signoff`, the two side by side (`release-tile`, `release-top`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff/` from the final databases, with a manifest (`doc/integration.rst`) |
 | `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
 | `make own-checks` | the project's own checks (`scripts/`) |
