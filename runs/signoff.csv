@@ -2,33 +2,33 @@ name,figure,value
 tvd_tile,bench_group_cycles,9274
 tvd_tile,bench_iter_end_ns,179282
 tvd_tile,bench_iter_start_ns,100803
-tvd_tile,cell_area_um2,466306
+tvd_tile,cell_area_um2,466279
 tvd_tile,core_area_um2,2.39046e+06
 tvd_tile,die_area_um2,2.45731e+06
 tvd_tile,excepted_endpoints,1208
 tvd_tile,exceptions,7
-tvd_tile,hold_slack_ns,0.068909
+tvd_tile,hold_slack_ns,0.068802
 tvd_tile,max_delays_ns,8
 tvd_tile,multicycles,3
 tvd_tile,period_ns,9.708
-tvd_tile,power_mw,75.4585
-tvd_tile,setup_slack_ns,0.755229
+tvd_tile,power_mw,75.4686
+tvd_tile,setup_slack_ns,0.757659
 tvd_tile,synth_cells,15377
 tvd_tile,timed_endpoints,19365
-tvd_tile,wire_length_um,1.05594e+06
+tvd_tile,wire_length_um,1.056e+06
 tvd_top,bench_group_cycles,9274
 tvd_top,bench_iter_end_ns,179282
 tvd_top,bench_iter_start_ns,100803
-tvd_top,cell_area_um2,641855
+tvd_top,cell_area_um2,638097
 tvd_top,core_area_um2,1.09977e+07
 tvd_top,die_area_um2,1.19838e+07
-tvd_top,excepted_endpoints,2372
+tvd_top,excepted_endpoints,2370
 tvd_top,exceptions,16
-tvd_top,hold_slack_ns,0.083602
+tvd_top,hold_slack_ns,0.114478
 tvd_top,max_delays_ns,54.708
 tvd_top,period_ns,9.708
-tvd_top,power_mw,310.624
-tvd_top,setup_slack_ns,0.28309
+tvd_top,power_mw,311.052
+tvd_top,setup_slack_ns,0.203365
 tvd_top,synth_cells,19293
-tvd_top,timed_endpoints,37288
-tvd_top,wire_length_um,2.22964e+06
+tvd_top,timed_endpoints,37287
+tvd_top,wire_length_um,2.15525e+06
