@@ -470,3 +470,161 @@ make recipe's command):
   nothing was done.
 - ``6_final``: +0.090 ns setup and +0.27 ns hold at slow, +0.10 ns hold at
   fast, in ``func`` on the final extraction.
+
+A sign-off run (R44, without ``--record``, by hand in that copy) on the
+result, after ``7_gds``: every item passes but ``record``, which compared
+R34's recorded figures (setup +0.203 ns in ``func`` at slow, +0.862 ns in
+``shift``, hold +0.114 ns, IR drop 1.212%, DRC and LVS pass). The kit's
+extra DRC rules on its GDS, by the commands of ``make top-drc-extra`` on
+one shared core: DRC passes, 862 rules, no marker, in 11,600 s. That GDS
+is equal to the byte to R42's and R43's below (SHA-256 6bc9a9f60983b69b...).
+
+Two builds of 134e0bf (R40, R42 and R41, R43)
+=============================================
+
+Two fresh clones of ``main``, each with an empty build folder and the lock
+beside it, were built side by side. ``make tile-signoff`` ran at 64210f6
+on three cores each (tile runs R40 and R41). Once the tile's GDS was
+written, each clone was moved to 134e0bf, which changes only top scripts
+and ``scripts/compare_builds.py``, and ``make top-gds`` ran, then ``make
+signoff`` (top runs R42 and R43), on three cores each while the tiles'
+sign-off ran and on seven each after. ``make signoff`` found every tile
+stamp equal and ran no tile stage and no tile sign-off again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - R40 / R42
+     - R41 / R43
+   * - tile flow to views, sum of stage times
+     - 3,016 s
+     - 2,999 s
+   * - tile sign-off with ``--record``, to its end
+     - 12:38
+     - 12:35
+   * - top flow to GDS, sum of stage times (detailed route 2,714 s)
+     - 7,803 s
+     - 7,787 s
+   * - top sign-off with ``--record``
+     - 14:11 to 14:46
+     - 14:11 to 14:46
+
+The detailed route took twice R39's 1,238 s, with fewer cores than threads
+for the first part of the top's flow.
+
+``scripts/compare_builds.py`` on the two build folders:
+
+.. code-block:: text
+
+   tvd_tile  every stage database (5_1_grt.odb too), netlist, DEF, SPEF (date aside), view and GDS   equal
+   tvd_tile  figure rtl_simulation_s   not compared 4.491 5.295
+   tvd_tile  verdict   PASS, PASS
+   tvd_top   every stage database from 1_synth.v to 6_final.odb (5_6_setup, 5_7_setup too), netlist, DEF, SPEF, GDS   equal
+   tvd_top   figure rtl_simulation_s   not compared 4.824 5.483
+   tvd_top   verdict   PASS, PASS
+   PASS compare_builds: 0 differences
+
+The tile's GDS is also equal to the byte to R35's and R37's, and its
+``5_1_grt.odb`` to R37's, so only R35's differed. That file was read
+object by object against R37's: all 376 differing bytes lie in the
+pin-access data of ``sg13g2_antennanp``. Its two access patterns (R0 and
+MX) and their 16 access points are stored in swapped order, and the 29
+diodes' instances and pins point at the swapped indices; every access
+point's place and layer and every pin's chosen point are the same. The
+diodes are inserted by ``repair_antennas`` after the stage's pin access,
+and the router then builds their patterns itself, in an order that is not
+fixed (a trial that adds new masters in both orientations this way gave
+four of ten masters their patterns in opposite order in two equal
+sessions). With the pin-access data removed from both files they are equal
+to the byte. The detailed route computes pin access afresh, so no result
+changes; the cost is a stage stamp that differs and a route stage that
+runs again. The fix belongs in OpenROAD.
+
+The top's ECO stages did in both builds what they did on R39's routes:
+``5_6_setup`` buffered ``_05667_`` (-0.147 ns before), ``5_7_setup`` read
++0.090 ns at slow on the flow's Liberty and did nothing. The first repair
+pass did not meet ``RSZ-0074`` (it repaired to +0.169 ns before its routes).
+
+Figures against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R33 / R34 (release 1.0)
+     - R40 / R42 = R41 / R43
+   * - tile setup, hold (ns)
+     - +0.755, +0.069
+     - +0.758, +0.069
+   * - tile cells, IR drop
+     - 23,252, 0.109%
+     - 23,247, 0.109%
+   * - top setup func, shift at slow (ns)
+     - +0.283, +0.623
+     - +0.203, +0.862
+   * - top hold at fast (ns)
+     - +0.084
+     - +0.114
+   * - top cells, area (um2)
+     - 31,635, 641,855
+     - 31,373, 638,097
+   * - top wire (m)
+     - 2.230
+     - 2.155
+   * - power with the four tiles (mW)
+     - 310.6
+     - 311.1
+   * - top IR drop
+     - 1.202%
+     - 1.212%
+   * - flat timing, setup func / shift at slow, hold at fast (ns)
+     - +0.177 / +0.507, +0.044
+     - +0.090 / +0.713, +0.044
+   * - clock insertion, skew over both levels (ns)
+     - 3.097, 0.536
+     - 3.104, 0.440
+   * - clock slew, worst at slow / typical / fast (ps)
+     - 143.4 / 110.3 / 95.8
+     - 143.5 / 105.7 / 92.4
+   * - verdict, tile / top
+     - PASS / PASS
+     - PASS / PASS
+
+Every own check passed in both builds: scan shift at both levels, scan
+capture, four-state, flat timing, clock tree, clock slew, layout targets,
+TopMetal2 spacing, MBIST on the netlists, the strict antenna deck at both
+levels and the timing models.
+
+``make top-marker-bad`` on R42's last ECO stage (``5_7_setup.odb``, now the
+default input) stopped on the planted Metal3 short (``_06708_`` to VSS) and
+passed the original.
+
+Release 1.0.1 (01140e6)
+=======================
+
+The recorded runs rewrite ``runs/signoff.csv`` in the clone that ran them.
+R40's and R42's rows (R41's and R43's are the same) were committed to
+``main`` as 01140e6, which changes nothing else, and the first build's
+clone was moved to it with its own copy of that file restored first, so the
+checkout was clean. From it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make -j2 release`` (14:47 to 15:11, beside the own checks)
+     - tile SIGNOFF PASS (30 passed), top SIGNOFF PASS (31 passed, the
+       recorded figures matched and the lock compared)
+   * - ``make handoff``
+     - views built; the manifest names commit 01140e6 on every file, and
+       the runs ``tvd_top R42 (commit 134e0bf4ffae, PASS, report
+       9c9b40f38262)`` and ``tvd_tile R40 (commit 134e0bf4ffae, PASS,
+       report 701b32a5d33f)``
+   * - ``make timing-model``
+     - PASS, the models within 50 ps of flat timing at each corner
+
+A run's commit is the clone's when its sign-off ended. R40's tile flow ran
+at 64210f6, and its clone had moved to 134e0bf, which changes no tile
+input, before the tile's sign-off ended, so R40 names 134e0bf.

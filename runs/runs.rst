@@ -388,3 +388,48 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; IR drop passes (1.212%); SIGNOFF FAIL on setup, one endpoint
      - see record
+   * - R40 tile: ``make tile-signoff`` at 64210f6 in a fresh clone with an empty build folder; whole sign-off with ``--record``
+     - tile
+     - routed, repaired, filled and merged GDS, views
+     - +0.758
+     - 0
+     - +0.069
+     - 0
+     - 0; SIGNOFF PASS, also with ``--release``; every stage file and figure equal to R35's
+     - 23,247 / 466,279
+   * - R41 tile, a second clone built side by side with R40
+     - tile
+     - as R40
+     - +0.758
+     - 0
+     - +0.069
+     - 0
+     - 0; SIGNOFF PASS; every stage file and figure equal to R40's
+     - 23,247 / 466,279
+   * - R42 top on R40, the same clone moved to 134e0bf (setup ECO stages); ``make top-gds`` and ``make signoff``, whole sign-off with ``--record``
+     - top
+     - routed (0 markers), three repair passes, two setup ECO stages (one buffer), filled and merged GDS
+     - +0.203 (func), +0.862 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0, also with the kit's extra rules (on R44's equal GDS); SIGNOFF PASS, also with ``--release``; every own check passes
+     - 31,373 / 638,097
+   * - R43 top on R41, side by side with R42
+     - top
+     - as R42
+     - +0.203 (func), +0.862 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0; SIGNOFF PASS; every stage file, the GDS and every figure equal to R42's; every own check passes
+     - 31,373 / 638,097
+   * - R44 R39's build copied, its last routes taken through the ECO stages of 134e0bf by hand; sign-off without ``--record``, and the kit's extra DRC rules
+     - top
+     - as R42 (GDS equal to R42's)
+     - +0.203 (func), +0.862 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0, also with the kit's extra rules; every item passes but ``record`` (against R34's figures)
+     - 31,373 / 638,097

@@ -13,75 +13,75 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R36, a build toward release 1.0.1,
-with the supply straps and the signal wiring left out. The four tiles are outlined and
-named, with their three SRAMs each in cyan, drawn from the tile's own
+The picture is the routed top of run R42, release 1.0.1's top, with the
+supply straps and the signal wiring left out. The four tiles are outlined
+and named, with their three SRAMs each in cyan, drawn from the tile's own
 database in each tile's orientation. The spine's standard cells lie across
 the middle, and the clock trunk (red) runs from the `clk` port on the west
 edge through its buffers to the four tiles' clock pins at the centre. The
-routed tile alone (R35) is in `runs/tvd_tile_routed.png`.
+routed tile alone (R35, whose layout R40 repeats) is in
+`runs/tvd_tile_routed.png`.
 
-**Status: release 1.0 (commit 1650180, tile run R33, top run R34) is the
-released design. Release 1.0.1 is not made yet.** The flow changes meant
-for it are on `main`: the flow's stages repeat from one input at a fixed
-thread count, the repair passes and the final stage stop on router
-markers, the spine's via stacks leave the rails crossable, and the top's
-global placement converges. Two builds of one commit side by side (tile
-R35 and R37, top R36 and R38) gave equal databases, netlists, DEF, SPEF and
-GDS at every stage of both levels and equal sign-off figures: SIGNOFF PASS
-at the tile and SIGNOFF FAIL at the top on IR drop alone, 1.323% against
-1.3%, because the via stacks had been cut to two cuts a level. Every own
-check passed on R37 and R38 (flat timing +0.065 ns setup in `func` at slow,
-+0.044 ns hold). Commit 2606240 gives the stacks four cuts a level. Its top
-build R39 (on R35's tile, a single build) passes IR drop at 1.212% but
-misses setup by 0.046 ns on one endpoint in `func` at slow, which the
-repair passes left after the second pass's routes.
+**Status: release 1.0.1 (commit 01140e6, tile run R40, top run R42) is the
+released design.** Two builds of one commit (134e0bf) in fresh clones with
+empty build folders, side by side (tile R40 and R41, top R42 and R43), gave
+SIGNOFF PASS at both levels, every own check passing, and equal databases,
+netlists, DEF, SPEF and GDS at every stage of both levels. The release runs,
+`make handoff` and `make timing-model` were made from the first build.
+Against release 1.0, the design, its RTL and every locked limit are
+unchanged. The flow now repeats from a clean checkout: the clock trees take
+their sinks in name order, the repair passes and the final stage stop on
+router markers, the spine's via stacks are narrow enough to leave the rails
+crossable, the top's global placement converges, and two setup ECO stages
+after the repair passes buffer the last slow nets on the extracted routes.
 
-- Release 1.0: SIGNOFF PASS at both levels, in whole runs with `--record`
-  and in release runs with `--release`; every own check passes on its
-  layouts; `make handoff` built its views, and the kit's extra DRC rules
-  read no marker on its merged GDS.
+- Release 1.0.1: SIGNOFF PASS at both levels, in whole runs with `--record`
+  and in release runs with `--release`; every own check passes on both
+  builds; the kit's extra DRC rules read no marker on the merged GDS.
+- Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
+  `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
 
-Records: `runs/2026-12-27-release-1.0.1.rst` (the flow changes and the two
-builds), `runs/2026-12-26-release-1.0.rst` (release 1.0),
+Records: `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds
+and the release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 `runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
 
 ## Targets and measured results
 
-The figures are those of release 1.0: top run R34 on tile run R33, built by
-`make signoff` at commit a652aca in a fresh clone with an empty build folder.
-The builds since then are compared with them in
+The figures are those of release 1.0.1: top run R42 on tile run R40, built
+by `make signoff` at commit 134e0bf in a fresh clone with an empty build
+folder. The second build (R41, R43) gave every figure the same. The figures
+of release 1.0 (R33, R34) are compared with them in
 `runs/2026-12-27-release-1.0.1.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.755 ns; top: +0.283 (func), +0.623 (shift) ns in sign-off (tile by its Liberty view), +0.177 ns flat | R33; R34 on R33 |
-| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.084 ns in sign-off, +0.044 ns flat | R33; R34 on R33 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.437 ns; top: +0.623 ns in sign-off's shift mode, flat +0.507 ns | R33; R34 on R33 |
-| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.507 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R34 on R33 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.758 ns; top: +0.203 (func), +0.862 (shift) ns in sign-off (tile by its Liberty view), +0.090 ns flat | R40; R42 on R40 |
+| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.114 ns in sign-off, +0.044 ns flat | R40; R42 on R40 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.456 ns; top: +0.862 ns in sign-off's shift mode, flat +0.713 ns | R40; R42 on R40 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.713 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R42 on R40 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.7% | R33 sign-off |
-| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R33; R34 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,252 / 31,635 | R33; R34 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.097 ns, 0.536 ns | `scripts/clock_tree.py`, R34 on R33 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.833 ns, 0.257 ns; 1.116 ns, 0.002 ns | same |
-| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.043 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.4 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register; the top's own pins 137.7 ps at worst), 110.3 ps at typical, 95.8 ps at fast | `scripts/clock_slew.py`, R34 on R33 |
-| plain channel | < 25 um | 20.16 um, no cells | R34, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.202% with the four tiles' current (310.6 mW); tile 0.109% (75.5 mW); sum 1.311% against 1.6% | R34 on R33; R33 |
-| decap | >= 4% of free rows | tile 5.00%, top 5.25% | R33, R34 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.39%, 114.6 um to the nearest spare cell, 132.8 um to the nearest group centre | R33, R34 (`scripts/layout_targets.py`, flow report) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R34 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R33; R34 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra`), LVS pass with the tile trusted through its run | R33; R34 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R33 and R34 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R34 sign-off, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R34 sign-off, CI |
+| tile utilization | 52% | 52.7% | R40 sign-off |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R40; R42 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,247 / 31,373 | R40; R42 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.104 ns, 0.440 ns | `scripts/clock_tree.py`, R42 on R40 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.838 ns, 0.263 ns; 1.072 ns, 0.003 ns | same |
+| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.042 ns, 0 of 768 registers earlier | same |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.5 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 105.7 ps at typical, 92.4 ps at fast | `scripts/clock_slew.py`, R42 on R40 |
+| plain channel | < 25 um | 20.16 um, no cells | R42, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.212% with the four tiles' current (311.1 mW); tile 0.109% (75.5 mW); sum 1.321% against 1.6% | R42 on R40; R40 |
+| decap | >= 4% of free rows | tile 5.00%, top 5.27% | R40, R42 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.41%, 114.6 um to the nearest spare cell, 135.0 um to the nearest group centre | R40, R42 (`scripts/layout_targets.py`, flow report) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R42 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R40; R42 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra` on the same GDS), LVS pass with the tile trusted through its run | R40; R42 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R40 and R42 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R42 sign-off, CI |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | R42 sign-off, CI |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
-in `runs/2026-12-26-release-1.0.rst`. `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote for R33 and R34.
+in `runs/2026-12-27-release-1.0.1.rst`. `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote for R40 and R42.
 
 ### RTL freeze
 
@@ -101,41 +101,41 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`),
   reference model and its tests, RTL of both levels, self-checking testbench
   (12 runs), the unit testbench of the collection, RTL freeze;
-- the tile (R33): routed, repaired on its extracted routes, filled, merged
+- the tile (R40): routed, repaired on its extracted routes, filled, merged
   GDS, views (LEF, Liberty at slow, typical and fast, each written in a
   session of its own, SPICE netlist), SIGNOFF PASS with `--record` and with
   `--release`, with the top's power window;
-- the top (R34 on R33): the spine's middle kept partly free in global
-  placement for the clock trees, clock trees built to the slew limit on
-  clock wires fitted to the extraction, detailed route with 0 markers, three
-  repair passes on the extracted routes (the third in shift mode, bounding
-  rst_n's path to the tile pins), with clock nets over 0.14 ns of extracted
-  slew split onto copies of their buffers and antenna pins that a diode does
-  not relieve given a buffer, filled and merged GDS, SIGNOFF PASS with
-  `--record` and with `--release`, power and IR drop with the four tiles'
-  current, LVS with the tile trusted through its run, DRC with the kit's
-  extra rules (`make top-drc-extra`);
-- own checks on R34's and R33's layouts, all passing: scan shift through
+- the top (R42 on R40): the spine's middle kept partly free in global
+  placement for the clock trees, global placement converging without a
+  revert, clock trees built to the slew limit on clock wires fitted to the
+  extraction, detailed route with 0 markers, three repair passes on the
+  extracted routes (the third in shift mode, bounding rst_n's path to the
+  tile pins) and two setup ECO stages, with clock nets over 0.14 ns of
+  extracted slew split onto copies of their buffers and antenna pins that a
+  diode does not relieve given a buffer, filled and merged GDS, SIGNOFF PASS
+  with `--record` and with `--release`, power and IR drop with the four
+  tiles' current, LVS with the tile trusted through its run, DRC with the
+  kit's extra rules;
+- own checks on the layouts of both builds, all passing: scan shift through
   all 20 top chains and the tile's four, scan capture, the four-state
   simulation, MBIST on the final netlists, flat timing in every mode at both
   corners, clock insertion, skew and spread over both levels with the SRAM
   capture rule, clock slew at every corner and mode, layout targets,
   TopMetal2 spacing, the stricter antenna deck at both levels, and the
   hand-off timing models against flat timing;
-- `make handoff` from the final databases (R34, R33), with its manifest.
-  The manifest now names each level's recorded run from the build (name,
-  commit, verdict and report digest) and refuses a report or GDS that is
-  not the one that run signed off (first made on R37 and R38);
-- release 1.0 (below);
-- repeatable stages: clock sinks, macro captures and clock nets are taken
-  in name order, and two runs each of the tile's and the top's tree stage,
-  a top repair pass, both levels' placement and the top floorplan gave
-  equal databases; two whole builds (R35/R36, R37/R38) were equal at every
-  stage of both levels, GDS included (`scripts/compare_builds.py`);
-- router markers stop the build: each repair pass and the final stage run
-  the router's check over the whole die and stop with the markers listed;
-  `make top-marker-bad` plants a short (`tests/route_short.py`) and sees
-  the check stop on it;
+- `make handoff` from the final databases (R42, R40), with its manifest,
+  which names each level's recorded run from the build (name, commit,
+  verdict and report digest), names a commit that is not dirty, and refuses
+  a report or GDS that is not the one that run signed off;
+- release 1.0.1 (below), and release 1.0 before it;
+- repeatable builds: clock sinks, macro captures and clock nets are taken
+  in name order, and two whole builds of one commit (R40/R42, R41/R43) were
+  equal at every stage of both levels, GDS included
+  (`scripts/compare_builds.py`);
+- router markers stop the build: each repair pass, each ECO stage and the
+  final stage run the router's check over the whole die and stop with the
+  markers listed; `make top-marker-bad` plants a short
+  (`tests/route_short.py`) and sees the check stop on it;
 - the cause of R31's short (spine via stacks 5.6 um wide that closed every
   rail to routing under a strap) and the top's global placement divergence
   (flops three bins wide against the density penalty's growth), both fixed;
@@ -145,38 +145,65 @@ Closed:
   levels.
 
 Open:
-- release 1.0.1 is not made. The two equal builds of bb3ad36 fail the top's
-  IR drop (1.323% against 1.3%) with two-cut via stacks. With four cuts
-  (2606240, R39) IR drop passes, and one endpoint misses setup by
-  0.046 ns in `func` at slow. A scripted ECO stage on the routed database
-  for such a last miss, then two equal builds of one commit that pass at
-  both levels, the release runs, `make handoff` and `make timing-model`
-  are still to be made;
 - the first repair pass of R36 and R38 stopped its setup repair at once on
   `RSZ-0074` (no tree from the global routes of one net, after `GRT-0304`
-  on another); the second pass repaired setup;
-- the tile's `5_1_grt.odb` differs in bytes between equal builds, with
-  equal DEF, guides and log, and the next stage equal; the cause was not
-  found;
+  on another); the second pass repaired setup. R39, R42 and R43 did not
+  meet it;
+- the tile's `5_1_grt.odb` of R35 differed in bytes from R37's (and from
+  R40's and R41's, which are equal to R37's), with equal DEF, guides and
+  log and the next stage equal. The difference is inside OpenROAD: the
+  pin-access patterns of the antenna diode's two orientations, which the
+  router builds after `repair_antennas` inserts the diodes, are numbered in
+  an order that is not fixed. The detailed route computes pin access
+  afresh, so no result changes, but the route stage's stamp then differs
+  and the stage runs again;
 - `-timing_driven` was seen to change nothing in the top's global
   placement; not looked into;
-- the kit's extra DRC rules (`make top-drc-extra`) were started on R36's
-  GDS and had not finished when this was written; they were not run on
-  R39;
 - flat timing reads 0.1 to 0.2 ns less setup slack than the top's sign-off
-  on the same paths (R34: +0.177 against +0.283 ns), because the flow and
+  on the same paths (R42: +0.090 against +0.203 ns), because the flow and
   the flat check read the kit's cell Liberty, whose input pins carry a
   capacitance range, and sign-off its own copy without one. The repair
-  passes keep their margins against the flat figure;
+  passes and the ECO stages keep their margins against the flat figure;
 - OpenSTA's `write_timing_model` wrote R34's `clk` clock tree path with its
   min over its max at every corner, where it had written R25's correctly.
-  The hand-off now writes the sinks' measured arrivals in its place; the
-  cause inside the writer was not looked into.
+  The hand-off writes the sinks' measured arrivals in its place; the cause
+  inside the writer was not looked into.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 01140e6. It repeats release 1.0's design, RTL and
+locked limits with the flow of `main`, built twice side by side, each in a
+fresh clone with an empty build folder:
+
+| step | commit | runs | result |
+|---|---|---|---|
+| `make tile-signoff`: tile flow, tile sign-off with `--record` | 64210f6 | tile R40; R41 | SIGNOFF PASS in both |
+| `make top-gds`, then `make signoff`: top flow, top sign-off with `--record`, own checks | 134e0bf | top R42 on R40; R43 on R41 | SIGNOFF PASS in both; no tile stage ran again; every own check passes in both |
+| `scripts/compare_builds.py` on the two build folders | 134e0bf | R40/R42 against R41/R43 | every stage file of both levels equal, GDS included; every sign-off figure equal but the simulation's wall time |
+| `make -j2 release` | 01140e6 | R40, R42 | SIGNOFF PASS at both levels, with the lock compared and the recorded figures matched |
+| the kit's extra DRC rules on the top's GDS | 134e0bf | R44, whose GDS is equal to R42's | DRC pass, no marker |
+| `make handoff`, `make timing-model` | 01140e6 | R42, R40 | views built; the manifest names 01140e6, not dirty, and the runs R42 and R40; timing-model check PASS |
+
+134e0bf changes only top scripts from 64210f6, and the tile's stamps all
+matched in `make signoff` at 134e0bf. 01140e6 adds the recorded figures of
+R40 and R42 to `runs/signoff.csv` and changes no flow or sign-off input, so
+the release runs and the hand-off were made from a clean checkout of it in
+the first build's clone. The commits after 01140e6 change only documents
+and `runs/`.
+
+What changed from 1.0, all in the flow: clock sinks and nets in name order,
+router markers stopping the repair passes and the final stage, narrow spine
+via stacks on the routing grid with four cuts a level, the global placer's
+penalty growth (`PLACE_MAX_PHI_COEF` 1.03), the two setup ECO stages, and
+the GDS written without dates. The RTL, the constraints and every locked
+limit did not change. Both levels are signed off by SIGNOFF PASS. Not
+signed off are the estimates that the integration notes mark as such, and
+everything at the chip level.
 
 ## Release 1.0
 
-Release 1.0 is commit 1650180. Its build, in a fresh clone with an empty
-build folder:
+Release 1.0 is commit 1650180, superseded by release 1.0.1. Its build, in
+a fresh clone with an empty build folder:
 
 | step | commit | runs | result |
 |---|---|---|---|
@@ -192,15 +219,8 @@ every flow and sign-off stage matched, as 1650180 changes only
 `flow/handoff/model.tcl`. The manifest names the commit with `-dirty`,
 because the recorded runs rewrite `runs/signoff.csv` in the clone, as
 `--record` does. The recorded runs found no lock beside the clone and
-marked that check not applicable; the release runs compared it. The targets
-table above gives the figures of these runs, and `runs/signoff.csv` holds
-the recorded ones. The commits after 1650180 change only documents, `runs/`
-and `signoff/pending`, which is now empty because the clock-slew row it
-held passes.
-
-Both levels are signed off by SIGNOFF PASS. Not signed off are the
-estimates that the integration notes mark as such, and everything at the
-chip level.
+marked that check not applicable; the release runs compared it. The
+figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 
 ## Building
 
