@@ -9,7 +9,7 @@ TAP on ``tck`` for the memory BIST. Behaviour at the ports is specified in
 the Catania-TVD interface, and the design in the Catania-TVD specification.
 
 Each measured figure names the run it comes from (runs table in
-``runs/runs.rst``), at present top run R34 and tile run R33. A figure that
+``runs/runs.rst``), at present top run R42 and tile run R40. A figure that
 rests on the tile's abstract views rather than its layout is marked as an
 estimate.
 
@@ -31,16 +31,16 @@ orientation that turns its pin edge toward the spine and its ``bist_`` and
      - source
    * - die
      - 3,461.76 x 3,461.76 um, 11.98 mm2
-     - top run R34
+     - top run R42
    * - tile
      - 1,617.12 x 1,519.56 um
-     - tile run R33
+     - tile run R40
    * - spine
      - 340.20 um high, 87 rows, y = 1,565.34 to 1,894.20 um
-     - top run R34
+     - top run R42
    * - channel
      - 20.16 um wide, x = 1,721.28 to 1,741.44 um, no rows
-     - top run R34
+     - top run R42
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,8 @@ The block uses all routing layers of the kit inside its outline:
 
 TopMetal2 over the block belongs to the block. The GDS is delivered with its
 metal fill. The filled, merged layout has no DRC marker in the top's
-sign-off, also with the kit's extra rules (top run R34).
+sign-off (top run R42), and the kit's extra rules read none on the same
+GDS (run R44, whose GDS is equal to R42's).
 
 Pins
 ====
@@ -104,7 +105,7 @@ die edge and 0.2 um wide, and neighbouring pins alternate between Metal3 and
 Metal5. Bits of a bus rise from bit 0 in the south, with even bits on Metal3
 and odd bits on Metal5. The shapes are in the hand-off LEF
 (``build/handoff/tvd_top.lef``, written by ``make handoff``). Positions are
-those of top run R34.
+those of top run R42.
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +314,15 @@ power of the tile's own run in the same window.
      - source
    * - one tile
      - 75.5 mW
-     - tile run R33 in the top's window
+     - tile run R40 in the top's window
    * - block, top and four tiles
-     - 310.6 mW
-     - top run R34 with tile run R33
+     - 311.1 mW
+     - top run R42 with tile run R40
    * - current per rail at 1.20 V
      - 259 mA
      - computed from the block's power
    * - at 1.25 times the power
-     - 388.3 mW, 324 mA per rail
+     - 388.8 mW, 324 mA per rail
      - computed
 
 IR drop
@@ -344,20 +345,20 @@ between the levels because their drops add (specification, Power grid).
      - taps to tile supply pins, the tiles' current included
      - 1.3%
      - 15.6 mV
-     - ``VDD`` 1.202% (14.4 mV), ``VSS`` 1.197% (14.4 mV), both in
-       ``u_tile_se``
-     - top run R34 with tile run R33
+     - ``VDD`` 1.212% (14.5 mV) in the spine beside ``u_tile_se``,
+       ``VSS`` 1.198% (14.4 mV) in ``u_tile_se``
+     - top run R42 with tile run R40
    * - tile
      - supply pins to cells
      - 0.3%
      - 3.6 mV
      - 0.109%, worse rail
-     - tile run R33
+     - tile run R40
    * - sum
      -
      - 1.6%, which is 2.0% at 1.25 times the power
      - 19.2 mV
-     - 1.311%
+     - 1.321%
      - sum of the two rows
 
 The drop of the chip's grid up to the taps comes on top of these figures.
@@ -414,28 +415,28 @@ reference of the stream budgets below.
    * - slow, 1.08 V, 125 C
      - all 18,918 sinks of both levels (18,870 registers, 48 SRAM clock
        pins), late derate
-     - 2.561
-     - 2.886
-     - 3.097
-     - ``scripts/clock_tree.py`` on top run R34 with tile run R33
+     - 2.664
+     - 2.870
+     - 3.104
+     - ``scripts/clock_tree.py`` on top run R42 with tile run R40
    * - slow
      - top's 4,514 ``clk`` registers, late derate
-     - 2.561
-     - 2.782
-     - 2.940
-     - top run R34, flow report ``clock_final_slow.txt``
+     - 2.664
+     - 2.869
+     - 3.104
+     - top run R42, flow report ``clock_final_slow.txt``
    * - slow
      - top's 227 port registers
      - not measured
-     - 2.619
-     - 2.749
-     - top run R34, sign-off
+     - 2.705
+     - 2.824
+     - top run R42, sign-off
    * - slow
      - top's 24 ``tck`` port registers, from the ``tck`` pin
-     - 1.582
-     - 1.744
+     - 1.427
+     - 1.527
      - not measured
-     - top run R34, sign-off
+     - top run R42, sign-off
    * - typical, 1.20 V, 25 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
@@ -445,9 +446,9 @@ reference of the stream budgets below.
    * - typical
      - top's 227 port registers
      - not measured
-     - 1.659
-     - 1.745
-     - top run R34, sign-off
+     - 1.721
+     - 1.797
+     - top run R42, sign-off
    * - fast, 1.32 V, -40 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
@@ -456,23 +457,23 @@ reference of the stream budgets below.
      -
    * - fast
      - top's 4,514 ``clk`` registers, late derate
-     - 1.101
-     - 1.199
-     - 1.278
-     - top run R34, flow report ``clock_final_fast.txt``
+     - 1.161
+     - 1.250
+     - 1.363
+     - top run R42, flow report ``clock_final_fast.txt``
    * - fast
      - tile sinks, tile pins plus the latency of the tile's Liberty view
        (estimate)
-     - 1.209
+     - 1.187
      - not measured
-     - 1.341
-     - top run R34, flow report ``clock_final_fast.txt``
+     - 1.323
+     - top run R42, flow report ``clock_final_fast.txt``
    * - fast
      - top's 227 port registers
      - not measured
-     - 1.123
-     - 1.183
-     - top run R34, sign-off
+     - 1.173
+     - 1.235
+     - top run R42, sign-off
 
 Skew over both levels at the slow corner is the latest minus the earliest
 arrival of the first row, against a limit of 0.7 ns.
@@ -653,22 +654,22 @@ between the two clocks is not timed. Chains hold flops of one clock only.
      - ``u_tile_nw``
      - ``clk``
      - 888, 887, 887, 887
-     - tile run R33
+     - tile run R40
    * - ``scan_in/out[7:4]``, ``[11:8]``, ``[15:12]``
      - ``u_tile_ne``, ``u_tile_sw``, ``u_tile_se``
      - ``clk``
      - as ``u_tile_nw``
-     - tile run R33
+     - tile run R40
    * - ``scan_in/out[18:16]``
      - top
      - ``clk``
      - 1,505, 1,505, 1,504
-     - top run R34
+     - top run R42
    * - ``scan_in/out[19]``
      - top
      - ``tck``
      - 92, shifted in 91 cycles
-     - top run R34
+     - top run R42
    * - longest chain
      -
      -
@@ -748,13 +749,13 @@ Inject = 1 plants a fail in ``u_mem_u`` port A of each tile, which reads
      - design (Catania-TVD interface, Tile port timing)
    * - request to done read through the TAP, a group iterating
      - 12,464 ``clk`` cycles
-     - top run R34, sign-off bench ``+test=mbist`` (RTL)
+     - top run R42, sign-off bench ``+test=mbist`` (RTL)
    * - request to done read through the TAP, a group loading
      - 12,974 ``clk`` cycles
-     - top run R34, sign-off bench ``+test=mbist`` (RTL)
+     - top run R42, sign-off bench ``+test=mbist`` (RTL)
    * - MBIST on the final netlists
      - pass, planted fail reported
-     - tile run R33, top run R34, ``scripts/mbist_netlist.py``
+     - tile run R40, top run R42, ``scripts/mbist_netlist.py``
 
 Views
 =====
@@ -803,8 +804,8 @@ line that says what it is, so one SDC a mode and corner reads in any timer.
 The clock pins' min and max clock tree path give the earliest and latest
 arrival at the block's sinks (its registers and the tile clock pins), as in
 ``clock_insertion.txt``. Where ``write_timing_model`` states other figures,
-as it did for ``clk`` in top run R34 (a min of 2.283 ns over a max of
-1.010 ns at the slow corner), ``make handoff`` writes the sinks' figures in
+as it did for ``clk`` in top run R42 (a min of 1.049 ns over a max of
+0.444 ns at the fast corner), ``make handoff`` writes the sinks' figures in
 their place and reports it.
 
 The timing models are written by OpenSTA's ``write_timing_model``, which
@@ -818,17 +819,14 @@ corner). ``scripts/timing_model_check.py`` (``make timing-model``) compares
 each corner's model with flat timing over both levels on the stream and TAP
 ports, setup and hold, within 50 ps.
 
-The sign-off gives SIGNOFF PASS at both levels: the tile in tile run R33 and
-the top in top run R34 on tile run R33, each in a whole run with
+The sign-off gives SIGNOFF PASS at both levels: the tile in tile run R40 and
+the top in top run R42 on tile run R40, each in a whole run with
 ``--record`` and in a release run. Every own check passes on these runs:
 the layout targets, TopMetal2 spacing, the strict antenna rules on both
-levels, the clock tree over both levels (insertion 3.097 ns against 5.1 ns,
-skew 0.536 ns against 0.7 ns), the clock slew (worst 143.4 ps at the slow
+levels, the clock tree over both levels (insertion 3.104 ns against 5.1 ns,
+skew 0.440 ns against 0.7 ns), the clock slew (worst 143.5 ps at the slow
 corner against 150 ps, no pin over), flat timing over both levels in every
-mode (worst setup slack 0.177 ns, worst hold slack 0.044 ns), scan shift and
+mode (worst setup slack 0.090 ns, worst hold slack 0.044 ns), scan shift and
 capture, the four-state simulation after reset, MBIST on the final netlists,
 and the timing models against flat timing (within 23 ps, against 50 ps).
-The last of these passed once the models' ``clk`` clock tree path was
-written from the sinks' arrivals (commit 1650180); the first hand-off of
-these databases had stopped on it. The README's targets table gives every
-figure with its run.
+The README's targets table gives every figure with its run.

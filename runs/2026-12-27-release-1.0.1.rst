@@ -628,3 +628,8 @@ checkout was clean. From it:
 A run's commit is the clone's when its sign-off ended. R40's tile flow ran
 at 64210f6, and its clone had moved to 134e0bf, which changes no tile
 input, before the tile's sign-off ended, so R40 names 134e0bf.
+
+``make signoff`` was then run again in both clones at 01140e6 (15:25 to
+15:54): every stamp of both levels matched, so no flow stage and no
+sign-off ran, and ``make own-checks`` passed every check in both. Both
+checkouts were still clean after it.

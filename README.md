@@ -183,6 +183,7 @@ fresh clone with an empty build folder:
 | `make -j2 release` | 01140e6 | R40, R42 | SIGNOFF PASS at both levels, with the lock compared and the recorded figures matched |
 | the kit's extra DRC rules on the top's GDS | 134e0bf | R44, whose GDS is equal to R42's | DRC pass, no marker |
 | `make handoff`, `make timing-model` | 01140e6 | R42, R40 | views built; the manifest names 01140e6, not dirty, and the runs R42 and R40; timing-model check PASS |
+| `make signoff` again in both clones | 01140e6 | R40/R42, R41/R43 | both levels PASS from their stamps, no flow stage and no sign-off ran again; every own check passes in both; the checkouts stay clean |
 
 134e0bf changes only top scripts from 64210f6, and the tile's stamps all
 matched in `make signoff` at 134e0bf. 01140e6 adds the recorded figures of
