@@ -1,4 +1,8 @@
+# Release 1.1's hand-off, whose top is the layout ECO with its own constraints; handoff-1.0.1 writes release
+# 1.0.1's from the base top into a folder of its own.
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP ?= build/tvd_top_eco
+HANDOFF_TOP_SDC ?= build/tvd_top_eco/tvd_top_eco.sdc
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
@@ -31,24 +35,27 @@ HANDOFF_BOTH_FILES := tvd_top.gds $(HANDOFF_CORNERS:%=tvd_top_%.lib) $(HANDOFF_T
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_BOTH_FILES)
 HANDOFF_CHECKS := tvd_top_lef.ok liberty_arcs.ok $(HANDOFF_TOP_SDCS:%=%.ok) $(HANDOFF_TILE_SDCS:%=%.ok)
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0.1
 
 handoff: $(HANDOFF)/manifest.tsv
+
+handoff-1.0.1:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1.0.1 HANDOFF_TOP=$(TOP_BUILD) HANDOFF_TOP_SDC=constraints/tvd_top.sdc
 
 $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_WORK):
 	mkdir -p $@
 
 # layout, netlists and parasitics as the flow wrote them, from the final files of each level
-$(HANDOFF)/tvd_top.gds: $(TOP_BUILD)/6_final.gds | $(HANDOFF)
+$(HANDOFF)/tvd_top.gds: $(HANDOFF_TOP)/6_final.gds | $(HANDOFF)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF)/tvd_top.v: $(TOP_BUILD)/6_final.odb | $(HANDOFF)
-	cp $(TOP_BUILD)/6_final.v $@.tmp
+$(HANDOFF)/tvd_top.v: $(HANDOFF_TOP)/6_final.odb | $(HANDOFF)
+	cp $(HANDOFF_TOP)/6_final.v $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF)/tvd_top_%.spef: $(TOP_BUILD)/6_final.odb | $(HANDOFF)
-	cp $(TOP_BUILD)/6_final_$*.spef $@.tmp
+$(HANDOFF)/tvd_top_%.spef: $(HANDOFF_TOP)/6_final.odb | $(HANDOFF)
+	cp $(HANDOFF_TOP)/6_final_$*.spef $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF)/tvd_tile.v: $(TILE_BUILD)/6_final.odb | $(HANDOFF)
@@ -64,8 +71,8 @@ $(HANDOFF)/tvd_tile.spice: $(TILE_VIEWS)/tvd_tile.spice | $(HANDOFF)
 	mv $@.tmp $@
 
 # abstract, read back on its own with the kit's technology
-$(HANDOFF)/tvd_top.lef: $(TOP_BUILD)/6_final.odb flow/handoff/abstract.tcl $(TOP_CONFIG) | $(HANDOFF) $(HANDOFF_LOGS)
-	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_DB=$(TOP_BUILD)/6_final.odb HANDOFF_OUT=$@ HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
+$(HANDOFF)/tvd_top.lef: $(HANDOFF_TOP)/6_final.odb flow/handoff/abstract.tcl $(TOP_CONFIG) | $(HANDOFF) $(HANDOFF_LOGS)
+	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_OUT=$@ HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" \
 	    $(call handoff_openroad,tvd_top_lef,flow/handoff/abstract.tcl)
 
 $(HANDOFF_WORK)/tvd_top_lef.ok: $(HANDOFF)/tvd_top.lef flow/handoff/lef_check.tcl $(TOP_REPORTS)/power_sources.txt \
@@ -75,11 +82,11 @@ $(HANDOFF_WORK)/tvd_top_lef.ok: $(HANDOFF)/tvd_top.lef flow/handoff/lef_check.tc
 	touch $@
 
 # timing models in func mode and the clock insertion, one corner per session
-$(HANDOFF)/tvd_top_%.lib $(HANDOFF_WORK)/clock_insertion_%.txt: $(TOP_BUILD)/6_final.odb $(TILE_VIEWS)/tvd_tile_%.lib \
-    constraints/tvd_top.sdc flow/handoff/open.tcl flow/handoff/model.tcl flow/handoff/model_guard.py \
+$(HANDOFF)/tvd_top_%.lib $(HANDOFF_WORK)/clock_insertion_%.txt: $(HANDOFF_TOP)/6_final.odb $(TILE_VIEWS)/tvd_tile_%.lib \
+    $(HANDOFF_TOP_SDC) flow/handoff/open.tcl flow/handoff/model.tcl flow/handoff/model_guard.py \
     | $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_WORK)
-	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_DB=$(TOP_BUILD)/6_final.odb \
-	    HANDOFF_SPEF=$(TOP_BUILD)/6_final_$*.spef HANDOFF_LIBS=$(TILE_VIEWS)/tvd_tile_$*.lib HANDOFF_WORK=$(HANDOFF_WORK) \
+	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_LEVEL_SDC=$(HANDOFF_TOP_SDC) HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_TOP)/6_final_$*.spef HANDOFF_LIBS=$(TILE_VIEWS)/tvd_tile_$*.lib HANDOFF_WORK=$(HANDOFF_WORK) \
 	    HANDOFF_LIB=$(HANDOFF)/tvd_top_$*.lib HANDOFF_INSERTION=$(HANDOFF_WORK)/clock_insertion_$*.txt \
 	    HANDOFF_CLOCK_PORTS="$(HANDOFF_CLOCK_PORTS)" $(call handoff_openroad,tvd_top_model_$*,flow/handoff/model.tcl)
 
@@ -96,10 +103,10 @@ $(HANDOFF_WORK)/liberty_arcs.ok: $(HANDOFF_CORNERS:%=$(HANDOFF)/tvd_top_%.lib) f
 	touch $@
 
 # constraints of each mode at each corner, resolved, then read in plain STA on the netlist
-$(HANDOFF)/tvd_top_%.sdc: $(TOP_BUILD)/6_final.odb $(HANDOFF_TILE_LIBS) constraints/tvd_top.sdc flow/handoff/open.tcl \
+$(HANDOFF)/tvd_top_%.sdc: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TILE_LIBS) $(HANDOFF_TOP_SDC) flow/handoff/open.tcl \
     flow/handoff/sdc.tcl | $(HANDOFF) $(HANDOFF_LOGS)
-	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-	    HANDOFF_DB=$(TOP_BUILD)/6_final.odb HANDOFF_SPEF=$(TOP_BUILD)/6_final_$(call handoff_corner,$*).spef \
+	LEVEL_CONFIG=$(TOP_CONFIG) HANDOFF_LEVEL_SDC=$(HANDOFF_TOP_SDC) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	    HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/6_final_$(call handoff_corner,$*).spef \
 	    HANDOFF_LIBS=$(TILE_VIEWS)/tvd_tile_$(call handoff_corner,$*).lib HANDOFF_OUT=$@ \
 	    $(call handoff_openroad,tvd_top_$*_sdc,flow/handoff/sdc.tcl)
 
@@ -125,11 +132,11 @@ $(HANDOFF_WORK)/tvd_tile_%.sdc.ok: $(HANDOFF)/tvd_tile_%.sdc $(HANDOFF)/tvd_tile
 	touch $@
 
 # spare-cell map of both levels
-$(HANDOFF)/spare_cells.tsv: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/spare_map.py | $(HANDOFF) $(HANDOFF_LOGS)
+$(HANDOFF)/spare_cells.tsv: $(TILE_BUILD)/6_final.odb $(HANDOFF_TOP)/6_final.odb scripts/spare_map.py | $(HANDOFF) $(HANDOFF_LOGS)
 	openroad -python -exit -threads 2 scripts/spare_map.py --tile-odb $(TILE_BUILD)/6_final.odb \
-	    --top-odb $(TOP_BUILD)/6_final.odb --out $@ $(call handoff_log,spare_map)
+	    --top-odb $(HANDOFF_TOP)/6_final.odb --out $@ $(call handoff_log,spare_map)
 
-$(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv:
+$(HANDOFF_TOP)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv:
 	@echo "no $@: the level's recorded run (make signoff) writes it"; exit 1
 
 # The manifest, once every file is written and every check has passed. It is written at every make handoff,
@@ -138,9 +145,9 @@ $(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv:
 handoff-checkout:
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES:%=$(HANDOFF)/%) $(HANDOFF_CHECKS:%=$(HANDOFF_WORK)/%) flow/handoff/manifest.py \
-    flow/handoff/run_name.py $(TOP_BUILD)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv handoff-checkout \
+    flow/handoff/run_name.py $(HANDOFF_TOP)/signoff_run.tsv $(TILE_BUILD)/signoff_run.tsv handoff-checkout \
     | $(HANDOFF_LOGS)
-	python3 flow/handoff/manifest.py --dir $(HANDOFF) --out $@ --run tvd_top=$(TOP_BUILD)/signoff_run.tsv \
+	python3 flow/handoff/manifest.py --dir $(HANDOFF) --out $@ --run tvd_top=$(HANDOFF_TOP)/signoff_run.tsv \
 	    --run tvd_tile=$(TILE_BUILD)/signoff_run.tsv \
 	    $(HANDOFF_TOP_FILES:%=%=tvd_top) $(HANDOFF_TILE_FILES:%=%=tvd_tile) $(HANDOFF_BOTH_FILES:%=%=tvd_top,tvd_tile) \
 	    $(call handoff_log,manifest)

@@ -11,7 +11,13 @@ CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
 CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree clock-slew layout-targets tm2-spacing \
     mbist-netlist antenna-strict-tile antenna-strict-top timing-model
 
-.PHONY: own-checks $(CHECKS)
+# release 1.0.1's values when empty: its IDCODE, the RTL under rtl/ and the synchronizer stages that match by name
+CHECKS_IDCODE ?=
+CHECKS_RTL ?=
+CHECKS_SYNC_FIRST ?=
+CHECKS_TOP_SDC ?= constraints/tvd_top.sdc
+
+.PHONY: own-checks own-checks-eco $(CHECKS)
 
 # every check runs, and own-checks fails at the end if any one failed
 own-checks:
@@ -22,6 +28,18 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
 	echo "PASS own-checks"
 
+# The same checks on release 1.1's layout ECO, with the patched RTL, the ECO's constraints, its new first
+# synchronizer stage and the hand-off of release 1.1
+ECO_RTL ?= $(CHECKS_BUILD)/eco/src/rtl/common $(CHECKS_BUILD)/eco/src/rtl/tile $(CHECKS_BUILD)/eco/src/rtl/top
+ECO_SYNC_FIRST ?= spare_7_sdfrbp_1_0
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS_TOP_SIGNOFF=$(ECO_TOP_BUILD)/signoff \
+	    CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb CHECKS_TOP_CHAINS=$(ECO_TOP_REPORTS)/scan_chains.txt \
+	    CHECKS_TOP_GDS=$(ECO_TOP_BUILD)/6_final.gds CHECKS_WORK=$(CHECKS_BUILD)/own_checks_eco CHECKS_IDCODE=0x20070001 \
+	    CHECKS_RTL="$(ECO_RTL)" CHECKS_SYNC_FIRST="$(ECO_SYNC_FIRST)" CHECKS_TOP_SDC=$(ECO_TOP_SDC) \
+	    CHECKS_MODELS=$(HANDOFF) CHECKS_HANDOFF=handoff
+
 scan-shift-tile:
 	python3 scripts/scan_shift.py $(CHECKS_TILE_NETLIST) --chain-report $(CHECKS_TILE_CHAINS) \
 	    --work $(CHECKS_WORK)/scan_shift_tile
@@ -30,14 +48,31 @@ scan-shift-top:
 	python3 scripts/scan_shift.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --chain-report $(CHECKS_TOP_CHAINS) \
 	    --work $(CHECKS_WORK)/scan_shift_top
 
+# a spare flop given a design net and a clock but left off every chain must fail as a flop on no chain
+.PHONY: scan-shift-bad
+scan-shift-bad:
+	@mkdir -p $(CHECKS_WORK)/scan_shift_bad
+	python3 tests/spare_off_chain.py $(CHECKS_TOP_NETLIST) $(CHECKS_WORK)/scan_shift_bad/final.v \
+	    > $(CHECKS_WORK)/scan_shift_bad/plant.log
+	@spare=$$(sed -n 's/^spare_off_chain: \(\S*\) takes .*/\1/p' $(CHECKS_WORK)/scan_shift_bad/plant.log); \
+	python3 scripts/scan_shift.py $(CHECKS_WORK)/scan_shift_bad/final.v $(CHECKS_TILE_NETLIST) --chain-report $(CHECKS_TOP_CHAINS) \
+	    --work $(CHECKS_WORK)/scan_shift_bad > $(CHECKS_WORK)/scan_shift_bad/check.out; status=$$?; \
+	cat $(CHECKS_WORK)/scan_shift_bad/plant.log $(CHECKS_WORK)/scan_shift_bad/check.out; \
+	if [ -z "$$spare" ] || [ $$status -ne 1 ] \
+	    || ! grep -qx "FAIL scan_shift: 1 scan flops are on no chain, first $$spare" $(CHECKS_WORK)/scan_shift_bad/check.out; then \
+	    echo "FAIL scan-shift-bad: the shift check did not flag the used spare flop off its chain"; exit 1; fi; \
+	echo "PASS scan-shift-bad"
+
 scan-capture:
-	python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --work $(CHECKS_WORK)/scan_capture
+	python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST)$(if $(CHECKS_SYNC_FIRST), \
+	    --extra-stages $(CHECKS_SYNC_FIRST)) --work $(CHECKS_WORK)/scan_capture
 
 # a capture in which the held clocks shift too must fail on held flops and on synchronizer stages
 .PHONY: scan-capture-bad
 scan-capture-bad:
 	@mkdir -p $(CHECKS_WORK)/scan_capture_bad
-	@python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --break-capture \
+	@python3 scripts/scan_capture.py $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) --break-capture$(if $(CHECKS_SYNC_FIRST), \
+	    --extra-stages $(CHECKS_SYNC_FIRST)) \
 	    --work $(CHECKS_WORK)/scan_capture_bad > $(CHECKS_WORK)/scan_capture_bad/check.out; status=$$?; \
 	cat $(CHECKS_WORK)/scan_capture_bad/check.out; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL scan_capture: .*held flops changed' $(CHECKS_WORK)/scan_capture_bad/check.out \
@@ -46,14 +81,15 @@ scan-capture-bad:
 	echo "PASS scan-capture-bad"
 
 four-state:
-	python3 scripts/four_state.py --work $(CHECKS_WORK)/four_state
+	python3 scripts/four_state.py$(if $(CHECKS_IDCODE), --idcode $(CHECKS_IDCODE))$(if $(CHECKS_RTL), \
+	    --rtl $(CHECKS_RTL)) --work $(CHECKS_WORK)/four_state
 
 flat-timing:
-	python3 scripts/flat_timing.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	python3 scripts/flat_timing.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --work $(CHECKS_WORK)/flat_timing
 
 clock-tree:
-	python3 scripts/clock_tree.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	python3 scripts/clock_tree.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --work $(CHECKS_WORK)/clock_tree
 
 layout-targets:
@@ -88,17 +124,19 @@ antenna-strict-bad:
 	    echo "FAIL antenna-strict-bad: the strict check did not flag exactly the two unprotected gates"; exit 1; fi; \
 	echo "PASS antenna-strict-bad"
 
-CHECKS_MODELS ?= $(CHECKS_BUILD)/handoff
+# release 1.0.1's views, from a hand-off of its own, since make handoff writes release 1.1's
+CHECKS_MODELS ?= $(CHECKS_BUILD)/handoff_1.0.1
+CHECKS_HANDOFF ?= handoff-1.0.1
 
 .PHONY: timing-model timing-model-bad
-timing-model: handoff
-	python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+timing-model: $(CHECKS_HANDOFF)
+	python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --models $(CHECKS_MODELS) --work $(CHECKS_WORK)/timing_model
 
 # a copy of the slow model with the clock-to-output of m_axis_tvalid 0.5 ns late must fail on that port
 timing-model-bad:
 	@mkdir -p $(CHECKS_WORK)/timing_model_bad
-	@python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	@python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --models $(CHECKS_MODELS) --corners slow --shift m_axis_tvalid rising_edge 0.5 \
 	    --work $(CHECKS_WORK)/timing_model_bad > $(CHECKS_WORK)/timing_model_bad/check.out; status=$$?; \
 	cat $(CHECKS_WORK)/timing_model_bad/check.out; \
@@ -109,13 +147,13 @@ timing-model-bad:
 
 .PHONY: clock-slew clock-slew-bad
 clock-slew:
-	python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) \
+	python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --work $(CHECKS_WORK)/clock_slew
 
 # a limit of 50 ps must fail and name the pins over it
 clock-slew-bad:
 	@mkdir -p $(CHECKS_WORK)/clock_slew_bad
-	@python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --limit 0.05 \
+	@python3 scripts/clock_slew.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) --limit 0.05 \
 	    --work $(CHECKS_WORK)/clock_slew_bad > $(CHECKS_WORK)/clock_slew_bad/check.out; status=$$?; \
 	cat $(CHECKS_WORK)/clock_slew_bad/check.out; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL clock_slew: .* pins over 50 ps, worst [^ ]*/[^ ]* at ' $(CHECKS_WORK)/clock_slew_bad/check.out \

@@ -13,7 +13,6 @@ from kit import CheckError
 
 NAME = "four_state"
 CONTROLS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "tdo_en", "tdo"]
-IDCODE = 0x10070001
 
 
 def arguments():
@@ -21,6 +20,8 @@ def arguments():
     parser.add_argument("--rtl", nargs="+", default=["rtl/common", "rtl/tile", "rtl/top"],
                         help="folders or files of the RTL")
     parser.add_argument("--top", default="tvd_top")
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=0x10070001,
+                        help="IDCODE that the TAP must shift out")
     parser.add_argument("--idle-cycles", type=int, default=400)
     parser.add_argument("--work", default="build/own_checks/four_state")
     parser.add_argument("--timeout", type=int, default=1200)
@@ -269,8 +270,8 @@ def main():
     print(f"rst_n released at {released:.1f} ns, checked to {end:.1f} ns ({args.idle_cycles} idle clk cycles, "
           f"m_axis_tready low for the first half, then IDCODE); IDCODE read {idcode}; "
           f"RTL copied with {rewrites} enum casts for Icarus")
-    if not re.fullmatch(r"[0-9a-fA-F]{8}", idcode) or int(idcode, 16) != IDCODE:
-        failures.append(f"IDCODE read {idcode}, not {IDCODE:08x}")
+    if not re.fullmatch(r"[0-9a-fA-F]{8}", idcode) or int(idcode, 16) != args.idcode:
+        failures.append(f"IDCODE read {idcode}, not {args.idcode:08x}")
     if failures:
         raise CheckError("; ".join(failures))
 

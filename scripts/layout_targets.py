@@ -1,6 +1,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import odb
@@ -49,6 +50,27 @@ def kind(inst):
     if master.getType() == "CORE_WELLTAP":
         return "tap"
     return "cell"
+
+
+def spare_in_use(inst, prefix):
+    """A spare cell is in use when an input leaves the spare tie nets or an output drives a load, and a tie cell
+    when its net reaches a cell that is no spare. A flop's clock pin on a clock net does not count, because the
+    tile's spare flops are clocked from its tree while unused."""
+    tie_net = re.compile(rf"{re.escape(prefix)}\d+_low(_\d+)?")
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        others = [other for other in net.getITerms() if other.getInst().getId() != inst.getId()]
+        if iterm.isOutputSignal():
+            if tie_net.fullmatch(net.getName()):
+                others = [other for other in others if not other.getInst().getName().startswith(prefix)]
+            if others or net.getBTerms():
+                return True
+        elif not tie_net.fullmatch(net.getName()) and \
+                not (iterm.getSigType() == "CLOCK" and net.getSigType() == "CLOCK"):
+            return True
+    return False
 
 
 def rect(inst):
@@ -106,7 +128,9 @@ class Level:
         return 100.0 * decap / free, decap, free
 
     def spares(self, prefix, gap):
-        spares = [inst for inst in self.groups["cell"] if inst.getName().startswith(prefix)]
+        named = [inst for inst in self.groups["cell"] if inst.getName().startswith(prefix)]
+        used = {inst.getName() for inst in named if spare_in_use(inst, prefix)}
+        spares = [inst for inst in named if inst.getName() not in used]
         counted = len(self.groups["cell"]) + len(self.groups["macro"])
         reach = gap * self.dbu
         parent = list(range(len(spares)))
@@ -143,7 +167,7 @@ class Level:
         # farthest cell from its nearest group
         worst = (0.0, None)
         for inst in self.groups["cell"]:
-            if inst.getName().startswith(prefix):
+            if inst.getName().startswith(prefix) and inst.getName() not in used:
                 continue
             box = rect(inst)
             x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
@@ -154,7 +178,7 @@ class Level:
                 nearest = min(nearest, math.hypot(dx, dy))
             if nearest > worst[0]:
                 worst = (nearest, inst.getName())
-        return len(spares), counted, groups, worst[0] / self.dbu, worst[1]
+        return len(spares), counted, groups, worst[0] / self.dbu, worst[1], sorted(used)
 
 
 def channel(level):
@@ -211,9 +235,10 @@ def main():
         judge(level.name, "decap share", f"{share:.2f} % ({decap:.0f} of {free:.0f} um2)", f">= {DECAP_MIN} %",
               share >= DECAP_MIN)
 
-        count, counted, groups, farthest, cell = level.spares(args.spare_prefix, args.group_gap)
+        count, counted, groups, farthest, cell, used = level.spares(args.spare_prefix, args.group_gap)
         percent = 100.0 * count / counted if counted else 0.0
-        judge(level.name, "spare cells", f"{percent:.2f} % ({count} of {counted}, {len(groups)} groups)",
+        aside = f", {len(used)} used aside" if used else ""
+        judge(level.name, "spare cells", f"{percent:.2f} % ({count} of {counted}, {len(groups)} groups{aside})",
               f">= {SPARE_MIN} %", percent >= SPARE_MIN and count > 0)
         reach = f"{farthest:.1f} um ({cell})" if groups else "no group"
         judge(level.name, "spare reach", reach, f"<= {SPARE_REACH:.0f} um", bool(groups) and farthest <= SPARE_REACH,

@@ -36,6 +36,8 @@ def arguments():
     parser.add_argument("--clocks", default="clk,tck", help="clock ports, each pulsed alone in one capture")
     parser.add_argument("--high", default="rst_n,trst_n,scan_mode", help="ports held at 1")
     parser.add_argument("--stages", default="*.stage1_q*", help="instance pattern of the synchronizer first stages")
+    parser.add_argument("--extra-stages", nargs="+", default=[], metavar="INSTANCE",
+                        help="further synchronizer first stages by instance path, such as spare flops that an ECO used")
     parser.add_argument("--break-capture", action="store_true",
                         help="pulse the held clocks too, ahead of the capture edges and while scan_en is still high, "
                              "with every traced source loaded opposite to its chain predecessor, so that the check "
@@ -251,12 +253,14 @@ def main():
     failures = []
     crossings = []
     stages = 0
+    extras = set(args.extra_stages)
     print(f"{'stage':<60} {'clock':<6} {'source'}")
     for stack, instance in leaves(design):
         cell = library.cells.get(instance.cell)
         name = path_of(stack, instance.name)
-        if cell is None or not cell.is_flop or not fnmatch.fnmatchcase(name, args.stages):
+        if cell is None or not cell.is_flop or not (fnmatch.fnmatchcase(name, args.stages) or name in extras):
             continue
+        extras.discard(name)
         stages += 1
         if name not in where:
             failures.append(f"{name} is on no chain")
@@ -279,6 +283,8 @@ def main():
             crossings.append({"stage": name, "domain": domain, "source": source, "inverted": inverted})
     if not stages:
         raise CheckError(f"no flop matches {args.stages}")
+    if extras:
+        raise CheckError(f"{len(extras)} extra first stages are no flop of {top.name}, first {sorted(extras)[0]}")
     for clock in clocks:
         if not any(crossing["domain"] == clock for crossing in crossings):
             failures.append(f"no synchronizer first stage on {clock} is traced to a flop of another clock")

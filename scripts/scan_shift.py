@@ -28,7 +28,8 @@ def arguments():
     parser.add_argument("--chain-report", help="the flow's chain report, whose lengths must match")
     parser.add_argument("--clocks", default="clk,tck", help="ports pulsed as shift clocks")
     parser.add_argument("--high", default="rst_n,trst_n,scan_en,scan_mode", help="ports held at 1")
-    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, which stand on no chain")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="spare cells, which stand on no chain until an ECO connects them")
     parser.add_argument("--work", default="build/own_checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -68,6 +69,58 @@ def trace_chain(design, out_bit, memo):
     port, index = design.walk(out_bit, step)
     bit = design.top.bits(port)[index]
     return bit, elements[::-1], parity[0]
+
+
+def module_leaves(design, stack=None):
+    stack = stack or [(design.top, None)]
+    for instance in stack[-1][0].instances:
+        child = design.modules.get(instance.cell)
+        if child is not None:
+            yield from module_leaves(design, stack + [(child, instance)])
+        else:
+            yield stack, instance
+
+
+def loads_of(design, module, memo):
+    """The nets of a module that reach a cell input, a block pin, an output port or an assign."""
+    if module.name in memo:
+        return memo[module.name]
+    found = set()
+    for port in module.ports:
+        if module.directions.get(port) in ("output", "inout"):
+            found.update(module.bits(port))
+    for _, right in module.assigns:
+        found.add(right)
+    for instance in module.instances:
+        child = design.modules.get(instance.cell)
+        cell = design.library.cells.get(instance.cell)
+        for pin, bits in instance.pins.items():
+            if child is not None and child.directions.get(pin) != "output" or cell is not None and pin in cell.inputs:
+                found.update(bits)
+    memo[module.name] = found
+    return found
+
+
+def spare_in_use(design, stack, instance, cell, tie_net, loads, clocks, memo):
+    """A spare cell is in use when an output has a load or an input leaves the spare tie nets. A flop's clock pin
+    on a shift clock does not count, because the tile's spare flops are clocked from its tree while unused."""
+    module = stack[-1][0]
+    clock = cell.clock_pin()
+    for pin, bits in instance.pins.items():
+        if pin in cell.outputs:
+            if any(bit in loads_of(design, module, loads) for bit in bits):
+                return True
+            continue
+        if all(tie_net.fullmatch(bit) for bit in bits):
+            continue
+        if clock is not None and pin == clock[0]:
+            try:
+                if design.clock_of(stack, instance, pin, memo)[0] in clocks:
+                    continue
+            except CheckError:
+                pass
+        return True
+    return False
 
 
 def shift_cycles(elements):
@@ -248,12 +301,25 @@ def main():
     if broken:
         raise CheckError(f"{len(broken)} of {chain_count} chains do not trace from scan_in to scan_out: {broken[0]}")
 
-    # every flop of the design on a chain
-    flops = [(name, library.cells[instance.cell]) for name, instance in design.leaves()
-             if instance.cell in library.cells and library.cells[instance.cell].is_flop]
-    spares = [name for name, _ in flops if name.rsplit("/", 1)[-1].startswith(args.spare_prefix)]
-    aside = set(spares)
-    flops = [(name, cell) for name, cell in flops if name not in aside]
+    # every flop of the design on a chain, spare flops too once an ECO uses them
+    tie_net = re.compile(rf"{re.escape(args.spare_prefix)}\d+_low(_\d+)?")
+    clock_bits = {bit for port in args.clocks.split(",") for bit in top.bits(port)}
+    flops = []
+    spares = []
+    used = []
+    loads = {}
+    for stack, instance in module_leaves(design):
+        cell = library.cells.get(instance.cell)
+        if cell is None or not cell.is_flop:
+            continue
+        name = path_of(stack, instance.name)
+        if instance.name.startswith(args.spare_prefix):
+            if name not in on_chain and not spare_in_use(design, stack, instance, cell, tie_net, loads, clock_bits,
+                                                         memo):
+                spares.append(name)
+                continue
+            used.append(name)
+        flops.append((name, cell))
     plain = [name for name, cell in flops if cell.scan_data() is None]
     missing = [name for name, cell in flops if cell.scan_data() is not None and name not in on_chain]
 
@@ -293,8 +359,9 @@ def main():
         if report is not None and report != chain["flops"]:
             failures.append(f"chain {index} has {chain['flops']} flops, the chain report says {report}")
     total = sum(chain["flops"] for chain in chains)
-    print(f"{total} flops on {chain_count} chains, {len(flops)} flops in {top.name} and {len(spares)} spare flops aside, "
-          f"{cycles} shift cycles at {PERIOD} ns, scan_mode and scan_en high")
+    counted = f" ({len(used)} of them used spares, first {used[0]})" if used else ""
+    print(f"{total} flops on {chain_count} chains, {len(flops)} flops in {top.name}{counted} and {len(spares)} spare flops "
+          f"aside, {cycles} shift cycles at {PERIOD} ns, scan_mode and scan_en high")
     if plain:
         failures.append(f"{len(plain)} flops have no scan input, first {plain[0]}")
     if missing:

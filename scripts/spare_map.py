@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -93,13 +94,39 @@ def tie_state(iterm, ties, clock_pin):
     return pin, net.getName(), None
 
 
+def in_use(inst, prefix, clock_pin):
+    """A spare is in use when an input leaves the spare tie nets or an output has a load, and a tie cell when its
+    net reaches a cell that is no spare. The clock pin on a clock net does not count, because the tile's spare
+    flops are clocked from its tree while unused. The map lists free spares only."""
+    tie_net = re.compile(rf"{re.escape(prefix)}\d+_low(_\d+)?")
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if iterm.isOutputSignal():
+            loads = [other for other in net.getITerms() if other.getInst().getId() != inst.getId()]
+            if tie_net.fullmatch(net.getName()):
+                loads = [other for other in loads if not other.getInst().getName().startswith(prefix)]
+            if loads or net.getBTerms():
+                return True
+        elif not tie_net.fullmatch(net.getName()) and \
+                not (iterm.getMTerm().getName() == clock_pin and net.getSigType() == "CLOCK"):
+            return True
+    return False
+
+
 def spares(block, prefix, ties, clock_pin):
-    """Groups of spare cells by group number, with the tie cells of each group counted apart."""
+    """Groups of free spare cells by group number, with the tie cells of each group counted apart, and the spares
+    in use."""
     groups = {}
     tie_cells = {}
+    used = []
     for inst in block.getInsts():
         name = inst.getName()
         if not name.startswith(prefix):
+            continue
+        if in_use(inst, prefix, clock_pin):
+            used.append(name)
             continue
         group = name[len(prefix):].split("_")[0]
         if inst.getMaster().getName() in ties:
@@ -108,7 +135,7 @@ def spares(block, prefix, ties, clock_pin):
         inputs = [tie_state(iterm, ties, clock_pin) for iterm in inst.getITerms()
                   if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND")]
         groups.setdefault(group, []).append((inst, inputs))
-    return groups, tie_cells
+    return groups, tie_cells, sorted(used, key=level.natural_key)
 
 
 def rows(level_name, block, prefix, groups, placement, path):
@@ -178,9 +205,11 @@ def main():
     table = []
     untied = []
     summary = []
-    for level_name, block, prefix, (groups, tie_cells), placement, path in levels:
+    used = []
+    for level_name, block, prefix, (groups, tie_cells, in_use_here), placement, path in levels:
         if not groups:
             raise MapError(f"{level_name}: no spare cells named {prefix}*")
+        used += [f"{path}{name}" for name in in_use_here]
         found, missed = rows(level_name, block, prefix, groups, placement, path)
         table += found
         untied += missed
@@ -201,6 +230,8 @@ def main():
         print(f"{level_name:<10} {group_count:>6} {cell_count:>6} {tie_count:>5}")
     print(f"{'total':<10} {sum(row[1] for row in summary):>6} {sum(row[2] for row in summary):>6} "
           f"{sum(row[3] for row in summary):>5}")
+    if used:
+        print(f"{len(used)} spares in use left out of the map, first {used[0]}")
     print(f"map written to {args.out}")
     if untied:
         raise MapError(f"{len(untied)} spare inputs not tied, first {untied[0]}")

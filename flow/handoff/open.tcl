@@ -1,4 +1,7 @@
 source $::env(LEVEL_CONFIG)
+if {[info exists ::env(HANDOFF_LEVEL_SDC)]} {
+    set SDC $::env(HANDOFF_LEVEL_SDC)
+}
 set corner $::env(HANDOFF_CORNER)
 
 # one corner per session, since with several loaded every view gets the slow clock-to-output
