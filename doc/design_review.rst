@@ -315,3 +315,79 @@ run yet" wait for the final layouts.
        budgets' reference arrival as a number and a note of what it is.
      - ``make handoff`` on R25 with R21 and on R34 with R33: the 15 SDCs read
        in plain OpenSTA
+
+Release 1.1
+===========
+
+Release 1.1 adds the address error flag (MBIST_STATUS bit 27) and IDCODE
+version 2 as a metal-only ECO on spare cells of release 1.0.1's routed top.
+The faults below were found while the ECO was planned and built. The run is
+R45 (``runs/2026-12-27-release-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 8 28 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1. The new first synchronizer stage lay outside the crossing
+       constraints.
+     - The base SDC bounds the ``clk`` to ``tck`` crossings only at
+       ``*.u_sync_*.stage1_q*/D``. The spare flop that takes the flag keeps
+       its name (``spare_7_sdfrbp_1_0``), so its input would be timed as an
+       ordinary path between two clocks whose edges come within 0.02 ns.
+     - serious
+     - ``constraints/tvd_top_eco.sdc``, read after the base SDC in every
+       mode of the ECO's configuration, in flat timing and in the hand-off
+       SDC, gives that pin the synchronizer's bound without clock latency and
+       no hold check.
+     - sign-off ``sdc``, ``exceptions`` and ``crossings`` on R45; flat timing
+       in ``make own-checks-eco``
+   * - E-2. The nets that the ECO taps could go over the fanout limit of 8.
+     - The clock trees are built to 8 loads a leaf, and R28 failed sign-off
+       on leaves at 11. Most reset and ``scan_en`` branches near the spares
+       carry 8 loads.
+     - serious
+     - ``flow/eco/map.py`` stops on a net that gains a load with more than
+       7 before the ECO, or ends with more than 8. Each net's loads before
+       and after are written to ``reports/eco_loads.txt``.
+     - the map stopped on ``net5678`` (8 loads), the scan link first chosen
+       for the flag, and the flag went to a flop on its own clock leaf;
+       sign-off ``electrical`` on R45
+   * - E-3. Release 1.0.1's IDCODE and status sat in the own checks, the
+       model and the cases.
+     - ``scripts/four_state.py`` fixed IDCODE 0x1007_0001, and the bench
+       demanded bit 27 at 0 after every stream run while the ``config`` case
+       writes 0x1F, 0x24, 0x80 and 0xFF.
+     - moderate
+     - The patch brings the model's flag, the case generator and the
+       regenerated cases (word 5 of ``counts.hex``), and the own checks take
+       the IDCODE and the RTL folders as arguments.
+     - ``make eco-model-test`` (34 tests); the four-state check with
+       0x2007_0001 fails on the base RTL and passes on the patched RTL
+   * - E-4. A decode that ignores address bit 6 or 7 passes the ``config``
+       case.
+     - Such a decode still flags 0x1F, 0x24 and 0xFF but reads 0x40, 0x60
+       and 0x80 to 0xC0 as known addresses.
+     - serious
+     - The ``tap`` run writes each of the 256 addresses alone after a
+       minimum ``rst_n`` and reads the status.
+     - ``+test=tap`` on the patched RTL and on R45's netlist (gate
+       simulation); a decode without bit 7 fails 35 of the sweep's reads
+   * - E-5. The router moves neighbours and clock trunks on the weight
+       unit's thin paths.
+     - A plain incremental route of the ECO's nets on the final database
+       (a trial, without the new nets' routes) moved
+       ``u_weight.g_lane[0].low_node[1]`` as well, and the top's worst path
+       (``u_weight.g_lane[0].high_2[6]/D``) read 0.08 ns of slack at the slow
+       corner in the flow's report, against 0.09 ns.
+     - serious
+     - Every other net is held as special wires in a scratch session from
+       the DEF, and the ECO's routes are spliced back (``flow/eco/route.tcl``).
+       Two held nets that kept a spacing marker against an ECO net are
+       released in ``flow/eco/free_nets.txt``.
+     - ``flow/eco/compare_wires.py`` on R45: 46 nets rerouted, the 45 of the
+       ECO and ``_08925_``, and no held net moved; sign-off ``frozen``

@@ -5,7 +5,7 @@ Catania-TVD interface
 ``tvd_top`` takes pixel groups and configuration packets on one 64-bit
 AXI4-Stream and returns denoised groups on another, both on ``clk``. A TAP on
 ``tck`` (IEEE Std 1149.1) gives access to the memory BIST and to the framing
-error flag. This document gives what is seen at the ports and registers of
+and address error flags. This document gives what is seen at the ports and registers of
 ``tvd_top`` and ``tvd_tile``. The arithmetic, pass order and floorplan are in
 the specification.
 
@@ -177,8 +177,8 @@ given as one figure is the maximum input or output delay, with a minimum of
      - 1
      - ``tck``
      - 40% of the period: 16 ns in ``shift``, 20 ns in ``func`` and ``tap``
-     - chain output of the top's ``tck`` chain, which shifts in 91 cycles
-       for its 92 flops
+     - chain output of the top's ``tck`` chain, which shifts in 93 cycles
+       for its 94 flops
 
 Tile i, in the order NW, NE, SW, SE, takes ``scan_in[4i+3:4i]`` and drives
 ``scan_out[4i+3:4i]``. The scan data ports carry no function in ``func`` and
@@ -188,6 +188,11 @@ Tile i, in the order NW, NE, SW, SE, takes ``scan_in[4i+3:4i]`` and drives
 and the output buffer (computed). ``scan_en`` keeps 25% rather than 40%,
 because it also reaches the TAP's falling-edge flops, which capture half a
 period after the edge that its budget counts from.
+
+The top's chains hold 1,506, 1,505 and 1,504 flops on ``clk`` (chains 16 to
+18) and 94 on ``tck`` (chain 19). Release 1.1 added the address error flag to
+chain 16 and its two synchronizer flops to chain 19, which held 1,505 and 92
+flops in release 1.0.1.
 
 Stream behaviour
 ----------------
@@ -315,9 +320,11 @@ may have any length, and each of its beats is one register write:
    * - 63:48
      - ignored, sent as 0
 
-A write goes to the shadow register when its beat is accepted. Unknown
-addresses are ignored, and data bits above a register's width are dropped.
-The registers are write-only.
+A write goes to the shadow register when its beat is accepted, and data bits
+above a register's width are dropped. The registers are write-only. A write
+to an address that is not listed below changes no register and sets the
+address error flag (MBIST_STATUS bit 27). Release 1.0.1 ignored such a write
+without a sign.
 
 Registers
 ---------
@@ -393,7 +400,7 @@ shift least significant bit first.
      - BYPASS, captures 0
      - 1
 
-IDCODE is 32'h1007_0001:
+IDCODE is 32'h2007_0001 (32'h1007_0001 in release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +410,7 @@ IDCODE is 32'h1007_0001:
      - value
    * - 31:28
      - version
-     - 1
+     - 2, the metal revision of release 1.1 (1 in release 1.0.1)
    * - 27:12
      - part number
      - 0x0070
@@ -459,11 +466,12 @@ MBIST_STATUS is read-only and loaded at Capture-DR:
      - framing error
      - a malformed group was seen, sticky, cleared by ``rst_n`` only
    * - 27
-     - 0
-     -
+     - address error
+     - a configuration beat to an unknown address was accepted, sticky,
+       cleared by ``rst_n`` only (0 in release 1.0.1)
 
 The request crosses to ``clk`` through ``tvd_sync``, and done, busy and the
-framing error flag come back through ``tvd_sync``. A synchronizer samples
+framing and address error flags come back through ``tvd_sync``. A synchronizer samples
 only flops of the sending clock, so done and busy are registered on the
 ``clk`` side and follow the test state one cycle late. The fail bits cross
 as data qualified by the synchronized done, so Capture-DR loads them while
@@ -565,7 +573,7 @@ resolves late. The TAP stays in Test-Logic-Reset while ``trst_n`` is low.
 It clears all ``clk`` state: the stream registers and any packet in
 progress, the shadow registers (to their reset values), the sequencer with
 its ``held`` flag, the clock side of the MBIST controller with done, busy and
-the fail bits, and the framing error flag. SRAM contents are not cleared,
+the fail bits, and the framing and address error flags. SRAM contents are not cleared,
 and they are never read before they are written again, because the first
 pass after reset is LOAD. The TAP and MBIST_CTRL keep their state.
 
@@ -583,7 +591,8 @@ earlier than 2 cycles after the top's own release.
 A beat offered in the cycle of assertion is lost, and traffic in flight is
 dropped. The DMA restarts with a new packet after ``rst_n``. A beat offered
 in the first cycle after ``rst_n`` rises waits until ``s_axis_tready``
-rises.
+rises. A configuration beat to an unknown address offered then sets the
+address error flag when it is accepted, and not before.
 
 ``trst_n``
 ----------
@@ -591,7 +600,10 @@ rises.
 ``trst_n`` asserts asynchronously and clears the TAP: the controller enters
 Test-Logic-Reset, the instruction becomes IDCODE, MBIST_CTRL becomes 0
 (request and inject fall), and ``tdo_en`` is 0. ``clk`` state is kept, and
-the ``tck`` side of the status path is cleared with the TAP. ``tms``
+the ``tck`` side of the status path is cleared with the TAP. The framing and
+address error flags stay set on the ``clk`` side, so they read 1 again once
+their synchronizer has passed them, two ``tck`` edges after ``trst_n``
+rises. ``tms``
 must be 1 while ``trst_n`` rises, and the TAP works from the first rising
 edge of ``tck`` after it.
 
@@ -621,8 +633,8 @@ Crossings caught by a reset
        edge
      - not defined. The ``tck`` side may still show the old done while the
        fail bits change. A read outside that window is correct
-   * - framing error flag read as it is set
-     - either value. The flag is sticky, so the next read is stable
+   * - framing or address error flag read as it is set
+     - either value. The flags are sticky, so the next read is stable
    * - ``trst_n`` while a test is pending or running
      - the request falls, and the test runs to its end. Its result is not
        held, and the input reopens after it

@@ -47,7 +47,7 @@ $(ECO_TOP_BUILD)/6_1_route.odb: $(ECO_TOP_STAMPS)/6_1_route | $(ECO_TOP_LOGS) $(
 # the wiring against release 1.0.1's and the picture
 $(ECO_TOP_STAMPS)/6_final: $(ECO_TOP_BUILD)/6_1_route.odb eco-top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) RCX_* SPARE_* IMAGE_*" \
-	    -files "flow/eco/final.tcl flow/eco/report.tcl flow/eco/image.tcl flow/top/markers.tcl flow/top/parasitics.tcl \
+	    -files "flow/eco/final.tcl flow/eco/report.tcl flow/eco/image.tcl flow/eco/compare_wires.py flow/top/markers.tcl flow/top/parasitics.tcl \
 	    flow/eco/spare_cells.py $(ECO_TIMED_FILES) $(ECO_TOP_BUILD)/6_1_route.odb"
 
 $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_STAMPS)/6_final | $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS)
@@ -59,12 +59,14 @@ $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_STAMPS)/6_final | $(ECO_TOP_LOGS) $(ECO_
 	SPARE_FUNCTIONS=$(ECO_TOP_REPORTS)/spare_functions.txt $(call eco_python,6_spares) flow/eco/spare_cells.py report $@ \
 	    $(ECO_TOP_REPORTS)/spare_cells.txt > $(ECO_TOP_LOGS)/6_spares.log 2>&1
 	QT_QPA_PLATFORM=offscreen $(call eco_openroad,6_image) -gui flow/eco/image.tcl > $(ECO_TOP_LOGS)/6_image.log 2>&1
+	$(call eco_python,6_wires) flow/eco/compare_wires.py $(TOP_BUILD)/6_final.odb $@ --nets $(ECO_TOP_REPORTS)/route_nets.txt \
+	    --report $(ECO_TOP_REPORTS)/wires.txt > $(ECO_TOP_LOGS)/6_wires.log 2>&1
 
 # stream-out as the base's, with the tile merged in and metal fill made again on the ECO's DEF; the fill
 # squares lie on one grid for the whole die, so they differ from release 1.0.1's only around the new wires
 $(ECO_TOP_STAMPS)/6_final_gds: $(ECO_TOP_BUILD)/6_final.odb $(TOP_TILE_GDS) $(TOP_TILE_DEPS) eco-top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) TILE_* CELL_GDS KLAYOUT_* GDS_* METAL_FILL" \
-	    -files "flow/tile/gds.py $(ECO_TOP_BUILD)/6_final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/tvd_tile.lef"
+	    -files "flow/tile/gds.py flow/eco/compare_gds.py $(TOP_BUILD)/6_final.gds $(ECO_TOP_BUILD)/6_final.def $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/tvd_tile.lef"
 
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_STAMPS)/6_final_gds | $(ECO_TOP_LOGS) $(ECO_TOP_REPORTS)
 	GDS_ALLOW_EMPTY='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' $(call eco_run,7_gds) klayout -zz -r flow/tile/gds.py \
@@ -75,6 +77,8 @@ $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_STAMPS)/6_final_gds | $(ECO_TOP_LOGS) $(
 	    -rd gds_files="$(shell $(TOP_VALUE) 'concat $$CELL_GDS [file normalize $$TILE_GDS]')" \
 	    -rd allow_empty='$(shell $(TOP_VALUE) 'set GDS_ALLOW_EMPTY')' \
 	    -rd fill="$(shell $(TOP_VALUE) 'set METAL_FILL')" > $(ECO_TOP_LOGS)/7_gds.log 2>&1
+	$(call eco_run,7_gds_compare) python3 flow/eco/compare_gds.py $(TOP_BUILD)/6_final.gds $@ \
+	    --report $(ECO_TOP_REPORTS)/gds_compare.txt > $(ECO_TOP_LOGS)/7_gds_compare.log 2>&1
 
 # the base constraints and the ECO's in one file, for the tools that read a single SDC
 ECO_TOP_SDC := $(ECO_TOP_BUILD)/tvd_top_eco.sdc
@@ -102,3 +106,11 @@ $(ECO_TOP_BUILD)/signoff/report.json: $(ECO_TOP_STAMPS)/signoff
 eco-signoff: $(ECO_TOP_BUILD)/signoff/report.json
 	@python3 -c 'import json, sys; verdict = json.load(open("$<"))["verdict"]; print("tvd_top_eco:", verdict); \
 	    sys.exit(verdict != "PASS")'
+
+# the kit's extra DRC rules on the ECO's merged GDS, in a run of its own, as make top-drc-extra does for the base
+.PHONY: eco-drc-extra
+eco-drc-extra: $(ECO_TOP_BUILD)/6_final.gds
+	mkdir -p $(ECO_TOP_BUILD)/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tvd_top_eco.toml > $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml
+	signoff run $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml --only drc --out $(ECO_TOP_BUILD)/drc_extra/signoff -j 4

@@ -32,3 +32,19 @@ tvd_top,setup_slack_ns,0.203365
 tvd_top,synth_cells,19293
 tvd_top,timed_endpoints,37287
 tvd_top,wire_length_um,2.15525e+06
+tvd_top_eco,bench_group_cycles,9274
+tvd_top_eco,bench_iter_end_ns,179282
+tvd_top_eco,bench_iter_start_ns,100803
+tvd_top_eco,cell_area_um2,638097
+tvd_top_eco,core_area_um2,1.09977e+07
+tvd_top_eco,die_area_um2,1.19838e+07
+tvd_top_eco,excepted_endpoints,2390
+tvd_top_eco,exceptions,18
+tvd_top_eco,hold_slack_ns,0.114478
+tvd_top_eco,max_delays_ns,54.708
+tvd_top_eco,period_ns,9.708
+tvd_top_eco,power_mw,311.063
+tvd_top_eco,setup_slack_ns,0.201935
+tvd_top_eco,synth_cells,19061
+tvd_top_eco,timed_endpoints,37317
+tvd_top_eco,wire_length_um,2.15753e+06
