@@ -9,9 +9,14 @@ TAP on ``tck`` for the memory BIST. Behaviour at the ports is specified in
 the Catania-TVD interface, and the design in the Catania-TVD specification.
 
 Each measured figure names the run it comes from (runs table in
-``runs/runs.rst``), at present top run R42 and tile run R40. A figure that
-rests on the tile's abstract views rather than its layout is marked as an
-estimate.
+``runs/runs.rst``). The block is release 1.1: top run R45, a metal-only ECO
+on top run R42, with tile run R40. R45 keeps R42's die, pins, cells,
+placement, clock tree cells, supply grid and every layer below Metal1 and
+above Metal5, so the figures that name R42 hold for the delivered block
+unless a row names R45. The ECO moves sign-off slacks by at most 2 ps and
+clock arrivals by at most 1 ps (``runs/2026-12-27-release-1.1.rst``). A
+figure that rests on the tile's abstract views rather than its layout is
+marked as an estimate.
 
 Block
 =====
@@ -663,21 +668,23 @@ between the two clocks is not timed. Chains hold flops of one clock only.
    * - ``scan_in/out[18:16]``
      - top
      - ``clk``
-     - 1,505, 1,505, 1,504
-     - top run R42
+     - 1,506, 1,505, 1,504 (release 1.0.1: 1,505, 1,505, 1,504)
+     - top run R45
    * - ``scan_in/out[19]``
      - top
      - ``tck``
-     - 92, shifted in 91 cycles
-     - top run R42
+     - 94, shifted in 93 cycles (release 1.0.1: 92)
+     - top run R45
    * - longest chain
      -
      -
-     - 1,505 shift cycles, 60.2 us at 25 MHz
+     - 1,506 shift cycles, 60.2 us at 25 MHz
      - computed
 
 The last two flops of the ``tck`` chain (the TAP's ``tdo`` stage) clock on
-the falling edge, so that chain shifts its 92 flops in 91 cycles.
+the falling edge, so that chain shifts its 94 flops in 93 cycles. Release
+1.1 added the address error flag to chain 16 and its two synchronizer flops
+to chain 19.
 
 Memory BIST
 -----------
@@ -694,8 +701,8 @@ register has 4 bits and captures 4'b0001.
      - register
    * - IDCODE
      - 4'b0001, selected after reset
-     - 32 bits, 32'h1007_0001, manufacturer field 0 until the chip assigns
-       one
+     - 32 bits, 32'h2007_0001 (32'h1007_0001 in release 1.0.1),
+       manufacturer field 0 until the chip assigns one
    * - MBIST_CTRL
      - 4'b1000
      - 2 bits, written at Update-DR: [0] request, [1] inject
@@ -790,9 +797,10 @@ signed off:
      - constraints of each mode (``func``, ``shift``, ``tap`` for the top,
        ``func`` and ``shift`` for the tile) at each corner, written resolved
    * - ``spare_cells.tsv``
-     - every spare cell of the top and of the four tile copies: group,
+     - every free spare cell of the top and of the four tile copies: group,
        instance, master, the tie state of each input, origin and centre in
-       the top's coordinates
+       the top's coordinates. The ten spares that release 1.1 uses are left
+       out
    * - ``clock_insertion.txt``
      - the clock arrivals of the insertion table, per corner
 

@@ -114,3 +114,6 @@ eco-drc-extra: $(ECO_TOP_BUILD)/6_final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/tvd_top_eco.toml > $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml
 	grep -q '^extra_rules = true$$' $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml
 	signoff run $(ECO_TOP_BUILD)/drc_extra/tvd_top_eco.toml --only drc --out $(ECO_TOP_BUILD)/drc_extra/signoff -j 4
+
+# the ECO's own checks time it with both constraint files
+own-checks-eco: $(ECO_TOP_SDC)
