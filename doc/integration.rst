@@ -827,14 +827,16 @@ corner). ``scripts/timing_model_check.py`` (``make timing-model``) compares
 each corner's model with flat timing over both levels on the stream and TAP
 ports, setup and hold, within 50 ps.
 
-The sign-off gives SIGNOFF PASS at both levels: the tile in tile run R40 and
-the top in top run R42 on tile run R40, each in a whole run with
-``--record`` and in a release run. Every own check passes on these runs:
-the layout targets, TopMetal2 spacing, the strict antenna rules on both
-levels, the clock tree over both levels (insertion 3.104 ns against 5.1 ns,
-skew 0.440 ns against 0.7 ns), the clock slew (worst 143.5 ps at the slow
-corner against 150 ps, no pin over), flat timing over both levels in every
-mode (worst setup slack 0.090 ns, worst hold slack 0.044 ns), scan shift and
-capture, the four-state simulation after reset, MBIST on the final netlists,
-and the timing models against flat timing (within 23 ps, against 50 ps).
+The sign-off gives SIGNOFF PASS for the tile in tile run R40 and for
+release 1.1's top in top run R45 on tile run R40 (``signoff/tvd_top_eco.toml``),
+each in a whole run with ``--record``, as it did for release 1.0.1's top in
+top run R42. Every own check passes on R45's layout: the layout targets,
+TopMetal2 spacing, the strict antenna rules on both levels, the clock tree
+over both levels (insertion 3.103 ns against 5.1 ns, skew 0.439 ns against
+0.7 ns), the clock slew (worst 143.5 ps at the slow corner against 150 ps,
+no pin over), flat timing over both levels in every mode (worst setup slack
+0.089 ns, worst hold slack 0.044 ns), scan shift and capture, the
+four-state simulation after reset (IDCODE 32'h2007_0001), MBIST on the
+final netlists, and the timing models against flat timing (within 23 ps,
+against 50 ps).
 The README's targets table gives every figure with its run.

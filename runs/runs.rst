@@ -433,3 +433,21 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0, also with the kit's extra rules; every item passes but ``record`` (against R34's figures)
      - 31,373 / 638,097
+   * - R45 release 1.1's metal ECO on R42 (spare map, route with every other net held, final, GDS), ``make eco-signoff`` with ``--record`` of ``signoff/tvd_top_eco.toml``
+     - top
+     - ECO routed (0 markers, 0 antenna violations), fill redone around the new wires, merged GDS
+     - +0.202 (func), +0.860 (shift)
+     - 0
+     - +0.114
+     - 0
+     - 0; SIGNOFF PASS; ``frozen``: cells added, moved, removed and resized 0, 46 nets rerouted; SIGNOFF PASS also with ``--release``; every own check passes (``make own-checks-eco``)
+     - 31,373 / 638,097
+   * - R46 ``make signoff`` in a fresh clone at 304ab3f with R42's and R40's build folders copied in
+     - top
+     - as R45 (map, route, final database, DEF and netlist equal to R45's)
+     - running
+     - 0
+     - running
+     - 0
+     - running at this commit
+     - 31,373 / 638,097

@@ -22,66 +22,79 @@ edge through its buffers to the four tiles' clock pins at the centre. The
 routed tile alone (R35, whose layout R40 repeats) is in
 `runs/tvd_tile_routed.png`.
 
-**Status: release 1.0.1 (commit 01140e6, tile run R40, top run R42) is the
-released design.** Two builds of one commit (134e0bf) in fresh clones with
-empty build folders, side by side (tile R40 and R41, top R42 and R43), gave
-SIGNOFF PASS at both levels, every own check passing, and equal databases,
-netlists, DEF, SPEF and GDS at every stage of both levels. The release runs,
-`make handoff` and `make timing-model` were made from the first build.
-Against release 1.0, the design, its RTL and every locked limit are
-unchanged. The flow now repeats from a clean checkout: the clock trees take
-their sinks in name order, the repair passes and the final stage stop on
-router markers, the spine's via stacks are narrow enough to leave the rails
-crossable, the top's global placement converges, and two setup ECO stages
-after the repair passes buffer the last slow nets on the extracted routes.
+![release 1.1 spares](runs/tvd_top_eco_spares.png)
 
-- Release 1.0.1: SIGNOFF PASS at both levels, in whole runs with `--record`
-  and in release runs with `--release`; every own check passes on both
-  builds; the kit's extra DRC rules read no marker on the merged GDS.
+Release 1.1's metal ECO (run R45) in the spine: the ten spare cells that it
+uses (yellow, in spare groups 5, 7 and 21) and the ECO's nets (red), drawn
+by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Group 5
+holds the address decode and the flag, groups 7 and 21 the synchronizer to
+`tck` and the bit 27 capture beside the TAP.
+
+**Status: release 1.1 is built and signed off at commit 304ab3f, on
+tile run R40, top run R42 and the ECO run R45; the release runs and the
+release commit are open (see Release 1.1).** Release 1.1 adds the address
+error flag (MBIST_STATUS bit 27) and IDCODE version 2 to release 1.0.1 as a
+metal-only ECO on the top's spare cells, with release 1.0.1's base layers,
+cells and placement unchanged. The base RTL, constraints and flow scripts
+are release 1.0.1's: the change is a patch in `eco/` for the sources and a
+script on R42's final database for the layout, and `make` still rebuilds
+release 1.0.1.
+
+- Release 1.1 (R45 on R42 and R40): SIGNOFF PASS for `tvd_top_eco` in a
+  whole run with `--record`, with cells added, moved, removed and resized 0
+  and 46 nets rerouted, the 45 of the ECO and one decoder net; the bit 27
+  and IDCODE tests pass on the patched RTL and in gate simulation of R45's
+  netlist; the own checks on the ECO's layout are listed under Release 1.1.
+- Release 1.0.1 (commit 01140e6, tile run R40, top run R42): SIGNOFF PASS
+  at both levels, in whole runs with `--record` and in release runs with
+  `--release`; every own check passes on both builds; the kit's extra DRC
+  rules read no marker on the merged GDS. Its own checks passed again on
+  R42 and R40 at 97ca4fe, with the checks' new arguments at their defaults.
 - Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
   `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
 
-Records: `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds
-and the release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
+Records: `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
+`runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds and the
+release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 `runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
 
 ## Targets and measured results
 
-The figures are those of release 1.0.1: top run R42 on tile run R40, built
-by `make signoff` at commit 134e0bf in a fresh clone with an empty build
-folder. The second build (R41, R43) gave every figure the same. The figures
-of release 1.0 (R33, R34) are compared with them in
+The figures are those of release 1.1: the ECO run R45 on top run R42 and
+tile run R40, whose sign-off and own checks ran on R45's layout. Release
+1.0.1's figures (R42) are compared with them in
+`runs/2026-12-27-release-1.1.rst`, and those of release 1.0 (R33, R34) in
 `runs/2026-12-27-release-1.0.1.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.758 ns; top: +0.203 (func), +0.862 (shift) ns in sign-off (tile by its Liberty view), +0.090 ns flat | R40; R42 on R40 |
-| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.114 ns in sign-off, +0.044 ns flat | R40; R42 on R40 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.456 ns; top: +0.862 ns in sign-off's shift mode, flat +0.713 ns | R40; R42 on R40 |
-| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.713 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R42 on R40 |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.758 ns; top: +0.202 (func), +0.860 (shift) ns in sign-off (tile by its Liberty view), +0.089 ns flat | R40; R45 on R40 |
+| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.114 ns in sign-off, +0.044 ns flat | R40; R45 on R40 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.456 ns; top: +0.860 ns in sign-off's shift mode, flat +0.713 ns | R40; R45 on R40 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.713 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R45 on R40 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
 | tile utilization | 52% | 52.7% | R40 sign-off |
 | outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R40; R42 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293; placed in the final layouts 23,247 / 31,373 | R40; R42 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.104 ns, 0.440 ns | `scripts/clock_tree.py`, R42 on R40 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293 (19,061 for the patched RTL); placed in the final layouts 23,247 / 31,373, the ECO adding none | R40; R42, R45 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.103 ns, 0.439 ns | `scripts/clock_tree.py`, R45 on R40 |
 | tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.838 ns, 0.263 ns; 1.072 ns, 0.003 ns | same |
 | SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.042 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.5 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 105.7 ps at typical, 92.4 ps at fast | `scripts/clock_slew.py`, R42 on R40 |
-| plain channel | < 25 um | 20.16 um, no cells | R42, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.212% with the four tiles' current (311.1 mW); tile 0.109% (75.5 mW); sum 1.321% against 1.6% | R42 on R40; R40 |
-| decap | >= 4% of free rows | tile 5.00%, top 5.27% | R40, R42 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.41%, 114.6 um to the nearest spare cell, 135.0 um to the nearest group centre | R40, R42 (`scripts/layout_targets.py`, flow report) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R42 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R40; R42 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra` on the same GDS), LVS pass with the tile trusted through its run | R40; R42 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R40 and R42 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R42 sign-off, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R42 sign-off, CI |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.5 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 105.7 ps at typical, 92.4 ps at fast; the ECO's three flops 46.4 ps at most | `scripts/clock_slew.py`, R45 on R40 |
+| plain channel | < 25 um | 20.16 um, no cells | R45, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.212% with the four tiles' current (311.1 mW); tile 0.109% (75.5 mW); sum 1.321% against 1.6% | R45 on R40; R40 |
+| decap | >= 4% of free rows | tile 5.00%, top 5.27% | R40, R45 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.38% of unused spares after the ECO's ten, 114.6 um to the nearest spare cell | R40, R45 (`scripts/layout_targets.py`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R45 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R40; R45 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, LVS pass with the tile trusted through its run (R45); the kit's extra rules on R45's GDS: see Release 1.1 | R40; R45 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R40 and R45 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R45 sign-off, CI |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | R45 sign-off, CI |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
-in `runs/2026-12-27-release-1.0.1.rst`. `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote for R40 and R42.
+in `runs/2026-12-27-release-1.1.rst`. `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote for R40, R42 and R45.
 
 ### RTL freeze
 
@@ -127,6 +140,14 @@ Closed:
   which names each level's recorded run from the build (name, commit,
   verdict and report digest), names a commit that is not dirty, and refuses
   a report or GDS that is not the one that run signed off;
+- release 1.1's metal ECO (R45, below): the patched sources with their
+  model tests, bench (12 runs, the address sweep in the `tap` run),
+  coverage and mutants; the spare map with no cell placed and every tapped
+  net at 8 loads or fewer; the route with every other net held, 0 router
+  markers, 0 antenna violations, the wiring and the fill compared with
+  R42's; SIGNOFF PASS of `signoff/tvd_top_eco.toml` with `[frozen]` and
+  the goals cells added, moved and resized 0; the own checks on the ECO's
+  layout (Release 1.1);
 - release 1.0.1 (below), and release 1.0 before it;
 - repeatable builds: clock sinks, macro captures and clock nets are taken
   in name order, and two whole builds of one commit (R40/R42, R41/R43) were
@@ -140,11 +161,31 @@ Closed:
   rail to routing under a strap) and the top's global placement divergence
   (flops three bins wide against the density penalty's growth), both fixed;
 - CI: model tests, the unit testbench, `signoff run --only
-  lock,design,bench,mutants,coverage` on the top, the tile flow to global
-  placement with its floorplan check, and `signoff run --early` on both
-  levels.
+  lock,design,bench,mutants,coverage` on the top and on release 1.1's
+  patched sources (after the patched model's tests), the tile flow to
+  global placement with its floorplan check, and `signoff run --early` on
+  both levels.
 
 Open:
+- release 1.1's items listed under Release 1.1 (the release runs and the
+  hand-off of the release commit, the kit's extra DRC rules on R45's GDS,
+  a build from an empty build folder);
+- the scratch session of the ECO's route does not see a held special wire
+  as a net: on R45's edit it kept two Metal2 spacing markers of its own
+  through its 20 passes, while the spliced database had two others, each
+  between an ECO net and a held net. The two held nets are released
+  (`flow/eco/free_nets.txt`), so one net outside the ECO, `_08925_` in the
+  configuration decoder, was rerouted (its worst setup slack +4.393 to
+  +4.270 ns, hold +0.662 to +0.676 ns). The cause inside the router was not
+  looked into;
+- the testbench does not hold a configuration beat at the decoder itself:
+  a decode that set the flag from `in_valid` instead of the accepted beat
+  would differ for a few cycles only and is not caught. Its `in.hex` and
+  `out.hex` guards still test for unknown values, which Verilator never
+  gives, so a short file is not caught there;
+- no mutant of the sign-off's draw fell in the new flag logic. Three wrong
+  designs written by hand (no flag, a decode without bit 7, a flag cleared
+  by `trst_n`) each fail the new tests;
 - the first repair pass of R36 and R38 stopped its setup repair at once on
   `RSZ-0074` (no tree from the global routes of one net, after `GRT-0304`
   on another); the second pass repaired setup. R39, R42 and R43 did not
@@ -168,6 +209,52 @@ Open:
   min over its max at every corner, where it had written R25's correctly.
   The hand-off writes the sinks' measured arrivals in its place; the cause
   inside the writer was not looked into.
+
+## Release 1.1
+
+Release 1.1 is release 1.0.1 with two functional changes, made in metal
+only on the top's spare cells:
+
+- MBIST_STATUS bit 27, which read 0, is the address error flag. It is set
+  when a configuration beat to an address other than 0x00 to 0x1E and 0x20
+  to 0x23 is accepted, sticky, and cleared by `rst_n` only, like the
+  framing error flag in bit 26. Such a write still changes nothing else.
+- IDCODE reads 32'h2007_0001 (version 2) in place of 32'h1007_0001.
+
+The tile, the base layers, every cell and its place, the clock trees'
+cells and the supply grid are release 1.0.1's. `doc/interface.rst`
+describes release 1.1 and says what release 1.0.1 read.
+
+| part | where | what |
+|---|---|---|
+| sources | `eco/10-rtl.patch`, `eco/20-model.patch`, `eco/30-tb.patch`; `make eco-src` | the RTL, model, cases and testbench change, applied to a copy of the tree in `build/eco/src` |
+| equivalence reference | `make eco-synth` | the patched RTL synthesized by the base top's own script (`build/eco/1_synth.v`) |
+| map | `flow/eco/map.txt`, `flow/eco/map.py`; `make eco-map` | ten spares and seven rewired pins on R42's `6_final.odb`; the spares' functions in `reports/spare_cells.txt` |
+| route | `flow/eco/route.tcl`; `make eco-route` | the ECO's nets on Metal1 to Metal5 with every other net held as special wires, spliced back, router markers and antennas checked |
+| final, GDS | `make eco-final`, `make eco-gds` | `build/tvd_top_eco/`: database, DEF, netlist, parasitics, reports, chains, the wiring and GDS compared with R42's |
+| constraints | `constraints/tvd_top_eco.sdc` | the synchronizer bound on the new first stage, read after the base SDC |
+| sign-off | `signoff/tvd_top_eco.toml`; `make eco-signoff` | the top's locked limits, the patched sources, the resynthesized netlist, and `[frozen]` against R42 |
+| own checks | `make own-checks-eco` | every own check on the ECO's layout with release 1.1's IDCODE, RTL, first stage and constraints |
+
+Runs of release 1.1:
+
+| step | commit | runs | result |
+|---|---|---|---|
+| `make eco-gds`, then `make eco-signoff`, a whole run with `--record` | 304ab3f's files, run in the main checkout at 3dc8245 before they were committed (the run records 3dc8245-dirty); R46 repeated the stages at 304ab3f byte for byte | R45 on R42, R40 | SIGNOFF PASS, 31 checks passed; `frozen`: ports, pins, pin order, outline, placement, base layers and clock tree unchanged but the three listed flops, TopVia1 to TopMetal2 unchanged; cells added, moved, removed and resized 0, nets rerouted 46 |
+| `make own-checks-eco` | 304ab3f, 68c4d99 | R45 on R40 | every check passes; flat timing, the clock tree and the clock slew failed in the first run for a constraint file that no target built, and passed once 68c4d99 built it |
+| `make -j3 release` | 68c4d99 | R40, R42, R45 | SIGNOFF PASS for `tvd_tile`, `tvd_top` and `tvd_top_eco`, with the lock compared and the recorded figures matched |
+| `make signoff` in a fresh clone, with R42's and R40's build folders copied in | 304ab3f, then 68c4d99 | R46 | running at this commit; see the next commits |
+| `make handoff`, `make timing-model` | - | - | not yet made from a clean checkout of the release commit; `make own-checks-eco` built the views at 68c4d99 with R45 and R40, and its timing-model check passed |
+| `make eco-drc-extra`, the kit's extra DRC rules on R45's GDS | 304ab3f | R45 | running at this commit (over two hours on one core) |
+
+What changed from release 1.0.1: the flag and the IDCODE, in metal on ten
+spares and seven rewired pins of the top. The tile, the base top's
+database and GDS, the base RTL, constraints and scripts, and every locked
+limit are release 1.0.1's; the ECO adds its own constraint file and its own
+sign-off configuration. The design is signed off by SIGNOFF PASS of
+`tvd_tile` and `tvd_top_eco`. Not signed off are the estimates that the
+integration notes mark as such, and everything at the chip level.
+
 
 ## Release 1.0.1
 
@@ -227,21 +314,24 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), lock, design, bench, mutants and coverage of the top, the same of release 1.1's patched sources (`make ci-eco`, after the patched model's tests), the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
 | `make top-route`, `make top-fix`, `make top-eco`, `make top-shift`, `make top-setup`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair passes on the extracted routes (the second, and the third in shift mode), the two setup ECO stages, fill and GDS merge, and sign-off |
-| `make signoff` | every level to GDS, `signoff run --record` at each, then the own checks |
-| `make -j2 release` | `signoff run --release` at each level after `make signoff`, the two side by side (`release-tile`, `release-top`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
-| `make handoff` | the hand-off views in `build/handoff/` from the final databases, with a manifest (`doc/integration.rst`) |
-| `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
-| `make own-checks` | the project's own checks (`scripts/`) |
+| `make eco-src`, `make eco-synth`, `make eco-model-test` | release 1.1's patched copy of the tree, its synthesis by the base top's script, and its model tests |
+| `make eco-map`, `make eco-route`, `make eco-final`, `make eco-gds`, `make eco-signoff` | release 1.1's metal ECO on the top's final database: the spare map, the route with every other net held, the final database with its reports and comparisons, the GDS, and sign-off of `signoff/tvd_top_eco.toml` |
+| `make signoff` | every level to GDS, release 1.1's ECO, `signoff run --record` on each, then the own checks of release 1.0.1's top and of the ECO |
+| `make -j3 release` | `signoff run --release` on the tile, the top and the ECO after `make signoff`, side by side (`release-tile`, `release-top`, `release-eco`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
+| `make handoff` | release 1.1's hand-off views in `build/handoff/` from the ECO's and the tile's final databases, with a manifest (`doc/integration.rst`); `make handoff-1.0.1` writes release 1.0.1's into `build/handoff_1.0.1/` |
+| `make top-drc-extra`, `make eco-drc-extra` | the kit's extra DRC rules on the top's or the ECO's merged GDS, in a sign-off run of its own (over two hours) |
+| `make own-checks`, `make own-checks-eco` | the project's own checks (`scripts/`) on release 1.0.1's layouts, and on release 1.1's with its IDCODE, RTL, first synchronizer stage and constraints |
 | `make top-marker-bad` | the router marker check on a routed top with one planted short, which must stop, and on the database it came from, which must pass |
 | `python3 scripts/compare_builds.py A B` | two build folders compared stage by stage and by their sign-off figures |
 | `make cases` | regenerate `tests/cases/` from the model |
 
-`make signoff` rebuilds the tile and the top to GDS, runs the sign-off command
-at each level and then the own checks. The tile's views, layout and sign-off
+`make signoff` rebuilds the tile and the top to GDS, makes release 1.1's ECO
+on the top's final database, runs the sign-off command on each and then the
+own checks. The tile's views, layout and sign-off
 report are made before the top's stages that read them. `make -k signoff`
 goes on to the top when the tile's verdict is not PASS.
 
@@ -257,8 +347,10 @@ in `$PDK_ROOT`. Build results go to `build/`.
 | `rtl/common`, `rtl/tile`, `rtl/top` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench and the unit testbench of the collection |
 | `model/`, `tests/` | reference model, case generator, model tests and cases |
+| `eco/` | release 1.1's patches of the RTL, model, cases and testbench, and the make targets that apply them |
+| `designs/` | design files of the tile and of release 1.1's patched top |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | OpenROAD and Yosys stages of each level, and the floorplan check |
+| `flow/` | OpenROAD and Yosys stages of each level, the floorplan check, and release 1.1's layout ECO (`flow/eco/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, integration notes |
