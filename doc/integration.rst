@@ -97,9 +97,10 @@ The block uses all routing layers of the kit inside its outline:
        the twelve supply taps
 
 TopMetal2 over the block belongs to the block. The GDS is delivered with its
-metal fill. The filled, merged layout has no DRC marker in the top's
-sign-off (top run R42), and the kit's extra rules read none on the same
-GDS (run R44, whose GDS is equal to R42's).
+metal fill. The filled, merged layout of release 1.1 has no DRC marker in
+its sign-off (top run R45), and the kit's extra rules read none on the same
+GDS, as they read none on release 1.0.1's (run R44, whose GDS is equal to
+R42's).
 
 Pins
 ====

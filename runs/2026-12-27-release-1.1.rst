@@ -470,8 +470,10 @@ Builds and release
    * - ``make signoff`` in a fresh clone, R42's and R40's build folders
        copied in
      - 304ab3f, then 68c4d99
-     - R46
-     - running at this commit; see the next commits
+     - R46 on R42, R40
+     - the tile and the top passed from their stamps; SIGNOFF PASS for
+       ``tvd_top_eco`` at 68c4d99, not dirty, every figure equal to R45's
+       but the simulation's wall time; OWN_C1
    * - ``make handoff``, ``make timing-model``
      - -
      - -
@@ -479,7 +481,7 @@ Builds and release
    * - ``make eco-drc-extra``
      - 304ab3f
      - R45
-     - running at this commit (over two hours on one core)
+     - DRC pass: 862 rules and density, no marker, in 5,166 s on four threads
 
 The fresh clone's first ``make signoff`` stopped when the kernel ran out of
 memory and killed the ECO's sign-off, with three release runs, the kit's

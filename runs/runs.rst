@@ -445,9 +445,9 @@ the clock tree use ideal clocks and estimated parasitics.
    * - R46 ``make signoff`` in a fresh clone at 304ab3f with R42's and R40's build folders copied in
      - top
      - as R45 (map, route, final database, DEF and netlist equal to R45's)
-     - running
+     - +0.202 (func), +0.860 (shift)
      - 0
-     - running
+     - +0.114
      - 0
-     - running at this commit
+     - 0; SIGNOFF PASS at 68c4d99, every figure equal to R45's; OWN_C1
      - 31,373 / 638,097

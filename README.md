@@ -87,7 +87,7 @@ tile run R40, whose sign-off and own checks ran on R45's layout. Release
 | spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.38% of unused spares after the ECO's ten, 114.6 um to the nearest spare cell | R40, R45 (`scripts/layout_targets.py`) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R45 |
 | antennas | none | 0 at both levels, in sign-off and in the stricter deck | R40; R45 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, LVS pass with the tile trusted through its run (R45); the kit's extra rules on R45's GDS: see Release 1.1 | R40; R45 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make eco-drc-extra` on the same GDS), LVS pass with the tile trusted through its run | R40; R45 |
 | MBIST on both ports of all twelve macros | pass | pass on the final netlists of R40 and R45 | `scripts/mbist_netlist.py` |
 | line and branch coverage | 90% | 99.1% lines, 96.1% branches | R45 sign-off, CI |
 | mutants (all / control) | 85% / 70% | 86.7% / 90% | R45 sign-off, CI |
@@ -243,9 +243,9 @@ Runs of release 1.1:
 | `make eco-gds`, then `make eco-signoff`, a whole run with `--record` | 304ab3f's files, run in the main checkout at 3dc8245 before they were committed (the run records 3dc8245-dirty); R46 repeated the stages at 304ab3f byte for byte | R45 on R42, R40 | SIGNOFF PASS, 31 checks passed; `frozen`: ports, pins, pin order, outline, placement, base layers and clock tree unchanged but the three listed flops, TopVia1 to TopMetal2 unchanged; cells added, moved, removed and resized 0, nets rerouted 46 |
 | `make own-checks-eco` | 304ab3f, 68c4d99 | R45 on R40 | every check passes; flat timing, the clock tree and the clock slew failed in the first run for a constraint file that no target built, and passed once 68c4d99 built it |
 | `make -j3 release` | 68c4d99 | R40, R42, R45 | SIGNOFF PASS for `tvd_tile`, `tvd_top` and `tvd_top_eco`, with the lock compared and the recorded figures matched |
-| `make signoff` in a fresh clone, with R42's and R40's build folders copied in | 304ab3f, then 68c4d99 | R46 | running at this commit; see the next commits |
+| `make signoff` in a fresh clone, with R42's and R40's build folders copied in | 304ab3f, then 68c4d99 | R46 on R42, R40 | the tile and the top passed from their stamps, none of their stages and neither sign-off ran again; the ECO's stages gave a database, DEF, netlist and GDS equal to R45's byte for byte; SIGNOFF PASS for `tvd_top_eco` at 68c4d99, not dirty, every figure equal to R45's but the simulation's wall time; OWN_C1 |
 | `make handoff`, `make timing-model` | - | - | not yet made from a clean checkout of the release commit; `make own-checks-eco` built the views at 68c4d99 with R45 and R40, and its timing-model check passed |
-| `make eco-drc-extra`, the kit's extra DRC rules on R45's GDS | 304ab3f | R45 | running at this commit (over two hours on one core) |
+| `make eco-drc-extra`, the kit's extra DRC rules on R45's GDS | 304ab3f | R45 | DRC pass: 862 rules and density, no marker (86 min) |
 
 What changed from release 1.0.1: the flag and the IDCODE, in metal on ten
 spares and seven rewired pins of the top. The tile, the base top's
