@@ -45,7 +45,7 @@ applies, in name order and without fuzz, to a copy of the committed tree in
 before the run) into ``build/eco/1_synth.v``, the reference of the ECO's
 equivalence check. With no patch applied the same target gives a netlist
 equal to R42's ``1_synth.v`` byte for byte. The patched netlist has 19,065
-cells against 19,297 (4,609 flops against 4,606): ABC restructures the rest,
+cells by Yosys's count against 19,297 (4,609 flops against 4,606): ABC restructures the rest,
 so it is a reference, not a gate list for the ECO.
 
 Map
@@ -55,8 +55,8 @@ The logic of the patch is written by hand in ``flow/eco/map.txt``, one
 block a cell with its function and its reconnected pins, and
 ``flow/eco/map.py`` applies it to R42's ``6_final.odb``. It places no cell.
 The decode reuses nets that synthesis already has: the negated
-``cfg_write`` (``_08900_``), the settings address decode and its inverse
-(``_08898_``, ``_08899_``), ``a[7] | a[6]`` negated (``_08902_``), the
+``cfg_write`` (``_08900_``), the settings address decode negated
+(``_08899_``), ``a[7] | a[6]`` negated (``_08902_``), the
 ``cfg_write`` to 0x1C to 0x1F negated (``_08905_``) and the unused inverted
 output of ``a[5]``'s stream register (``_16556_``). The unknown addresses
 are then 0x1F, and any address above 0x1F outside 0x20 to 0x23.
@@ -243,8 +243,9 @@ The first run stopped on two Metal2 spacing markers in the spliced
 database, each between an ECO net and a held net (``_08900_`` against
 ``_08925_``, ``u_mbist_ctrl.flags_tck[1]`` against ``spare_7_low_2``). The
 scratch session had reported two other markers instead and kept them
-through its 20 passes, because it does not see a held special wire as it
-sees a net. The two held nets are released in ``flow/eco/free_nets.txt``,
+through its 20 passes, so it does not judge the spacing to a held special
+wire as the check of the spliced database does. The cause inside the router
+was not looked into. The two held nets are released in ``flow/eco/free_nets.txt``,
 and the second run routed 47 nets with no marker and no antenna violation
 in 214 s on 4 threads. ``spare_7_low_2`` came back with the wiring it had.
 
@@ -353,9 +354,10 @@ hold cells added, moved and resized at 0.
      -
      - 46
 
-The held nets keep their wiring to the shape, but their coupling to the
-new wires changes their extracted capacitance a little, which moves the
-worst setup slack by 1.4 ps (func) and 2.1 ps (shift) at the slow corner.
+The held nets keep their wiring to the shape. The worst setup slack still
+moves by 1.4 ps (func) and 2.1 ps (shift) at the slow corner, through the
+new wires' coupling to held nets and the loads added to tapped nets; the
+two were not separated.
 
 Tests
 =====
@@ -383,8 +385,9 @@ which is the sign-off's maximum:
 All twelve runs pass on the patched RTL in 3.8 s of simulation, and in
 R45's sign-off the gate simulation passes every run on the resynthesized
 netlist and on R45's final netlist, each from three random starts and from
-all ones (24 of 24 items), the sweep of all 256 addresses included. Three wrong designs fail the new tests: the base
-RTL (six runs fail, IDCODE and status), a decode that ignores address bit 7
+all ones (24 of 24 items), the sweep of all 256 addresses included. Three
+wrong designs fail the new tests: the base RTL (six runs fail, IDCODE and
+status), a decode that ignores address bit 7
 (the ``tap`` run, 35 sweep reads and the held beat), and a flag that
 ``trst_n`` clears (both ``resets`` runs and the ``tap`` run). R45's mutant
 draw (26 of 30 and 18 of 20 caught) put no mutant in the new logic, and

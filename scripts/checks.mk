@@ -9,7 +9,7 @@ CHECKS_TOP_ODB ?= $(CHECKS_BUILD)/tvd_top/6_final.odb
 CHECKS_TILE_CHAINS ?= $(CHECKS_BUILD)/tvd_tile/reports/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
 CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree clock-slew layout-targets tm2-spacing \
-    mbist-netlist antenna-strict-tile antenna-strict-top timing-model
+    mbist-netlist antenna-strict-tile antenna-strict-top timing-model-check
 
 # release 1.0.1's values when empty: its IDCODE, the RTL under rtl/ and the synchronizer stages that match by name
 CHECKS_IDCODE ?=
@@ -128,8 +128,15 @@ antenna-strict-bad:
 CHECKS_MODELS ?= $(CHECKS_BUILD)/handoff_1.0.1
 CHECKS_HANDOFF ?= handoff-1.0.1
 
-.PHONY: timing-model timing-model-bad
-timing-model: $(CHECKS_HANDOFF)
+# make timing-model checks release 1.1's hand-off, and make timing-model-1.0.1 release 1.0.1's
+.PHONY: timing-model timing-model-1.0.1 timing-model-check timing-model-bad
+timing-model:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-eco CHECKS=timing-model-check
+
+timing-model-1.0.1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS=timing-model-check
+
+timing-model-check: $(CHECKS_HANDOFF)
 	python3 scripts/timing_model_check.py --tile-signoff $(CHECKS_TILE_SIGNOFF) --top-signoff $(CHECKS_TOP_SIGNOFF) --sdc $(CHECKS_TOP_SDC) \
 	    --models $(CHECKS_MODELS) --work $(CHECKS_WORK)/timing_model
 

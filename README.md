@@ -30,21 +30,23 @@ by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Group 5
 holds the address decode and the flag, groups 7 and 21 the synchronizer to
 `tck` and the bit 27 capture beside the TAP.
 
-**Status: release 1.1 is built and signed off at commit 304ab3f, on
-tile run R40, top run R42 and the ECO run R45; the release runs and the
-release commit are open (see Release 1.1).** Release 1.1 adds the address
-error flag (MBIST_STATUS bit 27) and IDCODE version 2 to release 1.0.1 as a
-metal-only ECO on the top's spare cells, with release 1.0.1's base layers,
-cells and placement unchanged. The base RTL, constraints and flow scripts
-are release 1.0.1's: the change is a patch in `eco/` for the sources and a
-script on R42's final database for the layout, and `make` still rebuilds
-release 1.0.1.
+**Status: release 1.1 (commit 68c4d99, tile run R40, base top run R42,
+ECO run R46, equal to R45) is the released design.** Release 1.1 adds the
+address error flag (MBIST_STATUS bit 27) and IDCODE version 2 to release
+1.0.1 as a metal-only ECO on the top's spare cells, with release 1.0.1's
+base layers, cells and placement unchanged. The base RTL, constraints and
+flow scripts are release 1.0.1's: the change is a patch in `eco/` for the
+sources and a script on R42's final database for the layout, and `make`
+still rebuilds release 1.0.1. The commits after 68c4d99 change only
+documents and `runs/`.
 
-- Release 1.1 (R45 on R42 and R40): SIGNOFF PASS for `tvd_top_eco` in a
-  whole run with `--record`, with cells added, moved, removed and resized 0
-  and 46 nets rerouted, the 45 of the ECO and one decoder net; the bit 27
-  and IDCODE tests pass on the patched RTL and in gate simulation of R45's
-  netlist; the own checks on the ECO's layout are listed under Release 1.1.
+- Release 1.1 (R45 and R46 on R42 and R40): SIGNOFF PASS for `tvd_top_eco`
+  in whole runs with `--record` and in a release run with `--release`, with
+  cells added, moved, removed and resized 0 and 46 nets rerouted, the 45 of
+  the ECO and one decoder net; the bit 27 and IDCODE tests pass on the
+  patched RTL and in gate simulation of the ECO's netlist; every own check
+  passes on the ECO's layout; the kit's extra DRC rules read no marker on
+  its GDS.
 - Release 1.0.1 (commit 01140e6, tile run R40, top run R42): SIGNOFF PASS
   at both levels, in whole runs with `--record` and in release runs with
   `--release`; every own check passes on both builds; the kit's extra DRC
@@ -167,13 +169,16 @@ Closed:
   both levels.
 
 Open:
-- release 1.1's items listed under Release 1.1 (the release runs and the
-  hand-off of the release commit, the kit's extra DRC rules on R45's GDS,
-  a build from an empty build folder);
-- the scratch session of the ECO's route does not see a held special wire
-  as a net: on R45's edit it kept two Metal2 spacing markers of its own
-  through its 20 passes, while the spliced database had two others, each
-  between an ECO net and a held net. The two held nets are released
+- release 1.1 was not built from an empty build folder: R46's clone had
+  R42's and R40's build folders copied in, so no tile or top stage ran
+  there. Those stages repeated byte for byte in two such builds of release
+  1.0.1 (R40/R42 against R41/R43), and the ECO starts from R42's final
+  database;
+- the scratch session of the ECO's route does not judge the spacing to a
+  held special wire as the check of the spliced database does: on R45's
+  edit it kept two Metal2 spacing markers of its own through its 20 passes,
+  while the spliced database had two others, each between an ECO net and a
+  held net. The two held nets are released
   (`flow/eco/free_nets.txt`), so one net outside the ECO, `_08925_` in the
   configuration decoder, was rerouted (its worst setup slack +4.393 to
   +4.270 ns, hold +0.662 to +0.676 ns). The cause inside the router was not
@@ -323,6 +328,7 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 | `make signoff` | every level to GDS, release 1.1's ECO, `signoff run --record` on each, then the own checks of release 1.0.1's top and of the ECO |
 | `make -j3 release` | `signoff run --release` on the tile, the top and the ECO after `make signoff`, side by side (`release-tile`, `release-top`, `release-eco`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
 | `make handoff` | release 1.1's hand-off views in `build/handoff/` from the ECO's and the tile's final databases, with a manifest (`doc/integration.rst`); `make handoff-1.0.1` writes release 1.0.1's into `build/handoff_1.0.1/` |
+| `make timing-model` | release 1.1's timing models against flat timing over both levels; `make timing-model-1.0.1` checks release 1.0.1's |
 | `make top-drc-extra`, `make eco-drc-extra` | the kit's extra DRC rules on the top's or the ECO's merged GDS, in a sign-off run of its own (over two hours) |
 | `make own-checks`, `make own-checks-eco` | the project's own checks (`scripts/`) on release 1.0.1's layouts, and on release 1.1's with its IDCODE, RTL, first synchronizer stage and constraints |
 | `make top-marker-bad` | the router marker check on a routed top with one planted short, which must stop, and on the database it came from, which must pass |
