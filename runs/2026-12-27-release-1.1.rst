@@ -6,7 +6,9 @@ Release 1.1 adds the address error flag in MBIST_STATUS bit 27 and the
 IDCODE version 2 (32'h2007_0001) to release 1.0.1 without touching its base
 layers. The tile does not change. The change is made in metal on the spare
 cells that the top already holds, on release 1.0.1's final routed top
-(R42), and the result is run R45. The base design's RTL, constraints and
+(R42), and the result is run R45, repeated byte for byte as R46 in a fresh
+clone. Release 1.1 is commit cfa75a9, with tile run R40, base top run R42
+and ECO run R46. The base design's RTL, constraints and
 scripts stay as they are, so ``make`` still rebuilds release 1.0.1's
 databases.
 
@@ -476,11 +478,14 @@ Builds and release
      - R46 on R42, R40
      - the tile and the top passed from their stamps; SIGNOFF PASS for
        ``tvd_top_eco`` at 68c4d99, not dirty, every figure equal to R45's
-       but the simulation's wall time; OWN_C1
-   * - ``make handoff``, ``make timing-model``
-     - -
-     - -
-     - not yet made from a clean checkout of the release commit; ``make own-checks-eco`` built the views at 68c4d99 with R45 and R40, and its timing-model check passed
+       but the simulation's wall time; ``make own-checks`` and ``make
+       own-checks-eco`` passed every check; the checkout stayed clean
+   * - ``make handoff``, ``make timing-model`` in R46's clone
+     - cfa75a9
+     - R46, R40
+     - views built from the ECO's and the tile's final databases; the
+       manifest names cfa75a9, not dirty, and the runs R46 (68c4d99) and
+       R40; only free spares listed; timing-model check PASS
    * - ``make eco-drc-extra``
      - 304ab3f
      - R45

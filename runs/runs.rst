@@ -449,5 +449,5 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - +0.114
      - 0
-     - 0; SIGNOFF PASS at 68c4d99, every figure equal to R45's; OWN_C1
+     - 0; SIGNOFF PASS at 68c4d99, every figure equal to R45's; every own check passes (``make own-checks``, ``make own-checks-eco``); hand-off of release 1.1 at cfa75a9
      - 31,373 / 638,097

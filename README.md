@@ -30,15 +30,16 @@ by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Group 5
 holds the address decode and the flag, groups 7 and 21 the synchronizer to
 `tck` and the bit 27 capture beside the TAP.
 
-**Status: release 1.1 (commit 68c4d99, tile run R40, base top run R42,
+**Status: release 1.1 (commit cfa75a9, tile run R40, base top run R42,
 ECO run R46, equal to R45) is the released design.** Release 1.1 adds the
 address error flag (MBIST_STATUS bit 27) and IDCODE version 2 to release
 1.0.1 as a metal-only ECO on the top's spare cells, with release 1.0.1's
 base layers, cells and placement unchanged. The base RTL, constraints and
 flow scripts are release 1.0.1's: the change is a patch in `eco/` for the
 sources and a script on R42's final database for the layout, and `make`
-still rebuilds release 1.0.1. The commits after 68c4d99 change only
-documents and `runs/`.
+still rebuilds release 1.0.1. The sign-off and release runs were made at
+68c4d99; cfa75a9 adds only the split of `make timing-model`, and the
+commits after it change only documents and `runs/`.
 
 - Release 1.1 (R45 and R46 on R42 and R40): SIGNOFF PASS for `tvd_top_eco`
   in whole runs with `--record` and in a release run with `--release`, with
@@ -248,8 +249,8 @@ Runs of release 1.1:
 | `make eco-gds`, then `make eco-signoff`, a whole run with `--record` | 304ab3f's files, run in the main checkout at 3dc8245 before they were committed (the run records 3dc8245-dirty); R46 repeated the stages at 304ab3f byte for byte | R45 on R42, R40 | SIGNOFF PASS, 31 checks passed; `frozen`: ports, pins, pin order, outline, placement, base layers and clock tree unchanged but the three listed flops, TopVia1 to TopMetal2 unchanged; cells added, moved, removed and resized 0, nets rerouted 46 |
 | `make own-checks-eco` | 304ab3f, 68c4d99 | R45 on R40 | every check passes; flat timing, the clock tree and the clock slew failed in the first run for a constraint file that no target built, and passed once 68c4d99 built it |
 | `make -j3 release` | 68c4d99 | R40, R42, R45 | SIGNOFF PASS for `tvd_tile`, `tvd_top` and `tvd_top_eco`, with the lock compared and the recorded figures matched |
-| `make signoff` in a fresh clone, with R42's and R40's build folders copied in | 304ab3f, then 68c4d99 | R46 on R42, R40 | the tile and the top passed from their stamps, none of their stages and neither sign-off ran again; the ECO's stages gave a database, DEF, netlist and GDS equal to R45's byte for byte; SIGNOFF PASS for `tvd_top_eco` at 68c4d99, not dirty, every figure equal to R45's but the simulation's wall time; OWN_C1 |
-| `make handoff`, `make timing-model` | - | - | not yet made from a clean checkout of the release commit; `make own-checks-eco` built the views at 68c4d99 with R45 and R40, and its timing-model check passed |
+| `make signoff` in a fresh clone, with R42's and R40's build folders copied in | 304ab3f, then 68c4d99 | R46 on R42, R40 | the tile and the top passed from their stamps, none of their stages and neither sign-off ran again; the ECO's stages gave a database, DEF, netlist and GDS equal to R45's byte for byte; SIGNOFF PASS for `tvd_top_eco` at 68c4d99, not dirty, every figure equal to R45's but the simulation's wall time; `make own-checks` and `make own-checks-eco` passed every check; the checkout stayed clean |
+| `make handoff`, `make timing-model` in R46's clone | cfa75a9 | R46, R40 | views built from the ECO's and the tile's final databases; the manifest names cfa75a9, not dirty, and the runs R46 (68c4d99) and R40; only free spares listed; timing-model check PASS, models within 23 ps of flat timing |
 | `make eco-drc-extra`, the kit's extra DRC rules on R45's GDS | 304ab3f | R45 | DRC pass: 862 rules and density, no marker (86 min) |
 
 What changed from release 1.0.1: the flag and the IDCODE, in metal on ten
