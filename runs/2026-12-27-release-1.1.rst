@@ -504,8 +504,8 @@ CI
 
 ``make ci-eco`` joins ``make test``: the patched copy, the patched model's
 34 tests, and ``signoff run --only lock,design,bench,mutants,coverage`` on
-``signoff/tvd_top_eco.toml``. ``.ci/run`` passed on a clean clone at
-68c4d99 with an empty HOME in 9 min 49 s.
+``signoff/tvd_top_eco.toml``. ``.ci/run`` passed on a clean clone with an
+empty HOME at 68c4d99 in 9 min 49 s, and at eaab9c1 in 7 min 29 s.
 
 Open
 ====

@@ -56,6 +56,8 @@ commits after it change only documents and `runs/`.
 - Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
   `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
+- CI (`.ci/run`) passed on a clean clone with an empty HOME at eaab9c1 in
+  7 min 29 s.
 
 Records: `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
 `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds and the
