@@ -1,8 +1,7 @@
-# Release 1.1's hand-off, whose top is the layout ECO with its own constraints; handoff-1.0.1 writes release
-# 1.0.1's from the base top into a folder of its own.
+# the hand-off of the final top and tile databases
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP ?= build/tvd_top_eco
-HANDOFF_TOP_SDC ?= build/tvd_top_eco/tvd_top_eco.sdc
+HANDOFF_TOP ?= $(TOP_BUILD)
+HANDOFF_TOP_SDC ?= constraints/tvd_top.sdc
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
@@ -35,12 +34,9 @@ HANDOFF_BOTH_FILES := tvd_top.gds $(HANDOFF_CORNERS:%=tvd_top_%.lib) $(HANDOFF_T
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_BOTH_FILES)
 HANDOFF_CHECKS := tvd_top_lef.ok liberty_arcs.ok $(HANDOFF_TOP_SDCS:%=%.ok) $(HANDOFF_TILE_SDCS:%=%.ok)
 
-.PHONY: handoff handoff-1.0.1
+.PHONY: handoff
 
 handoff: $(HANDOFF)/manifest.tsv
-
-handoff-1.0.1:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1.0.1 HANDOFF_TOP=$(TOP_BUILD) HANDOFF_TOP_SDC=constraints/tvd_top.sdc
 
 $(HANDOFF) $(HANDOFF_LOGS) $(HANDOFF_WORK):
 	mkdir -p $@

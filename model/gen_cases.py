@@ -151,7 +151,8 @@ def case_config():
              "iteration count and overlap. The packets also write unknown addresses (0x1F, 0x24, 0x80, 0xFF), "
              "ITERATIONS 0, OVERLAP 7 and 14, SIGMA_SHIFT below TAU_SHIFT + 3, TAU_SHIFT 14, "
              "one node twice, and SIGMA_SHIFT with data 0x00FB (bits 3:0 are kept). "
-             "Packets 2 and 4 carry tuser on every beat, packets 1 and 3 on the first beat only.")
+             "Packets 2 and 4 carry tuser on every beat, packets 1 and 3 on the first beat only. "
+             "The writes to unknown addresses set the address error flag.")
     return beats, notes, 32
 
 
@@ -212,7 +213,7 @@ def case_malformed():
     notes = ("ITERATIONS 1, then a group ending with tlast on beat 700, a group of one beat with tlast, "
              "a group without tlast followed by 37 beats that are dropped (the first has tuser set and writes "
              "ITERATIONS 5, the last has tlast), and a good group with tuser set on beat 101. "
-             "The framing error flag must be set at the end.")
+             "The framing error flag must be set at the end and the address error flag clear.")
     return beats, notes, 32
 
 
@@ -256,13 +257,14 @@ def write_case(directory, build):
     write_hex(directory / "in.hex", [hex_line(*beat) for beat in beats])
     write_hex(directory / "out.hex", [hex_line(*beat) for beat in output])
     groups = len(block.groups)
-    counts = [len(beats), len(output), groups, int(block.framing_error), tile_cols]
+    counts = [len(beats), len(output), groups, int(block.framing_error), tile_cols, int(block.address_error)]
     write_hex(directory / "counts.hex", ["%08x" % value for value in counts])
     return {
         "beats": len(beats),
         "outputs": len(output),
         "groups": groups,
         "framing": int(block.framing_error),
+        "address": int(block.address_error),
         "tile_cols": tile_cols,
         "passes": sum(settings.passes for settings, _, _ in block.groups),
         "notes": notes,
@@ -289,8 +291,9 @@ file           contents
 ============== ===================================================================
 ``in.hex``     input beats in stream order, one a line
 ``out.hex``    expected output beats in stream order, one a line
-``counts.hex`` five 32-bit words: input beats, output beats, groups, framing
-               error flag expected at the end, TILE_COLS of the case
+``counts.hex`` six 32-bit words: input beats, output beats, groups, framing
+               error flag expected at the end, TILE_COLS of the case, address
+               error flag expected at the end
 ============== ===================================================================
 
 A beat line is the 66-bit word {{tuser, tlast, tdata[63:0]}} written as 17 hex
@@ -300,7 +303,7 @@ A testbench can read a file into ``logic [65:0] beats [0:{depth}]``.
 The input is streamed in order and the output is compared beat by beat,
 tuser and tlast included. The output does not depend on when beats are
 offered or taken, so stalls on either side leave it unchanged. The framing
-error flag is bit 26 of MBIST_STATUS.
+error flag is bit 26 of MBIST_STATUS and the address error flag is bit 27.
 
 Cases
 -----
@@ -319,12 +322,12 @@ the fill between passes.
 
 
 def readme(summary):
-    header = ("case", "TILE_COLS", "in beats", "out beats", "groups", "framing error", "cycles")
+    header = ("case", "TILE_COLS", "in beats", "out beats", "groups", "framing error", "address error", "cycles")
     rows = [header]
     for name, item in summary.items():
         cycles = 1024 * (item["passes"] + item["groups"] + 1)
         rows.append((name, str(item["tile_cols"]), str(item["beats"]), str(item["outputs"]),
-                     str(item["groups"]), str(item["framing"]), "{:,}".format(cycles)))
+                     str(item["groups"]), str(item["framing"]), str(item["address"]), "{:,}".format(cycles)))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -351,8 +354,8 @@ def main(argv):
     for name, build in CASES.items():
         summary[name] = write_case(root / name, build)
         item = summary[name]
-        print("%-10s in %5d  out %5d  groups %d  framing %d" %
-              (name, item["beats"], item["outputs"], item["groups"], item["framing"]))
+        print("%-10s in %5d  out %5d  groups %d  framing %d  address %d" %
+              (name, item["beats"], item["outputs"], item["groups"], item["framing"], item["address"]))
     (root / "README.rst").write_text(readme(summary))
 
 

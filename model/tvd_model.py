@@ -257,6 +257,7 @@ class Block:
         self.iterations = RESET_ITERATIONS
         self.overlap = RESET_OVERLAP
         self.framing_error = False
+        self.address_error = False
         self.groups = []
         self.state = "idle"
         self.pixels = None
@@ -275,6 +276,8 @@ class Block:
             self.iterations = value & 0xF
         elif address == ADDRESS_OVERLAP:
             self.overlap = value & 0xF
+        else:
+            self.address_error = True
 
     def shadow_settings(self):
         return GroupSettings(tuple(self.nodes), self.sigma_shift, self.tau_shift, self.iterations, self.overlap)

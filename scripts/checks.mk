@@ -11,13 +11,15 @@ CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
 CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree clock-slew layout-targets tm2-spacing \
     mbist-netlist antenna-strict-tile antenna-strict-top timing-model-check
 
-# release 1.0.1's values when empty: its IDCODE, the RTL under rtl/ and the synchronizer stages that match by name
+# the IDCODE and RTL that the four-state check reads, and flops beyond those named u_sync_* that the scan
+# capture check must see capture as synchronizer first stages (none in this design; a metal ECO that
+# builds a synchronizer from spare flops names them); empty takes each script's default
 CHECKS_IDCODE ?=
 CHECKS_RTL ?=
 CHECKS_SYNC_FIRST ?=
 CHECKS_TOP_SDC ?= constraints/tvd_top.sdc
 
-.PHONY: own-checks own-checks-eco $(CHECKS)
+.PHONY: own-checks $(CHECKS)
 
 # every check runs, and own-checks fails at the end if any one failed
 own-checks:
@@ -27,18 +29,6 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
 	echo "PASS own-checks"
-
-# The same checks on release 1.1's layout ECO, with the patched RTL, the ECO's constraints, its new first
-# synchronizer stage and the hand-off of release 1.1
-ECO_RTL ?= $(CHECKS_BUILD)/eco/src/rtl/common $(CHECKS_BUILD)/eco/src/rtl/tile $(CHECKS_BUILD)/eco/src/rtl/top
-ECO_SYNC_FIRST ?= spare_7_sdfrbp_1_0
-
-own-checks-eco:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS_TOP_SIGNOFF=$(ECO_TOP_BUILD)/signoff \
-	    CHECKS_TOP_ODB=$(ECO_TOP_BUILD)/6_final.odb CHECKS_TOP_CHAINS=$(ECO_TOP_REPORTS)/scan_chains.txt \
-	    CHECKS_TOP_GDS=$(ECO_TOP_BUILD)/6_final.gds CHECKS_WORK=$(CHECKS_BUILD)/own_checks_eco CHECKS_IDCODE=0x20070001 \
-	    CHECKS_RTL="$(ECO_RTL)" CHECKS_SYNC_FIRST="$(ECO_SYNC_FIRST)" CHECKS_TOP_SDC=$(ECO_TOP_SDC) \
-	    CHECKS_MODELS=$(HANDOFF) CHECKS_HANDOFF=handoff
 
 scan-shift-tile:
 	python3 scripts/scan_shift.py $(CHECKS_TILE_NETLIST) --chain-report $(CHECKS_TILE_CHAINS) \
@@ -124,16 +114,13 @@ antenna-strict-bad:
 	    echo "FAIL antenna-strict-bad: the strict check did not flag exactly the two unprotected gates"; exit 1; fi; \
 	echo "PASS antenna-strict-bad"
 
-# release 1.0.1's views, from a hand-off of its own, since make handoff writes release 1.1's
-CHECKS_MODELS ?= $(CHECKS_BUILD)/handoff_1.0.1
-CHECKS_HANDOFF ?= handoff-1.0.1
+# the hand-off's timing models, made by make handoff
+CHECKS_MODELS ?= $(HANDOFF)
+CHECKS_HANDOFF ?= handoff
 
-# make timing-model checks release 1.1's hand-off, and make timing-model-1.0.1 release 1.0.1's
-.PHONY: timing-model timing-model-1.0.1 timing-model-check timing-model-bad
+# make timing-model runs the model check alone
+.PHONY: timing-model timing-model-check timing-model-bad
 timing-model:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-eco CHECKS=timing-model-check
-
-timing-model-1.0.1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks CHECKS=timing-model-check
 
 timing-model-check: $(CHECKS_HANDOFF)

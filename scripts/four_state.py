@@ -20,7 +20,7 @@ def arguments():
     parser.add_argument("--rtl", nargs="+", default=["rtl/common", "rtl/tile", "rtl/top"],
                         help="folders or files of the RTL")
     parser.add_argument("--top", default="tvd_top")
-    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=0x10070001,
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=0x20070001,
                         help="IDCODE that the TAP must shift out")
     parser.add_argument("--idle-cycles", type=int, default=400)
     parser.add_argument("--work", default="build/own_checks/four_state")

@@ -71,7 +71,7 @@ reason = "asynchronous assert, released through tvd_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_decoder.framing_error", "u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q"]
+from = ["u_cfg_decoder.framing_error", "u_cfg_decoder.address_error", "u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q"]
 reason = "MBIST status to the TAP through tvd_sync, from clk flops"
 
 [[crossing]]

@@ -73,6 +73,24 @@ def reference_pass(u, ubar, p1, p2, f, a, s, t, first):
     return u_new, ubar_new, pn1, pn2
 
 
+KNOWN_ADDRESSES = set(range(0x00, 0x1F)) | set(range(0x20, 0x24))
+
+
+def check_address_sweep():
+    # each address alone after a reset, then a known address, which leaves the flag as it was
+    flagged = []
+    for address in range(256):
+        block = model.Block()
+        block.run(model.config_beats([(address, 0x0003)]))
+        if block.address_error:
+            flagged.append(address)
+        block.run(model.config_beats([(model.ADDRESS_ITERATIONS, 2)]))
+        assert block.address_error == (address in flagged)
+    expected = [address for address in range(256) if address not in KNOWN_ADDRESSES]
+    assert flagged == expected, "flagged %s" % [hex(address) for address in sorted(set(flagged) ^ set(expected))]
+    return len(flagged)
+
+
 def sample_q(count, seed):
     rng = np.random.RandomState(seed)
     q = rng.randint(-131072, 131072, (2, count)).astype(np.int64)
@@ -286,8 +304,60 @@ class SettingsTest(unittest.TestCase):
         before = block.shadow_settings()
         block.run(model.config_beats([(address, 0xFFFF) for address in range(0x1F, 0x100) if address not in range(0x20, 0x24)]))
         self.assertEqual(block.shadow_settings(), before)
+        self.assertTrue(block.address_error)
         block.run(model.config_beats([(0x120, 3)]))
         self.assertEqual(block.shadow_settings().sigma_shift, 3)
+
+
+class AddressErrorTest(unittest.TestCase):
+    def test_sweep(self):
+        self.assertEqual(check_address_sweep(), 256 - len(KNOWN_ADDRESSES))
+
+    def test_known_addresses(self):
+        block = model.Block()
+        block.run(model.config_beats([(address, 0x1234) for address in sorted(KNOWN_ADDRESSES)], tuser_every_beat=True))
+        block.run(model.config_beats([(0x120, 3), (0x300, 1)]))
+        self.assertFalse(block.address_error)
+
+    def test_pixel_beats(self):
+        # pixel beats with 0xFF in the address byte, in a whole, a short and an unended group, then dropped beats
+        pixels = np.full(model.group_shape(), 0x00FF, dtype=np.int64)
+        block = model.Block()
+        block.run(model.group_beats(pixels))
+        early = model.group_beats(pixels)[:10]
+        early[-1] = (early[-1][0], 0, 1)
+        block.run(early)
+        missing = model.group_beats(pixels)
+        missing[-1] = (missing[-1][0], 0, 0)
+        block.run(missing)
+        self.assertEqual(block.state, "drop")
+        block.run(model.config_beats([(0xFF, 1), (0x80, 1)], tuser_every_beat=True))
+        self.assertEqual(block.state, "idle")
+        self.assertTrue(block.framing_error)
+        self.assertFalse(block.address_error)
+
+    def test_sticky_until_reset(self):
+        block = model.Block()
+        block.run(model.config_beats([(model.ADDRESS_OVERLAP, 2), (0x24, 0)]))
+        block.run(model.config_beats([(model.ADDRESS_TAU_SHIFT, 4)]))
+        block.run(model.group_beats(gen_cases.xray_panel(64, 64, seed=23)))
+        self.assertTrue(block.address_error)
+        self.assertFalse(block.framing_error)
+        self.assertEqual(block.shadow_settings().overlap, 2)
+        block.reset()
+        self.assertFalse(block.address_error)
+
+    def test_dropped_bit_is_caught(self):
+        # a decode that ignores address bit 7 reads 0x80 to 0x9E and 0xA0 to 0xA3 as known
+        original = model.Block.write_register
+
+        def seven_bits(block, address, value):
+            original(block, address & 0x7F, value)
+
+        with mock.patch.object(model.Block, "write_register", seven_bits):
+            with self.assertRaises(AssertionError):
+                check_address_sweep()
+        check_address_sweep()
 
 
 class StreamTest(unittest.TestCase):
@@ -345,12 +415,13 @@ class StreamTest(unittest.TestCase):
 
     def test_reset(self):
         block = model.Block()
-        block.run(model.config_beats([(model.ADDRESS_TAU_SHIFT, 2), (0, 7)]))
+        block.run(model.config_beats([(model.ADDRESS_TAU_SHIFT, 2), (0, 7), (0x1F, 7)]))
         block.run(model.group_beats(self.groups[0])[:3])
         block.reset()
         self.assertEqual(block.shadow_settings(), model.GroupSettings())
         self.assertEqual(block.state, "idle")
         self.assertFalse(block.framing_error)
+        self.assertFalse(block.address_error)
 
     def test_tile_cols_16(self):
         block = model.Block(16)
@@ -441,6 +512,7 @@ class CasesTest(unittest.TestCase):
         self.assertEqual([item.crop_width for item in settings], [4, 6, 12, 2])
         self.assertEqual([item.steps for item in settings], [(9, 5), (9, 6), (15, 12), (11, 3)])
         self.assertEqual(settings[2].nodes[5], 0x7000)
+        self.assertTrue(block.address_error)
 
     def read_hex(self, path):
         lines = path.read_text().splitlines()
@@ -462,7 +534,9 @@ class CasesTest(unittest.TestCase):
             decoded = [(int(line[1:], 16), int(line[0], 16) >> 1, int(line[0], 16) & 1) for line in beats]
             block = model.Block(counts[4])
             self.assertEqual([gen_cases.hex_line(*beat) for beat in block.run(decoded)], output)
+            self.assertEqual(len(counts), 6)
             self.assertEqual([len(block.groups), int(block.framing_error)], counts[2:4])
+            self.assertEqual(int(block.address_error), counts[5])
             self.assertEqual(sum(line[0] in "13" for line in output), counts[2])
             total += sum(path.stat().st_size for path in folder.iterdir())
         self.assertLess(total, 3 * 1024 * 1024)

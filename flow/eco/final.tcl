@@ -4,7 +4,8 @@ set ::clock_tree_built 1
 set BUILD_DIR $::env(ECO_TOP_BUILD)
 set REPORTS $BUILD_DIR/reports
 open_top 6_1_route.odb
-read_sdc constraints/tvd_top_eco.sdc
+# an ECO's own constraints, read after the base SDC, where it has any
+foreach sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}] { read_sdc $sdc }
 set block [ord::get_db_block]
 
 # router markers on the ECO's routes

@@ -11,7 +11,7 @@ read_liberty $CELL_LIB($corner)
 read_liberty [tile_lib $corner]
 set ::clock_tree_built 1
 read_sdc $SDC
-read_sdc constraints/tvd_top_eco.sdc
+foreach sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}] { read_sdc $sdc }
 read_spef $BUILD_DIR/${stage}_$corner.spef
 
 set report $REPORTS/${stage}_$::env(SIGNOFF_MODE)_$corner.txt

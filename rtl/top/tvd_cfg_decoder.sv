@@ -16,7 +16,8 @@ module tvd_cfg_decoder (
   output logic [3:0]   tau_shift,
   output logic [3:0]   iterations,
   output logic [2:0]   overlap_pairs,
-  output logic         framing_error
+  output logic         framing_error,
+  output logic         address_error
 );
 
   localparam int NODES = 31;
@@ -47,6 +48,7 @@ module tvd_cfg_decoder (
   logic [15:0] write_data;
   logic        settings_write;
   logic        settings_clk;
+  logic        known_address;
 
   // beat kinds
   assign last_beat = &beat_count;
@@ -120,6 +122,17 @@ module tvd_cfg_decoder (
   assign cfg_write = take & config_beat;
   assign address = in_data[7:0];
   assign write_data = in_data[47:32];
+
+  // writes that reach no register
+  assign known_address = (address < 8'(NODES)) | (address[7:2] == 6'b001000);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_error <= 1'b0;
+    end else if (cfg_write & ~known_address) begin
+      address_error <= 1'b1;
+    end
+  end
 
   for (genvar j = 0; j < NODES; j++) begin : g_node
     logic        node_write;

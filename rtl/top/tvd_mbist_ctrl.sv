@@ -9,6 +9,7 @@ module tvd_mbist_ctrl (
   output logic        test_request,
   input  logic        test_grant,
   input  logic        framing_error,
+  input  logic        address_error,
   output logic        bist_start,
   output logic        bist_inject,
   input  logic [3:0]  bist_done,
@@ -31,8 +32,8 @@ module tvd_mbist_ctrl (
   logic [23:0] fail;
   logic        busy_q;
   logic        done_q;
-  logic [2:0]  flags;
-  logic [2:0]  flags_tck;
+  logic [3:0]  flags;
+  logic [3:0]  flags_tck;
   logic        done_tck;
   logic        done_seen;
   logic        busy_seen;
@@ -112,7 +113,8 @@ module tvd_mbist_ctrl (
 
   // status to the tap
   // the synchronizer must sample flops only, because a decode of the state can glitch as the state
-  // changes. busy and done are registered here, and framing_error is a flop of the decoder.
+  // changes. busy and done are registered here, and framing_error and address_error are flops of the
+  // decoder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
@@ -123,10 +125,10 @@ module tvd_mbist_ctrl (
     end
   end
 
-  assign flags = {framing_error, busy_q, done_q};
+  assign flags = {address_error, framing_error, busy_q, done_q};
 
   tvd_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_sync_status (
     .clk   (tck),
     .rst_n (trst_n),
@@ -163,6 +165,6 @@ module tvd_mbist_ctrl (
   end
 
   // done and busy wait one cycle more, so done and the fail flags appear together
-  assign status_tck = {1'b0, flags_tck[2], fail_tck, busy_seen, done_seen};
+  assign status_tck = {flags_tck[3], flags_tck[2], fail_tck, busy_seen, done_seen};
 
 endmodule

@@ -15,7 +15,7 @@ module tvd_tap (
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] INSTRUCTION_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1007_0001;
+  localparam logic [31:0] IDCODE = 32'h2007_0001;
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
   localparam logic [3:0] RUN_TEST_IDLE = 4'd1;

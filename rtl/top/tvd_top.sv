@@ -42,6 +42,7 @@ module tvd_top #(
   logic [3:0]   iterations;
   logic [2:0]   overlap_pairs;
   logic         framing_error;
+  logic         address_error;
   logic         group_waiting;
   logic         buffer_busy;
   logic         weight_busy;
@@ -137,7 +138,8 @@ module tvd_top #(
     .tau_shift      (tau_shift),
     .iterations     (iterations),
     .overlap_pairs  (overlap_pairs),
-    .framing_error  (framing_error)
+    .framing_error  (framing_error),
+    .address_error  (address_error)
   );
 
   tvd_distribute #(
@@ -276,6 +278,7 @@ module tvd_top #(
     .test_request  (test_request),
     .test_grant    (test_grant),
     .framing_error (framing_error),
+    .address_error (address_error),
     .bist_start    (bist_start),
     .bist_inject   (bist_inject),
     .bist_done     (bist_done),

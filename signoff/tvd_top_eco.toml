@@ -1,147 +1,0 @@
-include = "signoff/tvd_top.limits.toml"
-design = "designs/tvd_top_eco.json"
-patience = 6
-
-[files]
-synth = "build/eco/1_synth.v"
-odb = "build/tvd_top_eco/6_final.odb"
-gds = "build/tvd_top_eco/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "tvd_tile"
-lef = "build/tvd_tile/views/tvd_tile.lef"
-gds = "build/tvd_tile/6_final.gds"
-lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
-report = "build/tvd_tile/signoff/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tvd_top.sdc", "constraints/tvd_top_eco.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tvd_top.sdc", "constraints/tvd_top_eco.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/tvd_top.sdc", "constraints/tvd_top_eco.sdc"]
-
-# scan and shift-mode budgets, which the locked limits leave to the specification
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["shift"]
-input_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = ["tms", "tdi"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["tdo", "tdo_en"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_tile_*.rst_n"]
-modes = ["func"]
-reason = "each tile releases rst_n through its own tvd_reset_sync, which the tile's run judges"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-modes = ["func"]
-reason = "IEEE 1149.1 test reset of the TAP and of the tck side of the MBIST crossings; tms is held at 1 while it rises, so the TAP stays in Test-Logic-Reset whichever tck edge comes first"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assert, released through tvd_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_decoder.framing_error", "u_mbist_ctrl.busy_q", "u_mbist_ctrl.done_q"]
-reason = "MBIST status to the TAP through tvd_sync, from clk flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_5_sdfrbp_1_0"]
-to = ["spare_7_sdfrbp_1_0"]
-reason = "address error flag to the TAP through two spare flops on tck, the metal ECO's copy of tvd_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.control"]
-to = ["u_mbist_ctrl.u_sync_request.stage1_q"]
-reason = "MBIST request from the TAP's control register through tvd_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.control"]
-to = ["u_mbist_ctrl.bist_inject"]
-reason = "the inject bit is written with the request and taken only when the synchronized request opens a test"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist_ctrl.fail"]
-to = ["u_mbist_ctrl.fail_tck"]
-reason = "fail flags hold once done is set, and the tck side takes them only while the synchronized done is high"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "trst_n"]
-modes = ["shift", "tap"]
-reason = "scan_mode bypasses the reset synchronizers in shift, and tap holds rst_n low"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-[power]
-# taps from the floorplan report build/tvd_top/reports/power_sources.txt
-mode = "func"
-workload = "test=workload,cases=cases"
-from_ns = "iter_start_ns"
-to_ns = "iter_end_ns"
-sources.VDD = [["TopMetal2", 543.640, 1.000], ["TopMetal2", 543.640, 3460.760], ["TopMetal2", 1677.640, 1.000], ["TopMetal2", 1677.640, 3460.760], ["TopMetal2", 2919.080, 1.000], ["TopMetal2", 2919.080, 3460.760]]
-sources.VSS = [["TopMetal2", 581.440, 1.000], ["TopMetal2", 581.440, 3460.760], ["TopMetal2", 1639.840, 1.000], ["TopMetal2", 1639.840, 3460.760], ["TopMetal2", 2881.280, 1.000], ["TopMetal2", 2881.280, 3460.760]]
-
-# Release 1.1 is a metal-only change on release 1.0.1's final top database. The frozen layers are those
-# above Metal5, and base_layers holds everything below Metal1, so only Metal1 to Metal5 and Via1 to Via4
-# may change. The three spare flops that the ECO uses join the clk and tck trees.
-[frozen]
-start = "build/tvd_top/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_5_sdfrbp_1_0", "spare_7_sdfrbp_1_0", "spare_21_sdfrbp_1_0"]
-reason = "spare_5_sdfrbp_1_0 is the address error flag on clknet_leaf_28_clk_regs, and spare_7_sdfrbp_1_0 and spare_21_sdfrbp_1_0 are its synchronizer on clknet_2_1__leaf_tck_regs and clknet_2_3__leaf_tck_regs"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The kit's extra rules ran and passed on the tile. At the top they are left out, as a release run of over
-# 10,000 cells leaves them out, since they take over an hour on this die.
-[decks]
-extra_rules = false
