@@ -9,7 +9,7 @@ CHECKS_TOP_ODB ?= $(CHECKS_BUILD)/tvd_top/6_final.odb
 CHECKS_TILE_CHAINS ?= $(CHECKS_BUILD)/tvd_tile/reports/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(CHECKS_BUILD)/tvd_top/reports/scan_chains.txt
 CHECKS := scan-shift-tile scan-shift-top scan-capture four-state flat-timing clock-tree clock-slew layout-targets tm2-spacing \
-    mbist-netlist antenna-strict-tile antenna-strict-top timing-model-check
+    mbist-netlist antenna-strict-tile antenna-strict-top timing-model-check abstract-check
 
 # the IDCODE and RTL that the four-state check reads, and flops beyond those named u_sync_* that the scan
 # capture check must see capture as synchronizer first stages (none in this design; a metal ECO that
@@ -154,3 +154,35 @@ clock-slew-bad:
 	    || [ ! -s $(CHECKS_WORK)/clock_slew_bad/pins_over.txt ]; then \
 	    echo "FAIL clock-slew-bad: the slew check did not flag the pins over a 50 ps limit"; exit 1; fi; \
 	echo "PASS clock-slew-bad"
+
+# the hand-off abstract and port arrivals against those of release 1.1
+# handoff.mk is read after this file, so the hand-off folder's default is repeated here for the prerequisite
+CHECKS_TOP_LEF ?= $(or $(HANDOFF),$(BUILD)/handoff)/tvd_top.lef
+CHECKS_ABSTRACT_REFERENCE ?= tests/cases/abstract/release_1.1.json
+
+.PHONY: abstract-check-bad
+abstract-check: $(CHECKS_TOP_LEF)
+	python3 scripts/abstract_check.py --lef $(CHECKS_TOP_LEF) --report $(CHECKS_TOP_SIGNOFF)/report.json \
+	    --reference $(CHECKS_ABSTRACT_REFERENCE)
+
+# a copy of the abstract with m_axis_tvalid 0.48 um north must fail on that pin alone, and a copy of the
+# report with the slow clk arrival 0.15 ns late on that arrival alone
+abstract-check-bad: $(CHECKS_TOP_LEF)
+	@mkdir -p $(CHECKS_WORK)/abstract_bad
+	@python3 scripts/abstract_check.py --lef $(CHECKS_TOP_LEF) --report $(CHECKS_TOP_SIGNOFF)/report.json \
+	    --reference $(CHECKS_ABSTRACT_REFERENCE) --move-pin m_axis_tvalid 0 0.48 \
+	    --work $(CHECKS_WORK)/abstract_bad > $(CHECKS_WORK)/abstract_bad/pin.out; status=$$?; \
+	grep -v '^PASS pin ' $(CHECKS_WORK)/abstract_bad/pin.out; \
+	if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL ' $(CHECKS_WORK)/abstract_bad/pin.out) -ne 2 ] \
+	    || ! grep -q '^FAIL pin m_axis_tvalid: .* (moved 0 0.48 um)$$' $(CHECKS_WORK)/abstract_bad/pin.out \
+	    || ! grep -qx 'FAIL abstract_check: 1 of [0-9]* items failed, first pin m_axis_tvalid' $(CHECKS_WORK)/abstract_bad/pin.out; then \
+	    echo "FAIL abstract-check-bad: the check did not flag the moved m_axis_tvalid pin alone"; exit 1; fi
+	@python3 scripts/abstract_check.py --lef $(CHECKS_TOP_LEF) --report $(CHECKS_TOP_SIGNOFF)/report.json \
+	    --reference $(CHECKS_ABSTRACT_REFERENCE) --shift-arrival clk slow 0.15 \
+	    --work $(CHECKS_WORK)/abstract_bad > $(CHECKS_WORK)/abstract_bad/arrival.out; status=$$?; \
+	grep -v '^PASS pin ' $(CHECKS_WORK)/abstract_bad/arrival.out; \
+	if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL ' $(CHECKS_WORK)/abstract_bad/arrival.out) -ne 2 ] \
+	    || ! grep -q '^FAIL arrival clk slow: .* difference +0.150 ns ' $(CHECKS_WORK)/abstract_bad/arrival.out \
+	    || ! grep -qx 'FAIL abstract_check: 1 of [0-9]* items failed, first arrival clk slow' $(CHECKS_WORK)/abstract_bad/arrival.out; then \
+	    echo "FAIL abstract-check-bad: the check did not flag the late slow clk arrival alone"; exit 1; fi
+	@echo "PASS abstract-check-bad"

@@ -499,7 +499,10 @@ class CasesTest(unittest.TestCase):
             with mock.patch("builtins.print"):
                 gen_cases.main([str(fresh)])
             names = sorted(path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file())
-            self.assertEqual(names, sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file()))
+            # folders of generated cases hold in.hex, and other references may sit beside them
+            cases = [path.relative_to(committed) for path in committed.rglob("*")
+                     if path.is_file() and (path.parent == committed or (path.parent / "in.hex").exists())]
+            self.assertEqual(names, sorted(cases))
             for name in names:
                 self.assertEqual((fresh / name).read_text(), (committed / name).read_text(), str(name))
 
@@ -522,7 +525,7 @@ class CasesTest(unittest.TestCase):
     def test_format(self):
         total = 0
         for folder in sorted((REPOSITORY / "tests" / "cases").iterdir()):
-            if not folder.is_dir():
+            if not folder.is_dir() or not (folder / "in.hex").exists():
                 continue
             counts = [int(line, 16) for line in self.read_hex(folder / "counts.hex")]
             beats = self.read_hex(folder / "in.hex")
