@@ -50,3 +50,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "iter_start_ns"
 to_ns = "iter_end_ns"
+
+# release 2.0's power: the tile's share of the top's 290 mW, with the top's own cells at release 1.1's 9.2 mW
+[[goal]]
+figure = "power_mw"
+max = 70.2

@@ -113,6 +113,11 @@ to_ns = "iter_end_ns"
 sources.VDD = [["TopMetal2", 543.640, 1.000], ["TopMetal2", 543.640, 3460.760], ["TopMetal2", 1677.640, 1.000], ["TopMetal2", 1677.640, 3460.760], ["TopMetal2", 2919.080, 1.000], ["TopMetal2", 2919.080, 3460.760]]
 sources.VSS = [["TopMetal2", 581.440, 1.000], ["TopMetal2", 581.440, 3460.760], ["TopMetal2", 1639.840, 1.000], ["TopMetal2", 1639.840, 3460.760], ["TopMetal2", 2881.280, 1.000], ["TopMetal2", 2881.280, 3460.760]]
 
+# release 2.0's power, 7% under release 1.1's 311.1 mW on the same workload window
+[[goal]]
+figure = "power_mw"
+max = 290.0
+
 # The kit's extra rules ran and passed on the tile. At the top they are left out, as a release run of over
 # 10,000 cells leaves them out, since they take over an hour on this die.
 [decks]

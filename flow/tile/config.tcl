@@ -89,6 +89,11 @@ set SPARE_CLOCK_PIN CLK
 # clock tree
 set CTS_ROOT_BUFFER sg13g2_buf_16
 set CTS_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_TREE_BUFFER sg13g2_buf_16
+# A leaf drives at most eight flop clock pins within 60 um, which sg13g2_buf_4 does within the slew limit.
+# With sg13g2_buf_16 leaves the tree drew 16.2 mW of the tile's 75.5 mW (R40); sg13g2_buf_4 leaves took
+# 6.2 mW off the tree stage's estimate, with insertion 0.04 ns later and spread 0.05 ns narrower.
+set CTS_SINK_BUFFER sg13g2_buf_4
 # the kit's fanout limit of 8 binds the tree too
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60

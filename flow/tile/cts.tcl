@@ -19,7 +19,8 @@ if {[llength $port_buffers]} {
 }
 
 # tree
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -tree_buf $CTS_TREE_BUFFER \
+    -sink_clustering_buffer $CTS_SINK_BUFFER \
     -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -macro_clustering_size $CTS_MACRO_CLUSTER_SIZE -macro_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -distance_between_buffers $CTS_BUFFER_DISTANCE -repair_clock_nets -apply_ndr none -dont_use_dummy_load
