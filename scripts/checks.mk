@@ -186,3 +186,14 @@ abstract-check-bad: $(CHECKS_TOP_LEF)
 	    || ! grep -qx 'FAIL abstract_check: 1 of [0-9]* items failed, first arrival clk slow' $(CHECKS_WORK)/abstract_bad/arrival.out; then \
 	    echo "FAIL abstract-check-bad: the check did not flag the late slow clk arrival alone"; exit 1; fi
 	@echo "PASS abstract-check-bad"
+
+# power by group on each level's sign-off run, kept out of CHECKS because it judges no target
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECKS_WORK)/power_breakdown
+	@python3 scripts/power_breakdown.py $(CHECKS_TILE_SIGNOFF) --detail --work $(CHECKS_WORK)/power_breakdown/tile \
+	    > $(CHECKS_WORK)/power_breakdown/tile.txt; tile=$$?; \
+	python3 scripts/power_breakdown.py $(CHECKS_TOP_SIGNOFF) --tile $(CHECKS_TILE_SIGNOFF) --detail \
+	    --work $(CHECKS_WORK)/power_breakdown/top > $(CHECKS_WORK)/power_breakdown/top.txt; top=$$?; \
+	cat $(CHECKS_WORK)/power_breakdown/tile.txt $(CHECKS_WORK)/power_breakdown/top.txt; \
+	[ $$tile -eq 0 ] && [ $$top -eq 0 ]
