@@ -17,6 +17,16 @@ gds = "build/tvd_tile/6_final.gds"
 lib = { slow = "build/tvd_tile/views/tvd_tile_slow.lib", typical = "build/tvd_tile/views/tvd_tile_typ.lib", fast = "build/tvd_tile/views/tvd_tile_fast.lib" }
 report = "build/tvd_tile/signoff/report.json"
 
+[[extra_bench]]
+top = "tvd_decoder_hold_tb"
+files = ["tb/tvd_decoder_hold_tb.sv"]
+plusargs = ["+tck_phase_ns=7.3"]
+
+[[fault]]
+patch = "tests/faults/decoder_in_valid.patch"
+command = "make -f tb/decoder_hold.mk decoder-hold"
+says = "captured while the write is held, expected address error 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tvd_top.sdc"]
