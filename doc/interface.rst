@@ -189,10 +189,12 @@ and the output buffer (computed). ``scan_en`` keeps 25% rather than 40%,
 because it also reaches the TAP's falling-edge flops, which capture half a
 period after the edge that its budget counts from.
 
-The top's chains hold 1,506, 1,505 and 1,504 flops on ``clk`` (chains 16 to
-18) and 94 on ``tck`` (chain 19). Release 1.1 added the address error flag to
-chain 16 and its two synchronizer flops to chain 19, which held 1,505 and 92
-flops in release 1.0.1.
+The top's chains hold 1,505 flops each on ``clk`` (chains 16 to 18) and 94 on
+``tck`` (chain 19), 4,609 in all. Release 2.0 stitches them by location from
+its own placement. Release 1.1 held 1,506, 1,505, 1,504 and 94, with the
+address error flag and its synchronizer added by its metal ECO, and release
+1.0.1 held 1,505, 1,505, 1,504 and 92. A tester program must take the chain
+lengths and orders of the release that it tests.
 
 Stream behaviour
 ----------------
@@ -400,7 +402,7 @@ shift least significant bit first.
      - BYPASS, captures 0
      - 1
 
-IDCODE is 32'h2007_0001 (32'h1007_0001 in release 1.0.1):
+IDCODE is 32'h2007_0001 from release 1.1 on (32'h1007_0001 in release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,8 @@ IDCODE is 32'h2007_0001 (32'h1007_0001 in release 1.0.1):
      - value
    * - 31:28
      - version
-     - 2, the metal revision of release 1.1 (1 in release 1.0.1)
+     - 2 (1 in release 1.0.1). Release 2.0 changes no function and keeps
+       version 2, so that the chip's BSDL and test programs carry over
    * - 27:12
      - part number
      - 0x0070

@@ -1,0 +1,230 @@
+==========================================
+Release 2.0, power recovery at 103 MHz
+==========================================
+
+Release 2.0 takes power out of release 1.1 at the same clock, function and
+abstract, so that the chip top can take it in place of 1.1. The goal is
+``power_mw`` of at most 290.0 mW for the top with its four tiles on the
+sign-off's workload window (release 1.1: 311.1 mW, run R45), and 70.2 mW for
+the tile alone (release 1.1: 75.5 mW, run R40). Every other target of release
+1.1 stands.
+
+Sources
+=======
+
+Release 1.1's patches (``eco/10-rtl.patch``, ``20-model.patch``,
+``30-tb.patch`` at cfa75a9) are applied to ``rtl/``, ``model/``, ``tests/``
+and ``tb/`` in commit 3e16447. The testbench and the cases then equal the
+locked copies, and the address error flag and IDCODE 32'h2007_0001 are
+synthesized from the RTL. The top's configuration carries the flag's crossing
+(``u_cfg_decoder.address_error`` through ``u_mbist_ctrl.u_sync_status``).
+The metal ECO's map, configuration, constraint file and make rules are
+retired; the scripts in ``flow/eco/`` stay for a later metal ECO. The four-state
+check's default IDCODE is now 0x2007_0001, and the hand-off and the own checks
+read the base top.
+
+Release 1.1 is rebuilt at cfa75a9 with ``make signoff``. Its lock check fails
+there, because the testbench and the cases were locked after cfa75a9 with
+release 1.1's patches applied, while cfa75a9 holds them unpatched.
+
+Where the power goes
+====================
+
+``scripts/power_breakdown.py`` splits the sign-off's own per-instance power
+(``power/instances.tsv`` of a sign-off run, on the workload window's activity
+at the typical corner) into groups, and each total equals the run's
+``power_mw``. The clock network is traced from the clock ports through the
+final database and agrees cell for cell with the sign-off's own clock group.
+Release 1.1, tile run R40 and top run R45 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - tile R40
+     - top R45, own cells
+   * - SRAM macros (3 a tile)
+     - 27.053
+     -
+   * - four tiles at 75.469 mW
+     -
+     - 301.874
+   * - clock network (buffers and gates)
+     - 16.918 (1,037 cells)
+     - 4.848 (1,679 cells)
+   * - registers
+     - 26.092 (3,549)
+     - 3.563 (4,609)
+   * - combinational logic
+     - 3.401
+     - 0.004
+   * - hold buffers
+     - 0.913 (1,538)
+     - 0.771 (2,035)
+   * - repair buffers
+     - 0.916 (1,924)
+     - 0.001
+   * - spare cells
+     - 0.172
+     - 0.000
+   * - tie and physical cells, leakage
+     - 0.003
+     - 0.001
+   * - total
+     - 75.469
+     - 311.063
+
+The SRAMs split by port (mW of internal power; a port's rate follows from its
+enables' activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - A read
+     - B read
+     - B write
+     - idle and clock
+     - accesses a microsecond
+   * - ``u_mem_f``
+     - 0.603
+     - 4.971
+     -
+     - 0.142
+     - A read 12.5, B read 103.0
+   * - ``u_mem_p``
+     - 4.366
+     -
+     - 6.069
+     - 0.114
+     - A read 90.5, B write 103.0
+   * - ``u_mem_u``
+     - 4.369
+     -
+     - 6.053
+     - 0.114
+     - A read 90.5, B write 102.7
+
+Where power is spent without need:
+
+- The tile's clock tree is 805 ``sg13g2_buf_16`` and 227 smaller buffers,
+  16.9 mW, a fifth of the tile. 480 of the ``sg13g2_buf_16`` are leaves, each
+  driving at most eight flop clock pins within a 60 um cluster (7.0 on
+  average), a load that ``sg13g2_buf_4`` drives well inside the slew limit.
+  A ``sg13g2_buf_16`` leaf draws about 18 uW at 103 MHz, a ``sg13g2_buf_4``
+  about 4.5 uW, and the smaller input also unloads the branch above.
+- The SRAM accesses (27.1 mW a tile, 108 mW of the block) are the function's:
+  port B of each macro is busy every cycle of an iteration pass, and the idle
+  and clock share is 0.37 mW a tile.
+- The registers' 26.1 mW is almost all clock-pin energy of flops that take a
+  pixel every cycle. The load, unload and BIST gates are already closed in
+  iteration passes; 217 flops (40 spares and 177 idle working flops) draw
+  0.98 mW, which a new gate could at most take back in part.
+- Hold and repair buffers draw 1.8 mW a tile. Fewer of them would mean less
+  hold margin on the SRAM inputs, which need 0.3 ns.
+- The top's own cells draw 9.2 mW, of which 4.8 mW is its clock network.
+  Most of the top's leaves sit behind clock gates that are closed in
+  iteration passes, so smaller leaves there would save 0.6 to 1.6 mW (an
+  OpenSTA estimate on R45 with the leaves resized in place), and the top's
+  tree sets the port registers' arrival, which must stay within 0.1 ns.
+
+The plan therefore changes the tile's clock tree leaves and leaves the top's
+tree, the RTL and the repair settings as they are. Expected gain, from the
+tree-stage trials below: 6.2 mW a tile, 24.8 mW over four tiles, for a block
+of about 286 mW.
+
+The breakdown also shows that the sign-off's power adds, for each flop, the
+clock pin's internal power group without a condition to the conditional
+group that matches: an idle spare flop reads 4.284 uW, which is 2.059 uW from
+the one and 2.226 uW from the other. Its figure is taken as it stands; this
+was not looked into further.
+
+Tree-stage trials
+=================
+
+Each trial rebuilt the tile's clock tree stage (``flow/tile/cts.tcl``) on
+R40's placement (``3_3_spares.odb``) with other buffers, and its power was
+estimated on the placement's parasitics with the activity of R40's sign-off
+(``activity/activity.tcl``) at the typical corner. The same estimate gives
+76.5 mW on R40's own tree against the sign-off's 75.5 mW. Insertion and spread
+are the stage report's, at the slow corner with the late derate; the clock
+pins over 150 ps are counted at the slow corner on the placement's
+parasitics, which read about twice the routed wire capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - root, branches, leaves
+     - clock buffers (mW)
+     - tile (mW)
+     - insertion (ns)
+     - spread (ns)
+     - setup WNS (ns)
+     - pins over 150 ps
+   * - R40's settings
+     - buf_16, buf_16, buf_16
+     - 16.85
+     - 76.51
+     - 2.291
+     - 0.309
+     - +0.066
+     - 9
+   * - A
+     - buf_16, buf_8, buf_4
+     - 9.99
+     - 69.46
+     - 2.422
+     - 0.301
+     - +0.060
+     - 11
+   * - B
+     - buf_8, buf_4, buf_2
+     - 7.01
+     - 66.54
+     - 2.744
+     - 0.338
+     - +0.135
+     - 136
+   * - C
+     - buf_16, buf_4, buf_4
+     - 9.73
+     - 69.41
+     - 2.825
+     - 0.307
+     - +0.142
+     - 90
+   * - D (taken)
+     - buf_16, buf_16, buf_4
+     - 10.83
+     - 70.32
+     - 2.333
+     - 0.258
+     - +0.059
+     - 9
+   * - E
+     - buf_16, buf_16, buf_2
+     - 10.00
+     - 69.37
+     - 2.348
+     - 0.264
+     - +0.070
+     - 66
+   * - G
+     - buf_16, buf_8, buf_8
+     - 12.09
+     - 71.75
+     - 2.386
+     - 0.302
+     - +0.064
+     - 4
+
+The top's clock balance waits for the tile pins plus the tile's latency, and
+in R42 that sum set the top registers' arrival (2 delay cells at the root, none
+on the tile trunk). A tile clocked later moves the port registers, which the
+chip's DMA is balanced to, by the same amount. Trial A saves 0.9 mW more than
+D but is 0.13 ns later, and B, C and E either move the insertion further or
+put many clock pins over the slew limit. D keeps the insertion within
+0.04 ns, narrows the spread and leaves the slew as it was, so the tile takes
+``CTS_SINK_BUFFER sg13g2_buf_4`` with the root and branches on
+``sg13g2_buf_16``.

@@ -31,15 +31,17 @@ holds the address decode and the flag, groups 7 and 21 the synchronizer to
 `tck` and the bit 27 capture beside the TAP.
 
 **Status: release 1.1 (commit cfa75a9, tile run R40, base top run R42,
-ECO run R46, equal to R45) is the released design.** Release 1.1 adds the
-address error flag (MBIST_STATUS bit 27) and IDCODE version 2 to release
-1.0.1 as a metal-only ECO on the top's spare cells, with release 1.0.1's
-base layers, cells and placement unchanged. The base RTL, constraints and
-flow scripts are release 1.0.1's: the change is a patch in `eco/` for the
-sources and a script on R42's final database for the layout, and `make`
-still rebuilds release 1.0.1. The sign-off and release runs were made at
-68c4d99; cfa75a9 adds only the split of `make timing-model`, and the
-commits after it change only documents and `runs/`.
+ECO run R46, equal to R45) is the released design. Release 2.0, a power
+recovery at the same clock, function and abstract, is being built on
+`main`.** Release 1.1 adds the address error flag (MBIST_STATUS bit 27)
+and IDCODE version 2 to release 1.0.1 as a metal-only ECO on the top's
+spare cells. On `main` that change is folded into the RTL, model, cases
+and testbench (commit 3e16447), so the flag and IDCODE 2 are synthesized,
+and the metal ECO's map, configuration and make rules are retired. Release
+1.1 is rebuilt with `make signoff` at cfa75a9; the lock check fails there,
+because the testbench and the cases were locked later with release 1.1's
+patches applied. Release 2.0's work and runs are recorded in
+`runs/2026-12-27-release-2.0.rst`.
 
 - Release 1.1 (R45 and R46 on R42 and R40): SIGNOFF PASS for `tvd_top_eco`
   in whole runs with `--record` and in a release run with `--release`, with
@@ -230,7 +232,9 @@ only on the top's spare cells:
 - IDCODE reads 32'h2007_0001 (version 2) in place of 32'h1007_0001.
 
 The tile, the base layers, every cell and its place, the clock trees'
-cells and the supply grid are release 1.0.1's. `doc/interface.rst`
+cells and the supply grid are release 1.0.1's. The files and make targets
+named below are those of cfa75a9; `main` has folded the sources into the
+RTL and retired the rest. `doc/interface.rst`
 describes release 1.1 and says what release 1.0.1 read.
 
 | part | where | what |
@@ -322,25 +326,24 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), lock, design, bench, mutants and coverage of the top, the same of release 1.1's patched sources (`make ci-eco`, after the patched model's tests), the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), the decoder hold bench (`make decoder-hold`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
 | `make top-route`, `make top-fix`, `make top-eco`, `make top-shift`, `make top-setup`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair passes on the extracted routes (the second, and the third in shift mode), the two setup ECO stages, fill and GDS merge, and sign-off |
-| `make eco-src`, `make eco-synth`, `make eco-model-test` | release 1.1's patched copy of the tree, its synthesis by the base top's script, and its model tests |
-| `make eco-map`, `make eco-route`, `make eco-final`, `make eco-gds`, `make eco-signoff` | release 1.1's metal ECO on the top's final database: the spare map, the route with every other net held, the final database with its reports and comparisons, the GDS, and sign-off of `signoff/tvd_top_eco.toml` |
-| `make signoff` | every level to GDS, release 1.1's ECO, `signoff run --record` on each, then the own checks of release 1.0.1's top and of the ECO |
-| `make -j3 release` | `signoff run --release` on the tile, the top and the ECO after `make signoff`, side by side (`release-tile`, `release-top`, `release-eco`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
-| `make handoff` | release 1.1's hand-off views in `build/handoff/` from the ECO's and the tile's final databases, with a manifest (`doc/integration.rst`); `make handoff-1.0.1` writes release 1.0.1's into `build/handoff_1.0.1/` |
-| `make timing-model` | release 1.1's timing models against flat timing over both levels; `make timing-model-1.0.1` checks release 1.0.1's |
-| `make top-drc-extra`, `make eco-drc-extra` | the kit's extra DRC rules on the top's or the ECO's merged GDS, in a sign-off run of its own (over two hours) |
-| `make own-checks`, `make own-checks-eco` | the project's own checks (`scripts/`) on release 1.0.1's layouts, and on release 1.1's with its IDCODE, RTL, first synchronizer stage and constraints |
+| `make signoff` | every level to GDS, `signoff run --record` on each, then the own checks |
+| `make -j2 release` | `signoff run --release` on the tile and the top after `make signoff`, side by side (`release-tile`, `release-top`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
+| `make handoff` | the hand-off views in `build/handoff/` from the top's and the tile's final databases, with a manifest (`doc/integration.rst`) |
+| `make timing-model` | the hand-off's timing models against flat timing over both levels |
+| `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
+| `make own-checks` | the project's own checks (`scripts/`) on both levels' layouts, the abstract check against release 1.1 included |
+| `make abstract-check-bad`, `make scan-shift-bad`, `make scan-capture-bad`, `make antenna-strict-bad`, `make timing-model-bad`, `make clock-slew-bad` | each own check on a planted fault, which it must flag |
+| `make power-breakdown` | power by group on both levels' sign-off runs (`scripts/power_breakdown.py`) |
 | `make top-marker-bad` | the router marker check on a routed top with one planted short, which must stop, and on the database it came from, which must pass |
 | `python3 scripts/compare_builds.py A B` | two build folders compared stage by stage and by their sign-off figures |
 | `make cases` | regenerate `tests/cases/` from the model |
 
-`make signoff` rebuilds the tile and the top to GDS, makes release 1.1's ECO
-on the top's final database, runs the sign-off command on each and then the
-own checks. The tile's views, layout and sign-off
+`make signoff` rebuilds the tile and the top to GDS, runs the sign-off
+command on each and then the own checks. The tile's views, layout and sign-off
 report are made before the top's stages that read them. `make -k signoff`
 goes on to the top when the tile's verdict is not PASS.
 
@@ -354,12 +357,11 @@ in `$PDK_ROOT`. Build results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/common`, `rtl/tile`, `rtl/top` | SystemVerilog, one module a file |
-| `tb/` | top-level testbench and the unit testbench of the collection |
+| `tb/` | top-level testbench, the decoder hold bench and the unit testbench of the collection |
 | `model/`, `tests/` | reference model, case generator, model tests and cases |
-| `eco/` | release 1.1's patches of the RTL, model, cases and testbench, and the make targets that apply them |
-| `designs/` | design files of the tile and of release 1.1's patched top |
+| `designs/` | design file of the tile |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | OpenROAD and Yosys stages of each level, the floorplan check, and release 1.1's layout ECO (`flow/eco/`) |
+| `flow/` | OpenROAD and Yosys stages of each level, the floorplan check, the hand-off, and the metal ECO stages of release 1.1 kept for a later ECO (`flow/eco/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review, integration notes |
