@@ -391,3 +391,90 @@ R45 (``runs/2026-12-27-release-1.1.rst``).
        released in ``flow/eco/free_nets.txt``.
      - ``flow/eco/compare_wires.py`` on R45: 46 nets rerouted, the 45 of the
        ECO and ``_08925_``, and no held net moved; sign-off ``frozen``
+
+Release 2.0
+===========
+
+Release 2.0 takes power out of release 1.1 at the same clock, function and
+abstract. The findings below were made while its goal and plan were set
+against release 1.1's runs (tile R40, top R42, ECO R45). The record is
+``runs/2026-12-27-release-2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 8 28 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1. A power goal must fit where the power goes.
+     - The SRAM accesses, which ``tvd_tile_ctrl.sv`` already enables only
+       on their cycles, draw 27.1 mW a tile, 108 mW of the block, and the
+       top's own cells 9.2 mW. A goal of 280 mW would ask the tiles'
+       remaining 49 mW of registers, logic and clock for 16%, while every
+       pipeline stage carries a pixel every cycle of the window.
+     - serious
+     - The goal is 290.0 mW for the top (7% under 311.1 mW) and 70.2 mW for
+       the tile, as ``[[goal]]`` entries. The breakdown by group
+       (``scripts/power_breakdown.py``) comes first, and the change follows
+       from it: the tile's clock tree leaves.
+     - the breakdown of R40 and R45 in the record; ``power_mw`` in the
+       tile's and the top's sign-off runs
+   * - P-2. The margin must be held on the flow's slack, not on
+       sign-off's.
+     - Flat timing reads about 0.1 ns under sign-off (R42: +0.090 flat,
+       +0.203 sign-off), so sizing that stops at +0.10 ns in sign-off would
+       land near -0.01 ns flat.
+     - serious
+     - No sizing recovery is made. The tile keeps at least +0.10 ns of setup
+       in its own flow and in sign-off, flat timing keeps +0.05 ns in
+       ``func`` and 0 in every mode, and the top's setup repair settings are
+       release 1.1's.
+     - the tile's ``5_3_fix`` report and sign-off ``slack``; flat timing in
+       ``make own-checks``
+   * - P-3. A drop-in also keeps the clock arrival at the port registers.
+     - The chip's DMA stream flops are balanced to the mean ``clk`` arrival
+       at the 227 stream port registers (2.704, 1.721 and 1.172 ns at slow,
+       typical and fast). The top waits for the tile pins plus the tile's
+       latency, so a tile tree that is later or earlier moves that arrival
+       by the same amount, and the difference becomes skew in every stream
+       path at the chip.
+     - serious
+     - The tile's tree keeps its root and branches and changes only the
+       leaf buffer, the trial that kept insertion within 0.04 ns. The
+       abstract check compares the mean ``clk`` and ``tck`` arrivals at the
+       port registers with release 1.1's, within 0.1 ns at every corner,
+       with the top's pins and outline.
+     - ``make abstract-check`` on the release's hand-off and sign-off
+       report; ``make abstract-check-bad``
+   * - P-4. A new clock gate must be open in reset and in shift.
+     - Gate simulation of the MBIST failed from one random start before
+       the tile's gates were opened in reset, because flops behind a closed
+       gate missed a reset held from time zero.
+     - serious
+     - Release 2.0 adds no clock gate: the breakdown left 0.98 mW a tile in
+       idle flops, too little for new gating, and the RTL is release 1.1's.
+       Every existing gate's enable keeps ``scan_en`` and ``~rst_n``.
+     - the RTL is unchanged since commit 3e16447; gate simulation in both
+       levels' sign-off
+   * - P-5. The bench did not hold a configuration beat at the decoder.
+     - A decoder that sets bit 27 from its own ``in_valid``
+       (``cfg_write = in_valid & config_beat``) differs from the accepted
+       beat only while ``load_path_busy`` holds a configuration beat, which
+       the locked bench never reads.
+     - moderate
+     - ``tb/tvd_decoder_hold_tb.sv`` sends a write right behind a group's
+       last pixel beat, so that it waits 14 cycles at the decoder, and
+       captures MBIST_STATUS through the TAP during the wait, for a known
+       and an unknown address.
+     - ``make decoder-hold`` in CI; the sign-off's ``faults`` check with
+       ``tests/faults/decoder_in_valid.patch``; an extra bench of the top's
+       coverage and mutants
+
+Lesser: after the fold the top's configuration carries the flag's
+synchronizer crossing, which only the ECO's configuration had; a rebuild of
+release 1.1 at cfa75a9 fails the lock check on the testbench locked since; the
+clock tree has little room (slew 143.5 of 150 ps, spread 0.263 of 0.3 ns, SRAM
+capture +0.042 ns in release 1.1), which the leaf trial table weighs.
