@@ -95,8 +95,9 @@ $(TILE_BUILD)/5_route.odb: $(TILE_STAMPS)/5_route
 
 # slew, capacitance and hold repaired on the extracted routes, then the touched nets and clock trunks routed again
 $(TILE_STAMPS)/5_3_fix: $(TILE_BUILD)/5_route.odb tile-inputs
-	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) GRT_ANTENNA_DIODE DRT_END_ITERATION RCX_* ECO_*" \
-	    -files "flow/tile/route_extract.tcl flow/tile/route_fix.tcl flow/lib/eco.tcl flow/lib/open.tcl $(TILE_BUILD)/5_route.odb" -filevars SDC
+	@$(TILE_STAMP) $@ $(TILE_CONFIG) -vars "$(TILE_KIT_VARS) $(TILE_TIMED) GRT_ANTENNA_* DRT_* RCX_* ECO_*" \
+	    -files "flow/tile/route_extract.tcl flow/tile/route_fix.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/open.tcl \
+	    $(TILE_BUILD)/5_route.odb" -filevars SDC
 
 $(TILE_BUILD)/5_3_fix.odb: $(TILE_STAMPS)/5_3_fix
 	@$(TILE_ENV) $(TILE_STAGE) 5_3_extract openroad -exit -no_init flow/tile/route_extract.tcl

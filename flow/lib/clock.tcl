@@ -90,7 +90,7 @@ proc report_clock_insertion {file corner} {
 }
 
 # {macro {{clock pins} {capture clock pins}}}: registers that a macro's outputs load directly
-proc macro_captures {} {
+proc macro_captures {{through_buffers 0}} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -100,10 +100,22 @@ proc macro_captures {} {
             lappend clocks $pin
         }
         set captures {}
+        set nets {}
         foreach pin [get_pins -of_objects $macro -filter "direction==output"] {
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
+            if {$net ne ""} {
+                lappend nets $net
+            }
+        }
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
             foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                set cell [[$load instance] liberty_cell]
+                if {$through_buffers && $cell ne "NULL" && [$cell is_buffer]} {
+                    lappend nets [get_nets -of_objects [get_pins -of_objects [$load instance] -filter "direction==output"]]
+                    continue
+                }
                 set clock [get_pins -quiet -of_objects [$load instance] -filter "lib_pin_name==$::SPARE_CLOCK_PIN"]
                 if {$clock ne ""} {
                     lappend captures $clock
@@ -116,11 +128,11 @@ proc macro_captures {} {
 }
 
 # capture registers whose clock arrives less than the lead after their macro's, and the worst margin
-proc early_captures {corner {lead 0.0}} {
+proc early_captures {corner {lead 0.0} {through_buffers 0}} {
     set arrivals [clock_arrivals $corner]
     set early {}
     set worst 1e9
-    dict for {macro pins} [macro_captures] {
+    dict for {macro pins} [macro_captures $through_buffers] {
         lassign $pins clocks captures
         set macro_late 0.0
         foreach pin $clocks {

@@ -151,6 +151,8 @@ set DRT_ANTENNA_ROUNDS 3
 set ECO_SLEW_MARGIN 10
 set ECO_CAP_MARGIN 10
 set ECO_HOLD_MARGIN 0.05
+# SRAM capture registers clocked less than this after their macro on the extracted routes get a buffer
+set ECO_CAPTURE_LEAD 0.02
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

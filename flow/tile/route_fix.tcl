@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. lib open.tcl]
 source [file join [file dirname [info script]] .. lib eco.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
 set ::clock_tree_built 1
 open_stage 5_route.odb
 set_dont_use [get_lib_cells $DONT_USE]
@@ -48,6 +49,46 @@ if {[llength $diode_nets]} {
 # are repaired with the scan controls released, so that the limits hold in every mode.
 set locked [lock_placed]
 global_route -start_incremental
+
+# The tree stage trims the registers that take an SRAM's output directly. Those behind a repair buffer on
+# a long read data wire went untrimmed, and R48's tiles had 36 of them up to 0.072 ns before their SRAM.
+# On the extracted routes every capture register, through buffers, under the lead gets a buffer.
+lassign [early_captures slow $ECO_CAPTURE_LEAD 1] early worst
+set capture_buffers [expr {[llength $early] ? [buffer_loads $early $CTS_SKEW_BUFFER capture_route] : 0}]
+fix_line [format "capture registers less than %.3f ns after their macro: %d, least margin %.3f ns, %d buffers" \
+    $ECO_CAPTURE_LEAD [llength $early] $worst $capture_buffers]
+
+# The kit's deck reads a cumulative ratio a little above the router's check, which passed a hold cell's
+# input at 198 of 200 that the deck read at 202 (R48). A gate within the margin of a cumulative limit
+# gets a diode beside it, and its net is routed again below.
+check_antennas -verbose -report_file $reports/antenna_margin.txt
+set near {}
+set handle [open $reports/antenna_margin.txt]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0
+        && $ratio > $limit * (1.0 - $GRT_ANTENNA_MARGIN / 100.0)} {
+        dict set near $pin $net
+    }
+}
+close $handle
+set diode_master [[ord::get_db] findMaster $GRT_ANTENNA_DIODE]
+set margin_diodes 0
+dict for {pin net} $near {
+    set gate [$block findInst [file dirname $pin]]
+    set wire [$block findNet $net]
+    if {$gate eq "NULL" || $wire eq "NULL"} {
+        error "antenna report names $pin on $net, which the database does not hold"
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_margin_$margin_diodes]
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $wire
+    incr margin_diodes
+}
+fix_line "diodes beside gates within $GRT_ANTENNA_MARGIN% of a cumulative antenna limit: $margin_diodes"
 set held {}
 foreach port $PLACE_CASE_PORTS {
     lappend held $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
@@ -108,6 +149,15 @@ rule_violators
 detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $DRT_END_ITERATION -verbose 1
 if {![design_is_routed]} {
     error "unrouted nets remain"
+}
+
+# antennas that the new routes break: diodes, then another routing pass, as after the first route
+for {set round 0} {$round < $DRT_ANTENNA_ROUNDS} {incr round} {
+    if {![check_antennas]} break
+    repair_antennas $GRT_ANTENNA_DIODE -iterations 1 -ratio_margin $GRT_ANTENNA_MARGIN
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $DRT_END_ITERATION -verbose 1
 }
 set handle [open $reports/5_3_fix_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $handle]]
