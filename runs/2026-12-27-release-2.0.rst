@@ -228,3 +228,112 @@ put many clock pins over the slew limit. D keeps the insertion within
 0.04 ns, narrows the spread and leaves the slew as it was, so the tile takes
 ``CTS_SINK_BUFFER sg13g2_buf_4`` with the root and branches on
 ``sg13g2_buf_16``.
+
+First build: R47 and R48
+========================
+
+``make signoff`` in a fresh clone with an empty build folder at 2b3fb3b
+(the fold, the leaf change and the power goals) built the tile (R47) and the
+top (R48) and signed both off with ``--record``. A second fresh clone at
+95da189 (the decoder hold bench added) gave a tile, R49, equal to R47 in every
+stage file and the GDS, and its top, R50, was stopped in its setup ECO stage
+once R48's own checks had failed (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (R40, R45)
+     - R47, R48
+   * - tile power (sign-off, typical, workload window)
+     - 75.47 mW
+     - 69.24 mW
+   * - tile clock network (breakdown)
+     - 16.92 mW
+     - 10.89 mW (sign-off's clock group)
+   * - block power
+     - 311.06 mW
+     - 285.98 mW (goal 290.0)
+   * - top's own cells
+     - 9.19 mW
+     - 9.03 mW
+   * - tile setup, slow, flow / sign-off
+     - +0.734 / +0.758 ns
+     - +0.580 / +0.600 ns
+   * - top setup, sign-off, ``func`` / ``shift``
+     - +0.202 / +0.860 ns
+     - +0.320 / +0.795 ns
+   * - flat setup ``func`` slow, hold fast
+     - +0.089 / +0.044 ns
+     - +0.150 / +0.056 ns
+   * - hold, sign-off, fast
+     - +0.114 ns
+     - +0.080 ns
+   * - static IR drop, top / tile
+     - 1.212% / 0.109%
+     - 1.175% / 0.084%
+   * - mean ``clk`` arrival at the 227 port registers, slow / typical / fast
+     - 2.704 / 1.721 / 1.172 ns
+     - 2.715 / 1.727 / 1.174 ns
+   * - mean ``tck`` arrival at the 24 TAP port registers, slow / typical / fast
+     - 1.526 / 0.968 / 0.656 ns
+     - 1.515 / 0.962 / 0.653 ns
+   * - insertion over both levels (late derate), skew
+     - 3.103 ns, 0.439 ns
+     - 3.127 ns, 0.480 ns
+   * - tile part, its spread
+     - 1.838 ns, 0.263 ns
+     - 1.890 ns, 0.270 ns
+   * - clock slew, worst pin, slow
+     - 143.5 ps
+     - 148.3 ps (``clock_drive_24/A``, a top buffer)
+   * - SRAM capture registers against their SRAM
+     - +0.042 ns
+     - -0.072 ns, 36 of 768 registers early (fails)
+   * - strict antenna deck, tile / top
+     - 0 / 0 markers
+     - 8 / 24 markers (fails)
+
+Both levels gave SIGNOFF PASS, the kit's extra DRC rules read no marker on
+R48's GDS (862 rules, 27 minutes), and every own check passed but three:
+``clock-tree`` on the capture rule and ``antenna-strict`` at both levels. The
+abstract check passed with every pin in place and the port arrivals within
+0.012 ns of release 1.1's.
+
+The early capture registers take their SRAM's read data through a repair
+buffer on a long wire (``wire7159`` ahead of ``u_b_data[4]``, for example).
+The tree stage's trim (``macro_captures`` in ``flow/lib/clock.tcl``) looks
+only at registers on an SRAM output net, so it never saw them. In release
+1.1 they happened to sit 0.044 ns after their SRAM. With ``sg13g2_buf_4``
+leaves the SRAM's own leaf is slower, and nine registers a tile came out
+early. Two trials that kept the routes' causes in place did not help:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (on R47's placement, routed)
+     - tile spread (flow, slow)
+     - worst capture margin
+   * - T1: SRAM leaves put back on ``sg13g2_buf_16`` after the tree
+     - 0.309 ns
+     - -0.105 ns
+   * - T2: T1 and the tree stage's capture lead 0.08 raised to 0.16 ns
+     - 0.396 ns
+     - -0.107 ns
+
+The fix is in the repair on the extracted routes (``flow/tile/route_fix.tcl``):
+every capture register, found through buffers, that is clocked less than
+0.02 ns after its SRAM gets a ``sg13g2_buf_4`` ahead of it. On R47's routes
+that gave 5 buffers for 9 registers and a worst margin of +0.046 ns
+(``scripts/clock_tree.py``'s rule, measured on the tile alone).
+
+The antenna markers are one gate in the tile, the input of the hold cell
+``hold9105``, on a net that the router's check reads at 198 of the
+cumulative limit of 200 and the kit's deck at 202. At the top the same gate
+fails in ``u_tile_nw`` and ``u_tile_se`` at 204 and 234, where the merged
+layout reads more Metal4 on the net (ratio 156 and 185) than the tile's own
+layout (3). The net has no tile pin, and where that Metal4 comes from in the
+merged layout was not looked into. The repair on the extracted routes now gives a
+diode to every gate within 10% of a cumulative limit (14 on R47's routes) and
+repairs any antenna that the new routes break, as after the first route. The
+strict deck then read 0 markers on the tile.

@@ -451,3 +451,39 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF PASS at 68c4d99, every figure equal to R45's; every own check passes (``make own-checks``, ``make own-checks-eco``); hand-off of release 1.1 at cfa75a9
      - 31,373 / 638,097
+   * - R47 release 2.0's first build: ``make signoff`` in a fresh clone with an empty build folder at 2b3fb3b, tile clock tree leaves on ``sg13g2_buf_4`` (record ``2026-12-27-release-2.0.rst``)
+     - tile
+     - signed off
+     - +0.600
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS; power 69.24 mW (R40 75.47)
+     - 23,141 / 451,288
+   * - R48 top on R47, the same clone
+     - top
+     - signed off
+     - +0.320 (func), +0.795 (shift)
+     - 0
+     - +0.080
+     - 0
+     - 0, also with the kit's extra rules; SIGNOFF PASS; power 285.98 mW (goal 290.0); own checks: capture rule -0.072 ns (36 registers), strict antenna deck 8 markers in the tile and 24 at the top, every other check passes, the abstract check with arrivals within 0.012 ns
+     - 31,180 / 636,838
+   * - R49 tile, a second fresh clone at 95da189
+     - tile
+     - signed off
+     - +0.600
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS; every stage file and the GDS equal to R47's
+     - 23,141 / 451,288
+   * - R50 top on R49, the same clone
+     - top
+     - stopped in its setup ECO stage after R48's own checks failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
