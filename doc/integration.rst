@@ -18,6 +18,12 @@ clock arrivals by at most 1 ps (``runs/2026-12-27-release-1.1.rst``). A
 figure that rests on the tile's abstract views rather than its layout is
 marked as an estimate.
 
+Release 1.1's files are made at commit cfa75a9 (``make signoff``, then
+``make handoff``). Release 2.0, which draws less power with the same
+function, pins and port clock arrivals, is being built on ``main``, where
+``make handoff`` writes its views from the rebuilt top; it is not released,
+and its figures so far are in ``runs/2026-12-27-release-2.0.rst``.
+
 Block
 =====
 

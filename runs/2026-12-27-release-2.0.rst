@@ -290,6 +290,9 @@ once R48's own checks had failed (below).
    * - SRAM capture registers against their SRAM
      - +0.042 ns
      - -0.072 ns, 36 of 768 registers early (fails)
+   * - tile utilization (plan 52%), placed cells, cell area
+     - 52.7%, 23,247, 466,279 um2
+     - 52.0%, 23,141, 451,288 um2
    * - strict antenna deck, tile / top
      - 0 / 0 markers
      - 8 / 24 markers (fails)
@@ -337,3 +340,43 @@ merged layout was not looked into. The repair on the extracted routes now gives 
 diode to every gate within 10% of a cumulative limit (14 on R47's routes) and
 repairs any antenna that the new routes break, as after the first route. The
 strict deck then read 0 markers on the tile.
+
+Second build: R51 and R52
+=========================
+
+R51 is the tile at b1d7ba6, built in the main checkout from R47's stages: the
+content stamps matched up to the route, the tree stage ran again with an equal
+result, and the repair on the extracted routes ran with the two fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R47
+     - R51
+   * - repair on the extracted routes
+     - 13 cells added
+     - 5 capture buffers for 9 registers (least margin -0.082 ns before them),
+       14 margin diodes, then the same repair
+   * - worst SRAM capture margin, tile alone, slow
+     - -0.076 ns
+     - +0.046 ns
+   * - strict antenna deck, tile
+     - 8 markers at 2 places
+     - 0 markers
+   * - setup (flow, sign-off), hold (sign-off), slow / fast
+     - +0.580, +0.600, +0.075 ns
+     - +0.689, +0.717, +0.073 ns
+   * - tile spread (flow, slow, late derate)
+     - 0.283 ns
+     - 0.280 ns
+   * - power (sign-off)
+     - 69.24 mW
+     - 69.26 mW
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (``runs/signoff.csv`` holds its figures)
+
+R52, the top on R51 in the same checkout, was still running its flow when this
+record was written, so the capture rule over both levels, the strict deck at
+the top, the block's power and the abstract check have not been run on it.

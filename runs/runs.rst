@@ -487,3 +487,21 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 
+   * - R51 tile at b1d7ba6 in the main checkout: R47's stages to the route, then the repair on the extracted routes with the capture buffers and the antenna margin diodes
+     - tile
+     - signed off
+     - +0.717
+     - 0
+     - +0.073
+     - 0
+     - 0; SIGNOFF PASS; power 69.26 mW; capture registers at least +0.046 ns after their SRAM (tile alone); strict antenna deck 0 markers
+     - 23,161 / 451,443
+   * - R52 top on R51, the same checkout
+     - top
+     - running when this row was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

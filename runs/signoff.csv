@@ -2,20 +2,20 @@ name,figure,value
 tvd_tile,bench_group_cycles,9274
 tvd_tile,bench_iter_end_ns,179282
 tvd_tile,bench_iter_start_ns,100803
-tvd_tile,cell_area_um2,466279
+tvd_tile,cell_area_um2,451443
 tvd_tile,core_area_um2,2.39046e+06
 tvd_tile,die_area_um2,2.45731e+06
 tvd_tile,excepted_endpoints,1208
 tvd_tile,exceptions,7
-tvd_tile,hold_slack_ns,0.068802
+tvd_tile,hold_slack_ns,0.073462
 tvd_tile,max_delays_ns,8
 tvd_tile,multicycles,3
 tvd_tile,period_ns,9.708
-tvd_tile,power_mw,75.4686
-tvd_tile,setup_slack_ns,0.757659
+tvd_tile,power_mw,69.2612
+tvd_tile,setup_slack_ns,0.717087
 tvd_tile,synth_cells,15377
 tvd_tile,timed_endpoints,19365
-tvd_tile,wire_length_um,1.056e+06
+tvd_tile,wire_length_um,1.05224e+06
 tvd_top,bench_group_cycles,9274
 tvd_top,bench_iter_end_ns,179282
 tvd_top,bench_iter_start_ns,100803
