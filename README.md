@@ -33,15 +33,47 @@ holds the address decode and the flag, groups 7 and 21 the synchronizer to
 **Status: release 1.1 (commit cfa75a9, tile run R40, base top run R42,
 ECO run R46, equal to R45) is the released design. Release 2.0, a power
 recovery at the same clock, function and abstract, is being built on
-`main`.** Release 1.1 adds the address error flag (MBIST_STATUS bit 27)
-and IDCODE version 2 to release 1.0.1 as a metal-only ECO on the top's
-spare cells. On `main` that change is folded into the RTL, model, cases
-and testbench (commit 3e16447), so the flag and IDCODE 2 are synthesized,
-and the metal ECO's map, configuration and make rules are retired. Release
-1.1 is rebuilt with `make signoff` at cfa75a9; the lock check fails there,
-because the testbench and the cases were locked later with release 1.1's
-patches applied. Release 2.0's work and runs are recorded in
-`runs/2026-12-27-release-2.0.rst`.
+`main` and is not released.** Release 1.1 adds the address error flag
+(MBIST_STATUS bit 27) and IDCODE version 2 to release 1.0.1 as a
+metal-only ECO on the top's spare cells. On `main` that change is folded
+into the RTL, model, cases and testbench (commit 3e16447), so the flag and
+IDCODE 2 are synthesized, and the metal ECO's map, configuration and make
+rules are retired. Release 1.1 is rebuilt with `make signoff` at cfa75a9;
+the lock check fails there, because the testbench and the cases were
+locked later with release 1.1's patches applied.
+
+Release 2.0 so far (`runs/2026-12-27-release-2.0.rst`):
+- power by group (`make power-breakdown`) on release 1.1: the tile's clock
+  tree drew 16.9 of its 75.5 mW, 805 `sg13g2_buf_16` of which 480 are
+  leaves of at most eight flops; the SRAMs' 27.1 mW a tile are set by the
+  function;
+- the tile's clock tree leaves are `sg13g2_buf_4`, chosen from seven
+  tree-stage trials for the insertion kept within 0.04 ns: first build R47
+  and R48 (fresh clone, empty build folder, at 2b3fb3b) gave SIGNOFF PASS at
+  both levels with 285.98 mW for the block (goal 290.0, release 1.1 311.06)
+  and 69.24 mW for the tile (goal 70.2), the abstract check passing with the
+  port registers' `clk` arrival within 0.012 ns of release 1.1's, flat
+  setup +0.150 ns;
+- R48 failed two own checks, the SRAM capture rule (36 registers behind
+  repair buffers up to 0.072 ns before their SRAM) and the strict antenna
+  deck (one hold cell input at 202 of 200 in the tile); the tile's repair on
+  the extracted routes now buffers those registers and gives a diode to
+  gates near a cumulative antenna limit. R51, the tile with both fixes,
+  signs off (69.26 mW, setup +0.717 ns) with the capture margin at
+  +0.046 ns and the strict deck clean on the tile;
+- open: the top on R51 (R52) was still running when this was written, so
+  the block's power, the capture rule over both levels, the strict deck at
+  the top and the abstract check have not been run on it; the release
+  build from an empty build folder, `make release`, the hand-off, the
+  timing-model check and the kit's extra DRC rules on release 2.0's top
+  (they passed on R48's GDS) are still to come;
+- the decoder hold bench (`tb/tvd_decoder_hold_tb.sv`, `make
+  decoder-hold`) closes release 1.1's bench gap: it fails on a decoder
+  that sets bit 27 from `in_valid`, as the top's sign-off `faults` check
+  plants (`tests/faults/decoder_in_valid.patch`);
+- the abstract check (`make abstract-check`, reference
+  `tests/cases/abstract/release_1.1.json`) fails on a pin moved 0.48 um
+  and on an arrival 0.15 ns late (`make abstract-check-bad`).
 
 - Release 1.1 (R45 and R46 on R42 and R40): SIGNOFF PASS for `tvd_top_eco`
   in whole runs with `--record` and in a release run with `--release`, with
@@ -58,10 +90,12 @@ patches applied. Release 2.0's work and runs are recorded in
 - Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
   `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
-- CI (`.ci/run`) passed on a clean clone with an empty HOME at eaab9c1 in
-  7 min 29 s.
+- CI (`.ci/run`) passed on a clean clone with an empty HOME at a13d8d3 (the
+  fold, the abstract check, the breakdown and the decoder hold bench) in
+  7 min 18 s.
 
-Records: `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
+Records: `runs/2026-12-27-release-2.0.rst` (release 2.0 so far),
+`runs/2026-12-27-release-1.1.rst` (the ECO, R45),
 `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds and the
 release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 `runs/2026-12-26-release.rst`, `runs/2026-12-26-closure.rst`.
@@ -72,7 +106,8 @@ The figures are those of release 1.1: the ECO run R45 on top run R42 and
 tile run R40, whose sign-off and own checks ran on R45's layout. Release
 1.0.1's figures (R42) are compared with them in
 `runs/2026-12-27-release-1.1.rst`, and those of release 1.0 (R33, R34) in
-`runs/2026-12-27-release-1.0.1.rst`.
+`runs/2026-12-27-release-1.0.1.rst`. Release 2.0's first build (R47,
+R48) is compared with release 1.1 in `runs/2026-12-27-release-2.0.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -167,11 +202,10 @@ Closed:
 - the cause of R31's short (spine via stacks 5.6 um wide that closed every
   rail to routing under a strap) and the top's global placement divergence
   (flops three bins wide against the density penalty's growth), both fixed;
-- CI: model tests, the unit testbench, `signoff run --only
-  lock,design,bench,mutants,coverage` on the top and on release 1.1's
-  patched sources (after the patched model's tests), the tile flow to
-  global placement with its floorplan check, and `signoff run --early` on
-  both levels.
+- CI: model tests, the unit testbench, the decoder hold bench, `signoff
+  run --only lock,design,bench,mutants,coverage` on the top, the tile flow
+  to global placement with its floorplan check, and `signoff run --early`
+  on both levels.
 
 Open:
 - release 1.1 was not built from an empty build folder: R46's clone had
@@ -188,11 +222,23 @@ Open:
   configuration decoder, was rerouted (its worst setup slack +4.393 to
   +4.270 ns, hold +0.662 to +0.676 ns). The cause inside the router was not
   looked into;
-- the testbench does not hold a configuration beat at the decoder itself:
-  a decode that set the flag from `in_valid` instead of the accepted beat
-  would differ for a few cycles only and is not caught. Its `in.hex` and
-  `out.hex` guards still test for unknown values, which Verilator never
-  gives, so a short file is not caught there;
+- the locked testbench's `in.hex` and `out.hex` guards test for unknown
+  values, which Verilator never gives, so a short file is not caught there;
+- the decoder hold bench runs in the top's coverage and mutants (an extra
+  bench), not in the sign-off's `bench` and `gatesim` checks; it was run
+  by hand on R45's and R40's final netlists and passed. Its held write
+  relies on the load path draining for 14 cycles, and it stops with an
+  error if that falls under about 11. It does not compare output pixels;
+- the tile's tree stage trims only the SRAM capture registers on an SRAM
+  output net; those behind a repair buffer are trimmed in the repair on
+  the extracted routes instead;
+- in R48's merged layout a tile net reads more Metal4 (antenna ratio 156
+  and 185 in two tiles) than in the tile's own layout (3); where it comes
+  from was not looked into;
+- the power breakdown found that the sign-off's power adds a flop's clock
+  pin power group without a condition to the conditional one that matches
+  (an idle spare flop reads 4.284 uW, 2.059 plus 2.226); the goals are
+  judged on the sign-off's figure as it stands;
 - no mutant of the sign-off's draw fell in the new flag logic. Three wrong
   designs written by hand (no flag, a decode without bit 7, a flag cleared
   by `trst_n`) each fail the new tests;
