@@ -297,6 +297,11 @@ once R48's own checks had failed (below).
      - 0 / 0 markers
      - 8 / 24 markers (fails)
 
+For the chip's supply plan, R48's 285.98 mW is 238 mA a rail at 1.20 V, and
+357.5 mW or 298 mA a rail at 1.25 times the power (computed; release 1.1:
+388.8 mW, 324 mA). The integration notes take these figures once release 2.0
+is made.
+
 Both levels gave SIGNOFF PASS, the kit's extra DRC rules read no marker on
 R48's GDS (862 rules, 27 minutes), and every own check passed but three:
 ``clock-tree`` on the capture rule and ``antenna-strict`` at both levels. The
