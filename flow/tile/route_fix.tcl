@@ -89,6 +89,29 @@ dict for {pin net} $near {
     incr margin_diodes
 }
 fix_line "diodes beside gates within $GRT_ANTENNA_MARGIN% of a cumulative antenna limit: $margin_diodes"
+
+# The top's wires to an input pin join its net, which this level's check cannot see: R52's route to
+# scan_in[0] put the hold cell on that pin at 252 of 200 in the kit's deck. Each input pin's net but the
+# clock's gets a diode at the pin.
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq $CLOCK_PORT} continue
+    set protected 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $diode_master} {
+            set protected 1
+        }
+    }
+    if {$protected} continue
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master antenna_pin_$pin_diodes]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr pin_diodes
+}
+fix_line "diodes at input pins: $pin_diodes"
 set held {}
 foreach port $PLACE_CASE_PORTS {
     lappend held $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
