@@ -382,6 +382,75 @@ result, and the repair on the extracted routes ran with the two fixes.
      - SIGNOFF PASS
      - SIGNOFF PASS (``runs/signoff.csv`` holds its figures)
 
-R52, the top on R51 in the same checkout, was still running its flow when this
-record was written, so the capture rule over both levels, the strict deck at
-the top, the block's power and the abstract check have not been run on it.
+R52 is the top on R51 in the same checkout, with ``--record``: SIGNOFF PASS,
+31 checks, the decoder hold fault caught in ``faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R48
+     - R52
+   * - block power
+     - 285.98 mW
+     - 286.06 mW (goal 290.0)
+   * - setup, sign-off, ``func`` / ``shift``, slow
+     - +0.320 / +0.795 ns
+     - +0.301 / +0.943 ns
+   * - hold, sign-off, fast
+     - +0.080 ns
+     - +0.116 ns
+   * - static IR drop
+     - 1.175%
+     - 1.178%
+   * - mean ``clk`` arrival at the port registers, slow / typical / fast
+     - 2.715 / 1.727 / 1.174 ns
+     - 2.678 / 1.705 / 1.160 ns (release 1.1: 2.704 / 1.721 / 1.172)
+   * - mean ``tck`` arrival at the TAP port registers, slow
+     - 1.515 ns
+     - 1.525 ns (release 1.1: 1.526)
+
+The own checks of ``make signoff`` on R52 and R51 (at b1d7ba6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (both levels), scan capture, four-state, MBIST on the final
+       netlists, layout targets, TopMetal2 spacing
+     - pass
+   * - flat timing
+     - pass: setup +0.163 ns (``func``) and +0.716 ns (``shift``) at slow,
+       hold +0.056 ns at fast
+   * - clock tree over both levels
+     - pass: insertion 3.121 ns, skew 0.524 ns, tile spread 0.267 ns, SRAM
+       capture +0.046 ns with 0 of 768 registers early
+   * - clock slew
+     - pass: 142.9 ps at slow (``u_tile_ne/p_a_data[11]/CLK``)
+   * - strict antenna deck, tile
+     - pass, 0 markers
+   * - strict antenna deck, top
+     - fail: 8 markers at one gate, the hold cell ``hold9172`` on the tile
+       input ``scan_in[0]`` of ``u_tile_nw``, at 252 of 200 summed to Metal4,
+       where the top's route to the pin adds 202 on Metal4
+   * - abstract check
+     - pass, run by hand on a LEF written by ``flow/handoff/abstract.tcl``
+       from R52's database: every pin in place, ``clk`` arrivals 0.025,
+       0.016 and 0.012 ns earlier than release 1.1's, ``tck`` within
+       0.002 ns
+   * - timing-model check
+     - not run: ``make`` stopped it, since the hand-off would have rebuilt
+       the tile after the next commit's change
+
+The tile's own check cannot see the top's wires to its pins, and the
+router's check at the top does not see gates inside the tile. Commit 191033f
+gives each tile input pin's net but the clock's a diode at the pin in the
+repair on the extracted routes: on R51's routes 153 diodes within 65 um of
+their pins, routed with 0 markers and 0 antenna nets and the same slack.
+It has not been taken to GDS, nor through the top.
+
+Release 2.0 is therefore not made. What is left: a build of 191033f or later
+from an empty build folder in a fresh clone with ``make signoff``, every own
+check, ``make release``, ``make handoff`` and ``make timing-model``, the
+kit's extra DRC rules on the top's GDS, and the integration notes.

@@ -498,10 +498,10 @@ the clock tree use ideal clocks and estimated parasitics.
      - 23,161 / 451,443
    * - R52 top on R51, the same checkout
      - top
-     - running when this row was written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - signed off
+     - +0.301 (func), +0.943 (shift)
+     - 0
+     - +0.116
+     - 0
+     - 0; SIGNOFF PASS; power 286.06 mW (goal 290.0); own checks pass but the strict antenna deck at the top (8 markers, a hold cell on a tile input pin); abstract check pass by hand; timing-model check not run
+     - 31,178 / 636,735

@@ -19,19 +19,19 @@ tvd_tile,wire_length_um,1.05224e+06
 tvd_top,bench_group_cycles,9274
 tvd_top,bench_iter_end_ns,179282
 tvd_top,bench_iter_start_ns,100803
-tvd_top,cell_area_um2,638097
+tvd_top,cell_area_um2,636735
 tvd_top,core_area_um2,1.09977e+07
 tvd_top,die_area_um2,1.19838e+07
-tvd_top,excepted_endpoints,2370
+tvd_top,excepted_endpoints,2392
 tvd_top,exceptions,16
-tvd_top,hold_slack_ns,0.114478
+tvd_top,hold_slack_ns,0.115769
 tvd_top,max_delays_ns,54.708
 tvd_top,period_ns,9.708
-tvd_top,power_mw,311.052
-tvd_top,setup_slack_ns,0.203365
-tvd_top,synth_cells,19293
-tvd_top,timed_endpoints,37287
-tvd_top,wire_length_um,2.15525e+06
+tvd_top,power_mw,286.056
+tvd_top,setup_slack_ns,0.301085
+tvd_top,synth_cells,19061
+tvd_top,timed_endpoints,37318
+tvd_top,wire_length_um,2.18281e+06
 tvd_top_eco,bench_group_cycles,9274
 tvd_top_eco,bench_iter_end_ns,179282
 tvd_top_eco,bench_iter_start_ns,100803

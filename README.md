@@ -58,15 +58,18 @@ Release 2.0 so far (`runs/2026-12-27-release-2.0.rst`):
   repair buffers up to 0.072 ns before their SRAM) and the strict antenna
   deck (one hold cell input at 202 of 200 in the tile); the tile's repair on
   the extracted routes now buffers those registers and gives a diode to
-  gates near a cumulative antenna limit. R51, the tile with both fixes,
-  signs off (69.26 mW, setup +0.717 ns) with the capture margin at
-  +0.046 ns and the strict deck clean on the tile;
-- open: the top on R51 (R52) was still running when this was written, so
-  the block's power, the capture rule over both levels, the strict deck at
-  the top and the abstract check have not been run on it; the release
-  build from an empty build folder, `make release`, the hand-off, the
-  timing-model check and the kit's extra DRC rules on release 2.0's top
-  (they passed on R48's GDS) are still to come;
+  gates near a cumulative antenna limit. R51 (tile) and R52 (top on R51),
+  at b1d7ba6 in the main checkout, give SIGNOFF PASS at both levels, with
+  286.06 mW for the block, setup +0.301 ns in sign-off and +0.163 ns flat,
+  the capture rule met (+0.046 ns), the abstract check passing (run by
+  hand) and every own check passing but the strict antenna deck at the
+  top: a hold cell on a tile input pin, whose net the top's route to the
+  pin makes 252 of 200. Commit 191033f gives every tile input pin a diode,
+  run through the tile's repair stage only;
+- open: a build of 191033f from an empty build folder in a fresh clone,
+  with every own check (the timing-model check was not run on R52),
+  `make release`, the hand-off, the kit's extra DRC rules on release 2.0's
+  top (they passed on R48's GDS) and the integration notes' figures;
 - the decoder hold bench (`tb/tvd_decoder_hold_tb.sv`, `make
   decoder-hold`) closes release 1.1's bench gap: it fails on a decoder
   that sets bit 27 from `in_valid`, as the top's sign-off `faults` check
@@ -90,9 +93,9 @@ Release 2.0 so far (`runs/2026-12-27-release-2.0.rst`):
 - Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
   `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
-- CI (`.ci/run`) passed on a clean clone with an empty HOME at a13d8d3 (the
-  fold, the abstract check, the breakdown and the decoder hold bench) in
-  7 min 18 s.
+- CI (`.ci/run`) passed on clean clones with an empty HOME at a13d8d3 in
+  7 min 18 s and at d291c19 in 4 min 54 s; the commits after d291c19 change
+  the tile's repair stage and documents, which CI does not run.
 
 Records: `runs/2026-12-27-release-2.0.rst` (release 2.0 so far),
 `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
