@@ -94,8 +94,8 @@ Release 2.0 so far (`runs/2026-12-27-release-2.0.rst`):
   `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
 - CI (`.ci/run`) passed on clean clones with an empty HOME at a13d8d3 in
-  7 min 18 s and at d291c19 in 4 min 54 s; the commits after d291c19 change
-  the tile's repair stage and documents, which CI does not run.
+  7 min 18 s, at d291c19 in 4 min 54 s and at 19ff419 in 4 min 53 s; the
+  commit after 19ff419 changes only this README.
 
 Records: `runs/2026-12-27-release-2.0.rst` (release 2.0 so far),
 `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
