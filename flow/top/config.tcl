@@ -205,6 +205,8 @@ set DRT_END_ITERATION 12
 set FIX_ROUNDS 3
 set FIX_ITERATION 20
 set FIX_MARKER_NETS 1
+# rounds of rerouting the nets of markers that drt::check_drc finds after the router's clean report
+set FIX_CHECK_ROUNDS 3
 # over this many touched nets the pass routes the whole die again on its guides, not as an ECO
 set FIX_REROUTE_NETS 500
 # the new routes took 0.064 ns of R16's 0.05 ns hold margin at an input register

@@ -347,6 +347,32 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
     set touched 0
 }
 
+# The router's last report can read clean while drt::check_drc on the routed database finds markers: R56's
+# first repair pass left two Metal2 spacing markers on one net after a clean third round. The nets of such
+# markers lose their wires and are routed again, up to FIX_CHECK_ROUNDS times; check_router_markers below
+# still stops the stage on any marker left.
+source flow/top/markers.tcl
+for {set pass 1} {$pass <= $FIX_CHECK_ROUNDS} {incr pass} {
+    set check $REPORTS/${to}_check_$pass.rpt
+    drt::check_drc -output_file $check
+    set count [marker_count $check]
+    if {!$count} break
+    set nets [marker_nets $check]
+    report_line $report_file [format "check %d: %d markers on %d signal nets, their wires removed and routed again" \
+        $pass $count [llength $nets]]
+    if {![llength $nets]} break
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set report $REPORTS/${to}_drc_check_$pass.rpt
+    detailed_route -output_drc $report {*}$route_options
+}
+
 check_antennas -report_file $REPORTS/${to}_antennas.txt -report_violating_nets
 if {![design_is_routed]} {
     error "unrouted nets remain"
@@ -356,7 +382,6 @@ report_line $report_file [format "router markers %d, antenna nets %d, %d diodes 
 file copy -force $report $REPORTS/${to}_drc.rpt
 
 # router markers on the result
-source flow/top/markers.tcl
 file delete -force $BUILD_DIR/$to.odb
 check_router_markers $to
 
