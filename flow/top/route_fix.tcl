@@ -348,20 +348,65 @@ for {set round 1} {$round <= $FIX_ROUNDS} {incr round} {
 }
 
 # The router's last report can read clean while drt::check_drc on the routed database finds markers: R56's
-# first repair pass left two Metal2 spacing markers on one net after a clean third round. The nets of such
-# markers lose their wires and are routed again, up to FIX_CHECK_ROUNDS times; check_router_markers below
-# still stops the stage on any marker left.
+# first repair pass left two Metal2 spacing markers on one net at an sg13g2_a221oi_1's A2 pin after a clean
+# third round, and routing the net again gave the same two, since they arise after the router's last check.
+# The nets of such markers lose their wires and are routed again, up to FIX_CHECK_ROUNDS times; from the
+# second round on, each standard cell with a pin of a marker's net within 1 um of the marker is also
+# mirrored about its vertical axis in place (R0 and MY, MX and R180), which moves the pin against the
+# routing tracks, and all of its nets are routed again. check_router_markers below still stops the stage
+# on any marker left.
 source flow/top/markers.tcl
+proc marker_cells {report flipped} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach marker [router_markers $report] {
+        lassign $marker type layer x1 y1 x2 y2 sources
+        set reach 1.0
+        set units [$block getDbUnitsPerMicron]
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name]} continue
+            set net [$block findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+                if {[dict exists $flipped [$inst getName]]} continue
+                set box [$iterm getBBox]
+                if {[$box xMax] / double($units) < $x1 - $reach || [$box xMin] / double($units) > $x2 + $reach
+                    || [$box yMax] / double($units) < $y1 - $reach || [$box yMin] / double($units) > $y2 + $reach} continue
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $cells]
+}
+set flipped {}
 for {set pass 1} {$pass <= $FIX_CHECK_ROUNDS} {incr pass} {
     set check $REPORTS/${to}_check_$pass.rpt
     drt::check_drc -output_file $check
     set count [marker_count $check]
     if {!$count} break
     set nets [marker_nets $check]
+    set cells [expr {$pass > 1 ? [marker_cells $check $flipped] : {}}]
+    global_route -start_incremental
+    foreach inst $cells {
+        set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        report_line $report_file [format "check %d: %s (%s) mirrored from %s to %s" $pass [$inst getName] \
+            [[$inst getMaster] getName] [$inst getOrient] $orient]
+        set location [$inst getLocation]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        dict set flipped [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
+    set nets [sort_db_by_name $nets]
     report_line $report_file [format "check %d: %d markers on %d signal nets, their wires removed and routed again" \
         $pass $count [llength $nets]]
-    if {![llength $nets]} break
-    global_route -start_incremental
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -369,6 +414,9 @@ for {set pass 1} {$pass <= $FIX_CHECK_ROUNDS} {incr pass} {
         }
     }
     global_route -end_incremental
+    if {[llength $cells]} {
+        global_connect
+    }
     set report $REPORTS/${to}_drc_check_$pass.rpt
     detailed_route -output_drc $report {*}$route_options
 }
@@ -383,6 +431,10 @@ file copy -force $report $REPORTS/${to}_drc.rpt
 
 # router markers on the result
 file delete -force $BUILD_DIR/$to.odb
-check_router_markers $to
+# a stage stopped by markers leaves its database beside the build for a look at them
+if {[catch {check_router_markers $to} message]} {
+    write_db $BUILD_DIR/${to}_failed.odb
+    error $message
+}
 
 save_top $to.odb
