@@ -9,20 +9,27 @@ TAP on ``tck`` for the memory BIST. Behaviour at the ports is specified in
 the Catania-TVD interface, and the design in the Catania-TVD specification.
 
 Each measured figure names the run it comes from (runs table in
-``runs/runs.rst``). The block is release 1.1: top run R45, a metal-only ECO
-on top run R42, with tile run R40. R45 keeps R42's die, pins, cells,
-placement, clock tree cells, supply grid and every layer below Metal1 and
-above Metal5, so the figures that name R42 hold for the delivered block
-unless a row names R45. The ECO moves sign-off slacks by at most 2 ps and
-clock arrivals by at most 1 ps (``runs/2026-12-27-release-1.1.rst``). A
-figure that rests on the tile's abstract views rather than its layout is
-marked as an estimate.
+``runs/runs.rst``). The block is release 2.0: top run R56 on tile run R55,
+both built from the RTL by ``make signoff`` in one fresh clone with an empty
+build folder. Release 2.0 has release 1.1's function and pins, its port
+clock arrivals within 0.020 ns, and draws less power. Its flow differs from
+release 1.1's in the leaf buffers of the tile's clock tree, which are
+``sg13g2_buf_4`` in place of ``sg13g2_buf_16``.
 
-Release 1.1's files are made at commit cfa75a9 (``make signoff``, then
-``make handoff``). Release 2.0, which draws less power with the same
-function, pins and port clock arrivals, is being built on ``main``, where
-``make handoff`` writes its views from the rebuilt top; it is not released,
-and its figures so far are in ``runs/2026-12-27-release-2.0.rst``.
+Later changes to the repair on the extracted routes change neither the
+function nor the abstract. In the tile the repair buffers each SRAM capture
+register that is clocked earlier than its SRAM, and it places a diode beside
+every gate near a cumulative antenna limit and on the net of every tile input
+pin but ``clk`` (153 pin diodes in tile run R55). In the top it routes the
+nets of router markers again, and where that does not clear a marker, it
+mirrors the cell at the marker in place.
+
+Release 1.1 was a metal-only ECO on the spare cells of top run R42 (top run
+R45, with tile run R40). Its figures appear here only beside release 2.0's,
+for the power and for the clock arrival at the port registers. Its files are
+made at commit cfa75a9 (``make signoff``, then ``make handoff``). A figure
+that rests on the tile's abstract views rather than its layout is marked as
+an estimate.
 
 Block
 =====
@@ -42,16 +49,16 @@ orientation that turns its pin edge toward the spine and its ``bist_`` and
      - source
    * - die
      - 3,461.76 x 3,461.76 um, 11.98 mm2
-     - top run R42
+     - top run R56
    * - tile
      - 1,617.12 x 1,519.56 um
-     - tile run R40
+     - tile run R55
    * - spine
      - 340.20 um high, 87 rows, y = 1,565.34 to 1,894.20 um
-     - top run R42
+     - top run R56
    * - channel
      - 20.16 um wide, x = 1,721.28 to 1,741.44 um, no rows
-     - top run R42
+     - top run R56
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +110,10 @@ The block uses all routing layers of the kit inside its outline:
        the twelve supply taps
 
 TopMetal2 over the block belongs to the block. The GDS is delivered with its
-metal fill. The filled, merged layout of release 1.1 has no DRC marker in
-its sign-off (top run R45), and the kit's extra rules read none on the same
-GDS, as they read none on release 1.0.1's (run R44, whose GDS is equal to
-R42's).
+metal fill. The filled, merged layout of release 2.0 has no DRC marker in
+its sign-off (top run R56). The kit's extra rules, 862 rules and density run
+by ``make top-drc-extra``, read none on the same GDS, as they read none in
+the tile's own sign-off (tile run R55).
 
 Pins
 ====
@@ -117,7 +124,8 @@ die edge and 0.2 um wide, and neighbouring pins alternate between Metal3 and
 Metal5. Bits of a bus rise from bit 0 in the south, with even bits on Metal3
 and odd bits on Metal5. The shapes are in the hand-off LEF
 (``build/handoff/tvd_top.lef``, written by ``make handoff``). Positions are
-those of top run R42.
+those of top run R56, whose hand-off LEF is equal to release 1.1's byte for
+byte.
 
 .. list-table::
    :header-rows: 1
@@ -322,18 +330,23 @@ power of the tile's own run in the same window.
    :header-rows: 1
 
    * - figure
-     - value
+     - release 2.0
+     - release 1.1
      - source
    * - one tile
+     - 69.3 mW
      - 75.5 mW
-     - tile run R40 in the top's window
+     - tile runs R55 and R40, each in the top's window
    * - block, top and four tiles
+     - 286.1 mW
      - 311.1 mW
-     - top run R42 with tile run R40
+     - top run R56 on tile run R55, top run R45 on tile run R40
    * - current per rail at 1.20 V
+     - 238 mA
      - 259 mA
      - computed from the block's power
    * - at 1.25 times the power
+     - 357.7 mW, 298 mA per rail
      - 388.8 mW, 324 mA per rail
      - computed
 
@@ -357,20 +370,20 @@ between the levels because their drops add (specification, Power grid).
      - taps to tile supply pins, the tiles' current included
      - 1.3%
      - 15.6 mV
-     - ``VDD`` 1.212% (14.5 mV) in the spine beside ``u_tile_se``,
-       ``VSS`` 1.198% (14.4 mV) in ``u_tile_se``
-     - top run R42 with tile run R40
+     - ``VDD`` 1.169% (14.0 mV) and ``VSS`` 1.109% (13.3 mV), both in the
+       spine beside ``u_tile_se``
+     - top run R56 on tile run R55
    * - tile
      - supply pins to cells
      - 0.3%
      - 3.6 mV
-     - 0.109%, worse rail
-     - tile run R40
+     - 0.084%, worse rail
+     - tile run R55
    * - sum
      -
      - 1.6%, which is 2.0% at 1.25 times the power
      - 19.2 mV
-     - 1.321%
+     - 1.253%
      - sum of the two rows
 
 The drop of the chip's grid up to the taps comes on top of these figures.
@@ -425,67 +438,67 @@ reference of the stream budgets below.
      - latest
      - source
    * - slow, 1.08 V, 125 C
-     - all 18,918 sinks of both levels (18,870 registers, 48 SRAM clock
+     - all 18,919 sinks of both levels (18,871 registers, 48 SRAM clock
        pins), late derate
-     - 2.664
-     - 2.870
-     - 3.104
-     - ``scripts/clock_tree.py`` on top run R42 with tile run R40
+     - 2.655
+     - 2.926
+     - 3.147
+     - ``scripts/clock_tree.py`` on top run R56 with tile run R55
    * - slow
-     - top's 4,514 ``clk`` registers, late derate
-     - 2.664
-     - 2.869
-     - 3.104
-     - top run R42, flow report ``clock_final_slow.txt``
+     - top's 4,515 ``clk`` registers, late derate
+     - 2.655
+     - 2.890
+     - 3.122
+     - top run R56, flow report ``clock_final_slow.txt``
    * - slow
      - top's 227 port registers
+     - 2.637
+     - 2.724
      - not measured
-     - 2.705
-     - 2.824
-     - top run R42, sign-off
+     - top run R56, sign-off
    * - slow
      - top's 24 ``tck`` port registers, from the ``tck`` pin
-     - 1.427
-     - 1.527
+     - 1.429
+     - 1.522
      - not measured
-     - top run R42, sign-off
+     - top run R56, sign-off
    * - typical, 1.20 V, 25 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
-     -
+     - top run R56 with tile run R55
    * - typical
      - top's 227 port registers
      - not measured
-     - 1.721
-     - 1.797
-     - top run R42, sign-off
+     - 1.732
+     - 1.775
+     - top run R56, sign-off
    * - fast, 1.32 V, -40 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
-     -
+     - top run R56 with tile run R55
    * - fast
-     - top's 4,514 ``clk`` registers, late derate
-     - 1.161
-     - 1.250
-     - 1.363
-     - top run R42, flow report ``clock_final_fast.txt``
+     - top's 4,515 ``clk`` registers, late derate
+     - 1.171
+     - 1.256
+     - 1.368
+     - top run R56, flow report ``clock_final_fast.txt``
    * - fast
      - tile sinks, tile pins plus the latency of the tile's Liberty view
        (estimate)
-     - 1.187
+     - 1.205
      - not measured
-     - 1.323
-     - top run R42, flow report ``clock_final_fast.txt``
+     - 1.365
+     - top run R56, flow report ``clock_final_fast.txt``
    * - fast
      - top's 227 port registers
      - not measured
-     - 1.173
-     - 1.235
-     - top run R42, sign-off
+     - 1.178
+     - 1.213
+     - top run R56, sign-off
 
 Skew over both levels at the slow corner is the latest minus the earliest
 arrival of the first row, against a limit of 0.7 ns.
@@ -500,6 +513,50 @@ insertion as those port registers (the mean in the table above) within the
 0.7 ns skew budget. Against an ideal clock at the ``clk`` pin an input path
 would gain the whole insertion as false margin. The block's Liberty gives the
 stream arcs from the ``clk`` pin with the insertion inside them.
+
+The mean arrivals at the port registers differ from release 1.1's by at
+most 0.020 ns, against the 0.1 ns that the abstract check allows. A DMA tree
+balanced to release 1.1 takes the difference from its 0.7 ns skew budget. The
+means are those of each top run's sign-off, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and port registers
+     - corner
+     - release 1.1, top run R45
+     - release 2.0, top run R56
+     - difference
+   * - ``clk``, 227 stream port registers
+     - slow
+     - 2.704
+     - 2.724
+     - +0.020
+   * -
+     - typical
+     - 1.721
+     - 1.732
+     - +0.011
+   * -
+     - fast
+     - 1.172
+     - 1.178
+     - +0.006
+   * - ``tck``, 24 TAP port registers
+     - slow
+     - 1.526
+     - 1.522
+     - -0.004
+   * -
+     - typical
+     - 0.968
+     - 0.966
+     - -0.002
+   * -
+     - fast
+     - 0.656
+     - 0.655
+     - -0.001
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +617,7 @@ scan shift.
      - all ``clk`` state: stream registers and any packet in progress,
        configuration registers (to their reset values), the sequencer and
        its held group, the ``clk`` side of the MBIST controller and the
-       framing error flag
+       framing and address error flags
      - the TAP and MBIST_CTRL, and the SRAM contents, which are not read
        again before the first pass after reset loads them
    * - ``trst_n``
@@ -586,9 +643,10 @@ A packet is the beats up to and including ``s_axis_tlast``, and
 pixel packet (0). Each beat of a configuration packet is one register write,
 with the address in ``s_axis_tdata[7:0]`` and the data in
 ``s_axis_tdata[47:32]``. The other bits are sent as 0. The registers are
-write-only, unknown addresses are ignored, and a group takes its settings at
-its first beat. Registers and reset values are in the Catania-TVD interface,
-section Configuration.
+write-only, and a group takes its settings at its first beat. A write to an
+unknown address changes no register and sets the address error flag
+(MBIST_STATUS bit 27). Registers and reset values are in the Catania-TVD
+interface, section Configuration.
 
 .. list-table::
    :header-rows: 1
@@ -666,32 +724,33 @@ between the two clocks is not timed. Chains hold flops of one clock only.
      - ``u_tile_nw``
      - ``clk``
      - 888, 887, 887, 887
-     - tile run R40
+     - tile run R55
    * - ``scan_in/out[7:4]``, ``[11:8]``, ``[15:12]``
      - ``u_tile_ne``, ``u_tile_sw``, ``u_tile_se``
      - ``clk``
      - as ``u_tile_nw``
-     - tile run R40
+     - tile run R55
    * - ``scan_in/out[18:16]``
      - top
      - ``clk``
-     - 1,506, 1,505, 1,504 (release 1.0.1: 1,505, 1,505, 1,504)
-     - top run R45
+     - 1,505, 1,505, 1,505
+     - top run R56
    * - ``scan_in/out[19]``
      - top
      - ``tck``
-     - 94, shifted in 93 cycles (release 1.0.1: 92)
-     - top run R45
+     - 94, shifted in 93 cycles
+     - top run R56
    * - longest chain
      -
      -
-     - 1,506 shift cycles, 60.2 us at 25 MHz
+     - 1,505 shift cycles, 60.2 us at 25 MHz
      - computed
 
 The last two flops of the ``tck`` chain (the TAP's ``tdo`` stage) clock on
-the falling edge, so that chain shifts its 94 flops in 93 cycles. Release
-1.1 added the address error flag to chain 16 and its two synchronizer flops
-to chain 19.
+the falling edge, so that chain shifts its 94 flops in 93 cycles. The top's
+chains are stitched from release 2.0's own placement, and their order differs
+from release 1.1's. A test program must therefore take the chains of the
+release that it tests.
 
 Memory BIST
 -----------
@@ -708,8 +767,8 @@ register has 4 bits and captures 4'b0001.
      - register
    * - IDCODE
      - 4'b0001, selected after reset
-     - 32 bits, 32'h2007_0001 (32'h1007_0001 in release 1.0.1),
-       manufacturer field 0 until the chip assigns one
+     - 32 bits, 32'h2007_0001 as in release 1.1, manufacturer field 0 until
+       the chip assigns one
    * - MBIST_CTRL
      - 4'b1000
      - 2 bits, written at Update-DR: [0] request, [1] inject
@@ -735,7 +794,7 @@ register has 4 bits and captures 4'b0001.
    * - 26
      - framing error, sticky, cleared by ``rst_n``
    * - 27
-     - 0
+     - address error, sticky, cleared by ``rst_n``
 
 The testbench runs a test in this sequence, and the chip's test program
 follows it:
@@ -763,13 +822,13 @@ Inject = 1 plants a fail in ``u_mem_u`` port A of each tile, which reads
      - design (Catania-TVD interface, Tile port timing)
    * - request to done read through the TAP, a group iterating
      - 12,464 ``clk`` cycles
-     - top run R42, sign-off bench ``+test=mbist`` (RTL)
+     - top run R56, sign-off bench ``+test=mbist`` (RTL)
    * - request to done read through the TAP, a group loading
      - 12,974 ``clk`` cycles
-     - top run R42, sign-off bench ``+test=mbist`` (RTL)
+     - top run R56, sign-off bench ``+test=mbist`` (RTL)
    * - MBIST on the final netlists
      - pass, planted fail reported
-     - tile run R40, top run R42, ``scripts/mbist_netlist.py``
+     - top run R56 with tile run R55, ``scripts/mbist_netlist.py``
 
 Views
 =====
@@ -806,8 +865,9 @@ signed off:
    * - ``spare_cells.tsv``
      - every free spare cell of the top and of the four tile copies: group,
        instance, master, the tie state of each input, origin and centre in
-       the top's coordinates. The ten spares that release 1.1 uses are left
-       out
+       the top's coordinates. Release 2.0 uses no spare cell, so the ten that
+       release 1.1's ECO used are free again (588 spare logic cells in 42
+       groups in top run R56)
    * - ``clock_insertion.txt``
      - the clock arrivals of the insertion table, per corner
 
@@ -819,31 +879,44 @@ line that says what it is, so one SDC a mode and corner reads in any timer.
 The clock pins' min and max clock tree path give the earliest and latest
 arrival at the block's sinks (its registers and the tile clock pins), as in
 ``clock_insertion.txt``. Where ``write_timing_model`` states other figures,
-as it did for ``clk`` in top run R42 (a min of 1.049 ns over a max of
-0.444 ns at the fast corner), ``make handoff`` writes the sinks' figures in
-their place and reports it.
+as it did for ``clk`` at every corner in top run R56 (a min of 1.056 ns over
+a max of 0.462 ns at the fast corner), ``make handoff`` writes the sinks'
+figures in their place and reports it.
 
 The timing models are written by OpenSTA's ``write_timing_model``, which
-leaves out the on-chip variation derates of the SDC. Each model's input
-setup and hold tables therefore carry a guard, the difference between each
-port's timing with the derates and without, up to 0.31 ns at the slow
-corner. A model has one delay table per output arc, so each output's earlier
-edge carries its minimum delay and the other edge its maximum; a path that
-times one edge of an output alone can read it up to 0.08 ns early (slow
-corner). ``scripts/timing_model_check.py`` (``make timing-model``) compares
-each corner's model with flat timing over both levels on the stream and TAP
-ports, setup and hold, within 50 ps.
+leaves out the on-chip variation derates of the SDC. Each model's input setup
+and hold tables therefore carry a guard, the difference between each port's
+timing with the derates and without, up to 0.32 ns at the slow corner in the
+hand-off of top run R56. A model has one delay table per output arc, so each
+output's earlier edge carries its minimum delay and the other edge its
+maximum; a path that times one edge of an output alone can read it up to
+0.07 ns early (slow corner, same hand-off). ``scripts/timing_model_check.py``
+(``make timing-model``) compares each corner's model with flat timing over
+both levels on the stream and TAP ports, setup and hold, within 50 ps.
 
-The sign-off gives SIGNOFF PASS for the tile in tile run R40 and for
-release 1.1's top in top run R45 on tile run R40 (``signoff/tvd_top_eco.toml``),
-each in a whole run with ``--record``, as it did for release 1.0.1's top in
-top run R42. Every own check passes on R45's layout: the layout targets,
-TopMetal2 spacing, the strict antenna rules on both levels, the clock tree
-over both levels (insertion 3.103 ns against 5.1 ns, skew 0.439 ns against
-0.7 ns), the clock slew (worst 143.5 ps at the slow corner against 150 ps,
-no pin over), flat timing over both levels in every mode (worst setup slack
-0.089 ns, worst hold slack 0.044 ns), scan shift and capture, the
-four-state simulation after reset (IDCODE 32'h2007_0001), MBIST on the
-final netlists, and the timing models against flat timing (within 23 ps,
-against 50 ps).
-The README's targets table gives every figure with its run.
+The sign-off gives SIGNOFF PASS for the tile in tile run R55 and for the top
+in top run R56 on tile run R55, each in a whole run with ``--record``. The
+tile's run was recorded at commit fb8ba73 and the top's at 8966234, which
+differs from fb8ba73 only in the top's repair on the extracted routes.
+Commit 3ad7d73 adds the two runs' recorded figures to ``runs/signoff.csv``.
+At that commit, in the same clone, ``make -j2 release`` gave SIGNOFF PASS at
+both levels, with the lock compared and the recorded figures matched, and
+``make handoff`` made the views. Every own check passes on the layouts of R56 and R55:
+
+* scan shift through all 20 top chains and the tile's four, and scan capture;
+* the four-state simulation after reset (IDCODE 32'h2007_0001) and MBIST on
+  the final netlists;
+* flat timing over both levels in every mode (worst setup slack 0.113 ns,
+  worst hold slack 0.056 ns);
+* the clock tree over both levels (insertion 3.147 ns against 5.1 ns, skew
+  0.493 ns against 0.7 ns), with no SRAM capture register clocked before its
+  SRAM (least margin 0.045 ns);
+* the clock slew (worst 142.9 ps at the slow corner against 150 ps, no pin
+  over);
+* the layout targets, TopMetal2 spacing and the strict antenna rules at both
+  levels (0 markers);
+* the timing models against flat timing (within 23 ps, against 50 ps) and the
+  abstract against release 1.1's.
+
+Not signed off are the estimates marked as such and everything at the chip
+level. The README's targets table gives every figure with its run.

@@ -450,7 +450,195 @@ repair on the extracted routes: on R51's routes 153 diodes within 65 um of
 their pins, routed with 0 markers and 0 antenna nets and the same slack.
 It has not been taken to GDS, nor through the top.
 
-Release 2.0 is therefore not made. What is left: a build of 191033f or later
-from an empty build folder in a fresh clone with ``make signoff``, every own
-check, ``make release``, ``make handoff`` and ``make timing-model``, the
-kit's extra DRC rules on the top's GDS, and the integration notes.
+Release build: R55 and R56
+==========================
+
+``make signoff TILE_RUN_NAME=R55 TOP_RUN_NAME=R56`` ran in a fresh clone with
+an empty build folder at fb8ba73 (191033f's pin diodes and the README). The
+tile, R55, gave SIGNOFF PASS with ``--record``. The top stopped in its repair
+on the extracted routes (``5_3_fix``): the router's third round read no
+marker, but ``drt::check_drc`` on the routed database read two Metal2 spacing
+markers on ``net5043`` at the A2 pin of ``_24598_`` (``sg13g2_a221oi_1``).
+Commit 74874da routes the nets of such markers again, which gave the same two
+markers three times, since the router's own last check does not see them.
+Commit 8966234 mirrors each cell with a pin of a marker's net within 1 um of
+the marker in place from the second round on (R0 to MY here), which moves the
+pin against the tracks, and routes all its nets again: the second round then
+left no marker. ``make signoff`` was started again in the same clone at each
+commit. The content stamps kept every tile stage and the top's stages up to
+the detailed route, so R55 stands as signed off at fb8ba73, and R56 was
+built from the repair on and signed off at 8966234. The two commits differ
+only in ``flow/top/route_fix.tcl`` and ``flow/top/config.tcl``, which the
+tile does not read. A second fresh clone with an empty build folder at
+74874da built the tile again (R57): its final database, DEF, netlist and GDS
+equal R55's byte for byte, and its SPEF differs only in the date line. R57's
+sign-off was stopped to free the cores for R56's, and its top (R58) was not
+started. A clone that ran one ``make signoff`` at 8966234 from an empty build
+folder was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (R40, R45)
+     - release 2.0 (R55, R56)
+   * - tile power (sign-off, typical, workload window)
+     - 75.47 mW
+     - 69.26 mW (goal 70.2)
+   * - block power
+     - 311.06 mW
+     - 286.14 mW (goal 290.0)
+   * - top's own cells
+     - 9.19 mW
+     - 9.09 mW
+   * - tile setup, slow, flow / sign-off
+     - +0.734 / +0.758 ns
+     - +0.689 / +0.717 ns
+   * - top setup, sign-off, ``func`` / ``shift``
+     - +0.202 / +0.860 ns
+     - +0.301 / +0.734 ns
+   * - flat setup ``func`` slow, hold fast
+     - +0.089 / +0.044 ns
+     - +0.113 / +0.056 ns
+   * - hold, sign-off, fast, tile / top
+     - +0.069 / +0.114 ns
+     - +0.075 / +0.111 ns
+   * - static IR drop, top / tile
+     - 1.212% / 0.109%
+     - 1.169% / 0.084%
+   * - mean ``clk`` arrival at the 227 port registers, slow / typical / fast
+     - 2.704 / 1.721 / 1.172 ns
+     - 2.724 / 1.732 / 1.178 ns
+   * - mean ``tck`` arrival at the TAP port registers, slow / typical / fast
+     - 1.526 / 0.968 / 0.656 ns
+     - 1.522 / 0.966 / 0.655 ns
+   * - insertion over both levels (late derate), skew
+     - 3.103 ns, 0.439 ns
+     - 3.147 ns, 0.493 ns
+   * - tile part, its spread; top part, match of the four
+     - 1.838 ns, 0.263 ns; 1.072 ns, 0.003 ns
+     - 1.892 ns, 0.267 ns; 1.106 ns, 0.005 ns
+   * - clock slew, worst pin, slow
+     - 143.5 ps
+     - 142.9 ps (``u_tile_ne/p_a_data[11]/CLK``)
+   * - SRAM capture registers against their SRAM
+     - +0.042 ns
+     - +0.045 ns, 0 of 768 registers earlier
+   * - tile utilization (plan 52%), placed cells, cell area
+     - 52.7%, 23,247, 466,279 um2
+     - 52.1%, 23,313, 452,270 um2
+   * - top placed cells, cell area
+     - 31,373
+     - 31,200, 637,114 um2
+   * - decap, tile / top
+     - 5.00% / 5.27%
+     - 5.01% / 5.21%
+   * - spare cells, tile / top, farthest cell
+     - 1.38% / 2.38%, 120.6 / 114.6 um
+     - 1.37% / 2.42%, 120.6 / 114.6 um
+   * - strict antenna deck, tile / top
+     - 0 / 0 markers
+     - 0 / 0 markers
+   * - kit's extra DRC rules on the top's GDS
+     - 0 markers (R45)
+     - 0 markers (``make top-drc-extra``, 27 minutes)
+
+The own checks of ``make signoff`` on R56 and R55, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (20 top chains, the tile's four), scan capture, four-state,
+       MBIST on the final netlists, TopMetal2 spacing
+     - pass
+   * - flat timing
+     - setup +0.113 ns (``func``) and +0.544 ns (``shift``) at slow, hold
+       +0.056 ns at fast
+   * - clock tree over both levels
+     - the figures in the table above
+   * - clock slew
+     - 142.9 ps at slow, 104.2 ps at typical, 89.3 ps at fast
+   * - layout targets
+     - the figures in the table above, channels 20.16 um with no cells
+   * - strict antenna deck, tile / top
+     - 0 markers (4.3 and 11.1 minutes)
+   * - timing-model check
+     - every stream and TAP port within 23 ps of flat timing (50 ps allowed)
+   * - abstract check
+     - every one of the 188 pins in place, ``clk`` arrivals +0.020, +0.011
+       and +0.006 ns, ``tck`` -0.004, -0.002 and -0.001 ns against release
+       1.1 at slow, typical and fast (0.1 ns allowed)
+
+The hand-off that the timing-model and abstract checks read was made in the
+same clone after 3ad7d73 (below) was committed there.
+
+The power by group after the change (``make power-breakdown`` on R55 and
+R56), beside release 1.1's (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - tile R40
+     - tile R55
+     - top R45, own cells
+     - top R56, own cells
+   * - SRAM macros (3 a tile)
+     - 27.053
+     - 27.053
+     -
+     -
+   * - clock network (buffers and gates)
+     - 16.918 (1,037 cells)
+     - 10.918 (981)
+     - 4.848 (1,679)
+     - 4.594 (1,694)
+   * - registers
+     - 26.092
+     - 25.984
+     - 3.563
+     - 3.636
+   * - combinational logic
+     - 3.401
+     - 3.399
+     - 0.004
+     - 0.004
+   * - hold buffers
+     - 0.913 (1,538)
+     - 0.834 (1,505)
+     - 0.771 (2,035)
+     - 0.850 (2,019)
+   * - repair buffers
+     - 0.916 (1,924)
+     - 0.901 (1,922)
+     - 0.001
+     - 0.001
+   * - spare cells, tie and physical cells, leakage
+     - 0.175
+     - 0.174
+     - 0.001
+     - 0.001
+   * - total
+     - 75.469
+     - 69.264
+     - 9.189
+     - 9.086
+
+The tile's clock network gives 6.0 mW of the 6.2 mW a tile: 512
+``sg13g2_buf_4`` leaves draw 4.2 mW, and the 358 ``sg13g2_buf_16`` left in
+the root and branches 6.5 mW. Over four tiles the block drops 24.9 mW, which
+is 8.0% under release 1.1. The SRAMs' 108.2 mW stay as they were.
+
+For the chip's supply plan, R56's 286.14 mW is 238 mA a rail at 1.20 V, and
+357.7 mW or 298 mA a rail at 1.25 times the power (computed; release 1.1:
+388.8 mW, 324 mA).
+
+Commit 3ad7d73 records R55's and R56's figures in ``runs/signoff.csv`` and
+changes nothing else. At 3ad7d73, in the same clone, ``make -j2 release``
+gave SIGNOFF PASS at both levels with the lock compared and the recorded
+figures matched, and ``make handoff`` and ``make timing-model`` built the
+views with a manifest that names 3ad7d73, not dirty, and the runs R56 and
+R55. The hand-off LEF equals release 1.1's byte for byte. Release 2.0 is
+made.

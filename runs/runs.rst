@@ -505,3 +505,48 @@ the clock tree use ideal clocks and estimated parasitics.
      - 0
      - 0; SIGNOFF PASS; power 286.06 mW (goal 290.0); own checks pass but the strict antenna deck at the top (8 markers, a hold cell on a tile input pin); abstract check pass by hand; timing-model check not run
      - 31,178 / 636,735
+   * - R53, R54 in a fresh clone at fb8ba73
+     - tile, top
+     - stopped after the tile's synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R55 tile, fresh clone with an empty build folder, at fb8ba73 (release 2.0)
+     - tile
+     - signed off
+     - +0.717
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS; power 69.26 mW; 153 input pin diodes; strict antenna deck 0 markers
+     - 23,313 / 452,270
+   * - R56 top on R55, the same clone, repair and later stages at 8966234 (release 2.0)
+     - top
+     - signed off
+     - +0.301 (func), +0.734 (shift)
+     - 0
+     - +0.111
+     - 0
+     - 0; SIGNOFF PASS; power 286.14 mW (goal 290.0); first repair pass stopped at fb8ba73 and 74874da on two router markers, cleared at 8966234 by mirroring the cell; every own check passes; kit's extra DRC rules pass
+     - 31,200 / 637,114
+   * - R57 tile, second fresh clone with an empty build folder, at 74874da
+     - tile
+     - final and GDS; sign-off stopped
+     - 
+     - 
+     - 
+     - 
+     - final database, DEF, netlist and GDS equal to R55's
+     - 
+   * - R58 top on R57
+     - top
+     - not started
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -13,91 +13,47 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R42, release 1.0.1's top, with the
+The picture is the routed top of run R56, release 2.0's top, with the
 supply straps and the signal wiring left out. The four tiles are outlined
 and named, with their three SRAMs each in cyan, drawn from the tile's own
 database in each tile's orientation. The spine's standard cells lie across
 the middle, and the clock trunk (red) runs from the `clk` port on the west
 edge through its buffers to the four tiles' clock pins at the centre. The
-routed tile alone (R35, whose layout R40 repeats) is in
-`runs/tvd_tile_routed.png`.
+routed tile alone (R55) is in `runs/tvd_tile_routed.png`.
 
 ![release 1.1 spares](runs/tvd_top_eco_spares.png)
 
 Release 1.1's metal ECO (run R45) in the spine: the ten spare cells that it
-uses (yellow, in spare groups 5, 7 and 21) and the ECO's nets (red), drawn
-by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Group 5
-holds the address decode and the flag, groups 7 and 21 the synchronizer to
-`tck` and the bit 27 capture beside the TAP.
+used (yellow, in spare groups 5, 7 and 21) and the ECO's nets (red), drawn
+by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Release
+2.0 synthesizes that change from the RTL, so those spares are free again.
 
-**Status: release 1.1 (commit cfa75a9, tile run R40, base top run R42,
-ECO run R46, equal to R45) is the released design. Release 2.0, a power
-recovery at the same clock, function and abstract, is being built on
-`main` and is not released.** Release 1.1 adds the address error flag
-(MBIST_STATUS bit 27) and IDCODE version 2 to release 1.0.1 as a
-metal-only ECO on the top's spare cells. On `main` that change is folded
-into the RTL, model, cases and testbench (commit 3e16447), so the flag and
-IDCODE 2 are synthesized, and the metal ECO's map, configuration and make
-rules are retired. Release 1.1 is rebuilt with `make signoff` at cfa75a9;
-the lock check fails there, because the testbench and the cases were
-locked later with release 1.1's patches applied.
+**Status: release 2.0 (commit 3ad7d73, tile run R55, top run R56) is the
+released design.** It is release 1.1's function and abstract at 8% less
+power: 286.14 mW for the block on the sign-off's workload window (goal
+290.0 mW, release 1.1 311.06 mW) and 69.26 mW a tile (goal 70.2 mW, release
+1.1 75.47 mW). The tile's clock tree leaves are `sg13g2_buf_4` in place of
+`sg13g2_buf_16`; the RTL, the constraints, the outline, the pins and every
+locked limit are release 1.1's, the hand-off LEF equals release 1.1's byte
+for byte, and the port registers' `clk` arrival is within 0.020 ns of
+release 1.1's at every corner. Both levels give SIGNOFF
+PASS with `--record` and with `--release`, and every own check passes. The
+section Release 2.0 below lists the build and its one gap: the tile was
+signed off at fb8ba73 and the top at 8966234 in one fresh clone, not in a
+single `make signoff` of one commit. Release 1.1 (commit cfa75a9) is rebuilt
+with `make signoff` there; its lock check fails at cfa75a9, because the
+testbench and the cases were locked later with release 1.1's patches
+applied. Release 1.1 was a metal-only ECO on release 1.0.1's spare cells,
+which adds the address error flag (MBIST_STATUS bit 27) and IDCODE version
+2; `main` folds that change into the RTL, model, cases and testbench
+(commit 3e16447).
 
-Release 2.0 so far (`runs/2026-12-27-release-2.0.rst`):
-- power by group (`make power-breakdown`) on release 1.1: the tile's clock
-  tree drew 16.9 of its 75.5 mW, 805 `sg13g2_buf_16` of which 480 are
-  leaves of at most eight flops; the SRAMs' 27.1 mW a tile are set by the
-  function;
-- the tile's clock tree leaves are `sg13g2_buf_4`, chosen from seven
-  tree-stage trials for the insertion kept within 0.04 ns: first build R47
-  and R48 (fresh clone, empty build folder, at 2b3fb3b) gave SIGNOFF PASS at
-  both levels with 285.98 mW for the block (goal 290.0, release 1.1 311.06)
-  and 69.24 mW for the tile (goal 70.2), the abstract check passing with the
-  port registers' `clk` arrival within 0.012 ns of release 1.1's, flat
-  setup +0.150 ns;
-- R48 failed two own checks, the SRAM capture rule (36 registers behind
-  repair buffers up to 0.072 ns before their SRAM) and the strict antenna
-  deck (one hold cell input at 202 of 200 in the tile); the tile's repair on
-  the extracted routes now buffers those registers and gives a diode to
-  gates near a cumulative antenna limit. R51 (tile) and R52 (top on R51),
-  at b1d7ba6 in the main checkout, give SIGNOFF PASS at both levels, with
-  286.06 mW for the block, setup +0.301 ns in sign-off and +0.163 ns flat,
-  the capture rule met (+0.046 ns), the abstract check passing (run by
-  hand) and every own check passing but the strict antenna deck at the
-  top: a hold cell on a tile input pin, whose net the top's route to the
-  pin makes 252 of 200. Commit 191033f gives every tile input pin a diode,
-  run through the tile's repair stage only;
-- open: a build of 191033f from an empty build folder in a fresh clone,
-  with every own check (the timing-model check was not run on R52),
-  `make release`, the hand-off, the kit's extra DRC rules on release 2.0's
-  top (they passed on R48's GDS) and the integration notes' figures;
-- the decoder hold bench (`tb/tvd_decoder_hold_tb.sv`, `make
-  decoder-hold`) closes release 1.1's bench gap: it fails on a decoder
-  that sets bit 27 from `in_valid`, as the top's sign-off `faults` check
-  plants (`tests/faults/decoder_in_valid.patch`);
-- the abstract check (`make abstract-check`, reference
-  `tests/cases/abstract/release_1.1.json`) fails on a pin moved 0.48 um
-  and on an arrival 0.15 ns late (`make abstract-check-bad`).
-
-- Release 1.1 (R45 and R46 on R42 and R40): SIGNOFF PASS for `tvd_top_eco`
-  in whole runs with `--record` and in a release run with `--release`, with
-  cells added, moved, removed and resized 0 and 46 nets rerouted, the 45 of
-  the ECO and one decoder net; the bit 27 and IDCODE tests pass on the
-  patched RTL and in gate simulation of the ECO's netlist; every own check
-  passes on the ECO's layout; the kit's extra DRC rules read no marker on
-  its GDS.
-- Release 1.0.1 (commit 01140e6, tile run R40, top run R42): SIGNOFF PASS
-  at both levels, in whole runs with `--record` and in release runs with
-  `--release`; every own check passes on both builds; the kit's extra DRC
-  rules read no marker on the merged GDS. Its own checks passed again on
-  R42 and R40 at 97ca4fe, with the checks' new arguments at their defaults.
-- Release 1.0 (commit 1650180, R33/R34) is superseded; its record stays in
-  `runs/2026-12-26-release-1.0.rst`.
 - `signoff/pending` is empty.
 - CI (`.ci/run`) passed on clean clones with an empty HOME at a13d8d3 in
-  7 min 18 s, at d291c19 in 4 min 54 s and at 19ff419 in 4 min 53 s; the
-  commit after 19ff419 changes only this README.
+  7 min 18 s, at d291c19 in 4 min 54 s and at 19ff419 in 4 min 53 s.
 
-Records: `runs/2026-12-27-release-2.0.rst` (release 2.0 so far),
+Records: `runs/2026-12-27-release-2.0.rst` (release 2.0: the breakdown, the
+change, the builds),
 `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
 `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds and the
 release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
@@ -105,41 +61,42 @@ release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 
 ## Targets and measured results
 
-The figures are those of release 1.1: the ECO run R45 on top run R42 and
-tile run R40, whose sign-off and own checks ran on R45's layout. Release
-1.0.1's figures (R42) are compared with them in
-`runs/2026-12-27-release-1.1.rst`, and those of release 1.0 (R33, R34) in
-`runs/2026-12-27-release-1.0.1.rst`. Release 2.0's first build (R47,
-R48) is compared with release 1.1 in `runs/2026-12-27-release-2.0.rst`.
+The figures are those of release 2.0: tile run R55 and top run R56 on R55,
+with the own checks of the same build. Release 1.1's (R45 on R42 and R40)
+are compared with them in `runs/2026-12-27-release-2.0.rst`, release
+1.0.1's with 1.1's in `runs/2026-12-27-release-1.1.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.758 ns; top: +0.202 (func), +0.860 (shift) ns in sign-off (tile by its Liberty view), +0.089 ns flat | R40; R45 on R40 |
-| hold, fast corner | >= 0 | tile: +0.069 ns; top: +0.114 ns in sign-off, +0.044 ns flat | R40; R45 on R40 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.456 ns; top: +0.860 ns in sign-off's shift mode, flat +0.713 ns | R40; R45 on R40 |
-| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.713 ns; R23 read -0.624 ns on rst_n before the bound on the top's part | `scripts/flat_timing.py`, R45 on R40 |
+| power, workload window, typical corner (goal) | block 290.0 mW, tile 70.2 mW | block 286.14 mW, tile 69.26 mW (release 1.1: 311.06 mW and 75.47 mW, R45 on R40) | R56 on R55 sign-off |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.717 ns in sign-off, +0.689 ns in the flow; top: +0.301 (func), +0.734 (shift) ns in sign-off (tile by its Liberty view), +0.113 ns flat | R55; R56 on R55 |
+| hold, fast corner | >= 0 | tile: +0.075 ns; top: +0.111 ns in sign-off, +0.056 ns flat | R55; R56 on R55 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.580 ns; top: +0.734 ns in sign-off's shift mode, flat +0.544 ns | R55; R56 on R55 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.544 ns | `scripts/flat_timing.py`, R56 on R55 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.7% | R40 sign-off |
-| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R40; R42 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,293 (19,061 for the patched RTL); placed in the final layouts 23,247 / 31,373, the ECO adding none | R40; R42, R45 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.103 ns, 0.439 ns | `scripts/clock_tree.py`, R45 on R40 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.838 ns, 0.263 ns; 1.072 ns, 0.003 ns | same |
-| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.042 ns, 0 of 768 registers earlier | same |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.5 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 105.7 ps at typical, 92.4 ps at fast; the ECO's three flops 46.4 ps at most | `scripts/clock_slew.py`, R45 on R40 |
-| plain channel | < 25 um | 20.16 um, no cells | R45, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.212% with the four tiles' current (311.1 mW); tile 0.109% (75.5 mW); sum 1.321% against 1.6% | R45 on R40; R40 |
-| decap | >= 4% of free rows | tile 5.00%, top 5.27% | R40, R45 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.38%, 120.6 um; top 2.38% of unused spares after the ECO's ten, 114.6 um to the nearest spare cell | R40, R45 (`scripts/layout_targets.py`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R45 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R40; R45 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make eco-drc-extra` on the same GDS), LVS pass with the tile trusted through its run | R40; R45 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R40 and R45 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R45 sign-off, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R45 sign-off, CI |
+| tile utilization | 52% | 52.1% | R55 sign-off |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R55; R56 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,061; placed in the final layouts 23,313 / 31,200 | R55; R56 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.147 ns, 0.493 ns | `scripts/clock_tree.py`, R56 on R55 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.892 ns, 0.267 ns; 1.106 ns, 0.005 ns | same |
+| SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.045 ns, 0 of 768 registers earlier | same |
+| port registers' mean clock arrival against release 1.1 | within 0.1 ns | `clk` 2.724 / 1.732 / 1.178 ns at slow / typical / fast (1.1: 2.704 / 1.721 / 1.172); `tck` 1.522 / 0.966 / 0.655 ns (1.1: 1.526 / 0.968 / 0.656) | R56 sign-off; `scripts/abstract_check.py` |
+| top's pins and outline against release 1.1 | unchanged | every pin's name, layer, position and size equal | `scripts/abstract_check.py` on the hand-off LEF |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 142.9 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 104.2 ps at typical, 89.3 ps at fast | `scripts/clock_slew.py`, R56 on R55 |
+| plain channel | < 25 um | 20.16 um, no cells | R56, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.169% with the four tiles' current (286.1 mW); tile 0.084% (69.3 mW); sum 1.253% against 1.6% | R56 on R55; R55 |
+| decap | >= 4% of free rows | tile 5.01%, top 5.21% | R55, R56 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.37%, 120.6 um; top 2.42%, 114.6 um | R55, R56 (`scripts/layout_targets.py`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R56 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R55; R56 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra`), LVS pass with the tile trusted through its run | R55; R56 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R55 and R56 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R56 sign-off, CI |
+| mutants (all / control) | 85% / 70% | 86.7% / 90% | R56 sign-off, CI |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
-in `runs/2026-12-27-release-1.1.rst`. `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote for R40, R42 and R45.
+in `runs/2026-12-27-release-2.0.rst`. `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote for R55 and R56.
 
 ### RTL freeze
 
@@ -159,11 +116,15 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`),
   reference model and its tests, RTL of both levels, self-checking testbench
   (12 runs), the unit testbench of the collection, RTL freeze;
-- the tile (R40): routed, repaired on its extracted routes, filled, merged
+- release 2.0 (R55, R56): power by group on both levels' sign-off runs,
+  the tile's clock tree leaves on `sg13g2_buf_4`, the block at 286.14 mW
+  against the 290.0 mW goal with every release 1.1 target and the timing
+  margins held, the abstract check against release 1.1 passing;
+- the tile (R55): routed, repaired on its extracted routes, filled, merged
   GDS, views (LEF, Liberty at slow, typical and fast, each written in a
   session of its own, SPICE netlist), SIGNOFF PASS with `--record` and with
   `--release`, with the top's power window;
-- the top (R42 on R40): the spine's middle kept partly free in global
+- the top (R56 on R55): the spine's middle kept partly free in global
   placement for the clock trees, global placement converging without a
   revert, clock trees built to the slew limit on clock wires fitted to the
   extraction, detailed route with 0 markers, three repair passes on the
@@ -180,8 +141,9 @@ Closed:
   corners, clock insertion, skew and spread over both levels with the SRAM
   capture rule, clock slew at every corner and mode, layout targets,
   TopMetal2 spacing, the stricter antenna deck at both levels, and the
-  hand-off timing models against flat timing;
-- `make handoff` from the final databases (R42, R40), with its manifest,
+  hand-off timing models against flat timing, and the top's pins and port
+  register arrivals against release 1.1 (`scripts/abstract_check.py`);
+- `make handoff` from the final databases (R56, R55), with its manifest,
   which names each level's recorded run from the build (name, commit,
   verdict and report digest), names a commit that is not dirty, and refuses
   a report or GDS that is not the one that run signed off;
@@ -211,6 +173,17 @@ Closed:
   on both levels.
 
 Open:
+- release 2.0 was not built by one `make signoff` of one commit: the tile
+  (R55) was signed off at fb8ba73 and the top (R56) at 8966234 in the same
+  fresh clone, after two fixes to the top's repair stage. The tile's inputs
+  are equal at both commits, no tile stage ran again, and a second fresh
+  clone at 74874da repeated the tile's final files byte for byte (R57);
+- in R56's first repair pass the router's third round reported no marker,
+  but its check of the routed database found two Metal2 spacing markers on
+  `net5043` at the A2 pin of `_24598_` (`sg13g2_a221oi_1`), and routing the
+  net again three times gave the same two. Mirroring the cell in place
+  cleared them. Why the router's own rounds do not see them was not looked
+  into;
 - release 1.1 was not built from an empty build folder: R46's clone had
   R42's and R40's build folders copied in, so no tile or top stage ran
   there. Those stages repeated byte for byte in two such builds of release
@@ -268,6 +241,41 @@ Open:
   min over its max at every corner, where it had written R25's correctly.
   The hand-off writes the sinks' measured arrivals in its place; the cause
   inside the writer was not looked into.
+
+## Release 2.0
+
+Release 2.0 is commit 3ad7d73. It has release 1.1's function, bit 27 and
+IDCODE 32'h2007_0001 included, now synthesized from the RTL, and release
+1.1's abstract, and takes 25 mW out of the block at the same clock:
+
+| change | reason | gain |
+|---|---|---|
+| the tile's clock tree leaves are `sg13g2_buf_4` (`CTS_SINK_BUFFER`), the root and branches stay `sg13g2_buf_16` | release 1.1's breakdown: the tile's tree drew 16.9 of 75.5 mW, 480 of its `sg13g2_buf_16` being leaves of at most eight flops | 6.0 mW a tile in the clock network, 24.9 mW over the block (R55, R56 against R40, R45) |
+| the tile's repair on the extracted routes buffers every SRAM capture register clocked less than 0.02 ns after its SRAM, traced through buffers | the slower leaves clocked 36 registers behind repair buffers up to 0.072 ns before their SRAM (R48) | capture rule +0.045 ns |
+| the same repair gives a diode to each gate within 10% of a cumulative antenna limit and to each tile input pin's net but the clock's | the strict deck read a hold cell at 202 of 200 in the tile (R47) and one on a tile input at 252 of 200 through the top's wire (R52) | 0 markers at both levels |
+| the top's repair routes again the nets of markers that the router's check finds after its own clean report, and mirrors a cell in place where that does not clear them | R56's first repair pass stopped on two Metal2 markers at one cell's pin | 0 markers |
+
+The breakdown, the trials and the runs are in
+`runs/2026-12-27-release-2.0.rst`.
+
+| step | commit | runs | result |
+|---|---|---|---|
+| `make signoff` in a fresh clone with an empty build folder | fb8ba73 | tile R55 | SIGNOFF PASS with `--record`; the top stopped in its repair on the extracted routes on two router markers |
+| `make signoff` again in the same clone | 74874da, then 8966234 | top R56 on R55 | no tile stage ran again (the commits change only top scripts); the top from its repair on, SIGNOFF PASS with `--record` at 8966234, the decoder fault caught; every own check passes |
+| tile in a second fresh clone with an empty build folder | 74874da | R57 | final database, DEF, netlist and GDS equal to R55's byte for byte; its sign-off was stopped |
+| `make top-drc-extra` | 8966234 | R56 | DRC pass with the kit's extra rules, no marker (27 minutes) |
+| `make -j2 release` | 3ad7d73 | R55, R56 | SIGNOFF PASS at both levels (30 and 32 checks), with the lock compared and the recorded figures matched |
+| `make handoff`, `make timing-model` | 3ad7d73 | R56, R55 | views built; the manifest names 3ad7d73, not dirty, and the runs R56 (8966234) and R55 (fb8ba73); the LEF equals release 1.1's byte for byte; timing-model check PASS, models within 23 ps of flat timing |
+
+3ad7d73 adds the recorded figures of R55 and R56 to `runs/signoff.csv` and
+changes no flow or sign-off input. The commits after it change only
+documents and `runs/`. No clone ran a single `make signoff` of 8966234 or
+later from an empty build folder; R57 shows the tile repeating from an
+empty folder at a commit with the same tile inputs.
+
+The design is signed off by SIGNOFF PASS of `tvd_tile` and `tvd_top`. Not
+signed off are the estimates that the integration notes mark as such, and
+everything at the chip level.
 
 ## Release 1.1
 
@@ -383,7 +391,7 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 | `make -j2 release` | `signoff run --release` on the tile and the top after `make signoff`, side by side (`release-tile`, `release-top`): the release bars, under which an open item fails, and the figures compared with `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff/` from the top's and the tile's final databases, with a manifest (`doc/integration.rst`) |
 | `make timing-model` | the hand-off's timing models against flat timing over both levels |
-| `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (over an hour) |
+| `make top-drc-extra` | the kit's extra DRC rules on the top's merged GDS, in a sign-off run of its own (27 minutes on four threads for R56) |
 | `make own-checks` | the project's own checks (`scripts/`) on both levels' layouts, the abstract check against release 1.1 included |
 | `make abstract-check-bad`, `make scan-shift-bad`, `make scan-capture-bad`, `make antenna-strict-bad`, `make timing-model-bad`, `make clock-slew-bad` | each own check on a planted fault, which it must flag |
 | `make power-breakdown` | power by group on both levels' sign-off runs (`scripts/power_breakdown.py`) |
