@@ -49,8 +49,9 @@ which adds the address error flag (MBIST_STATUS bit 27) and IDCODE version
 (commit 3e16447).
 
 - `signoff/pending` is empty.
-- CI (`.ci/run`) passed on clean clones with an empty HOME at a13d8d3 in
-  7 min 18 s, at d291c19 in 4 min 54 s and at 19ff419 in 4 min 53 s.
+- CI (`.ci/run`) passed on clean clones with an empty HOME at 19ff419 in
+  4 min 53 s and at 0d18cb2 in 4 min 40 s; the commits after 0d18cb2
+  change only documents.
 
 Records: `runs/2026-12-27-release-2.0.rst` (release 2.0: the breakdown, the
 change, the builds),
