@@ -550,3 +550,12 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 
+   * - R59 tile, R60 top, one ``make signoff`` in a fresh clone of 3ad7d73 with an empty build folder
+     - tile, top
+     - started after release 2.0 was made; result not recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -178,7 +178,10 @@ Open:
   (R55) was signed off at fb8ba73 and the top (R56) at 8966234 in the same
   fresh clone, after two fixes to the top's repair stage. The tile's inputs
   are equal at both commits, no tile stage ran again, and a second fresh
-  clone at 74874da repeated the tile's final files byte for byte (R57);
+  clone at 74874da repeated the tile's final files byte for byte (R57). A
+  fresh clone of 3ad7d73 with an empty build folder was started on one
+  `make signoff` (R59, R60) after the release was made; its result is not
+  in this README;
 - in R56's first repair pass the router's third round reported no marker,
   but its check of the routed database found two Metal2 spacing markers on
   `net5043` at the A2 pin of `_24598_` (`sg13g2_a221oi_1`), and routing the
@@ -203,7 +206,9 @@ Open:
   values, which Verilator never gives, so a short file is not caught there;
 - the decoder hold bench runs in the top's coverage and mutants (an extra
   bench), not in the sign-off's `bench` and `gatesim` checks; it was run
-  by hand on R45's and R40's final netlists and passed. Its held write
+  by hand in Verilator on R45's and R40's final netlists and on R56's and
+  R55's, and passed (10 checks, both writes held 14 cycles, each figure
+  equal to the RTL run's cycle for cycle). Its held write
   relies on the load path draining for 14 cycles, and it stops with an
   error if that falls under about 11. It does not compare output pixels;
 - the tile's tree stage trims only the SRAM capture registers on an SRAM
