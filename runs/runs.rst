@@ -550,9 +550,18 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 
-   * - R59 tile, R60 top, one ``make signoff`` in a fresh clone of 3ad7d73 with an empty build folder
-     - tile, top
-     - started after release 2.0 was made; result not recorded
+   * - R59 tile, one ``make signoff`` in a fresh clone of 3ad7d73 with an empty build folder
+     - tile
+     - signed off
+     - +0.717
+     - 0
+     - +0.075
+     - 0
+     - 0; SIGNOFF PASS; final database, DEF, netlist and GDS equal to R55's, every sign-off figure equal but the simulation's wall time
+     - 23,313 / 452,270
+   * - R60 top on R59, the same ``make signoff``
+     - top
+     - running when this row was written; result not recorded
      - 
      - 
      - 

@@ -178,10 +178,12 @@ Open:
   (R55) was signed off at fb8ba73 and the top (R56) at 8966234 in the same
   fresh clone, after two fixes to the top's repair stage. The tile's inputs
   are equal at both commits, no tile stage ran again, and a second fresh
-  clone at 74874da repeated the tile's final files byte for byte (R57). A
-  fresh clone of 3ad7d73 with an empty build folder was started on one
-  `make signoff` (R59, R60) after the release was made; its result is not
-  in this README;
+  clone at 74874da repeated the tile's final files byte for byte (R57). In
+  one `make signoff` of 3ad7d73 in a fresh clone with an empty build
+  folder, started after the release was made, the tile (R59) gave SIGNOFF
+  PASS with its final files equal to R55's and every sign-off figure equal
+  but the simulation's wall time; its top (R60) was still running when this
+  was written, and its result is not recorded;
 - in R56's first repair pass the router's third round reported no marker,
   but its check of the routed database found two Metal2 spacing markers on
   `net5043` at the A2 pin of `_24598_` (`sg13g2_a221oi_1`), and routing the
