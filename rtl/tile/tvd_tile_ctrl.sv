@@ -71,6 +71,10 @@ module tvd_tile_ctrl #(
   logic                      read_active;
   logic [9:0]                read_address;
   logic                      pass_first;
+  logic [3:0]                pass_sigma;
+  logic [3:0]                pass_tau;
+  logic                      dual_pass_start;
+  logic                      primal_pass_start;
   logic [WRITE_STAGE:1]      token_valid;
   logic [FIRST_STAGES:1]     token_first;
   logic                      iterating;
@@ -131,14 +135,14 @@ module tvd_tile_ctrl #(
       read_active <= 1'b0;
       read_address <= 10'd0;
       pass_first <= 1'b0;
-      sigma_shift <= 4'd0;
-      tau_shift <= 4'd0;
+      pass_sigma <= 4'd0;
+      pass_tau <= 4'd0;
     end else if (iter_start) begin
       read_active <= 1'b1;
       read_address <= 10'd0;
       pass_first <= first_q;
-      sigma_shift <= sigma_q;
-      tau_shift <= tau_q;
+      pass_sigma <= sigma_q;
+      pass_tau <= tau_q;
     end else if (read_active) begin
       read_active <= ~&read_address;
       read_address <= read_address + 10'd1;
@@ -183,6 +187,26 @@ module tvd_tile_ctrl #(
       p_write_address <= p_write_address + {9'd0, p_write_valid};
       primal_address <= primal_address_next;
       write_address <= write_address + {9'd0, token_valid[WRITE_STAGE]};
+    end
+  end
+
+  // steps at the stations that use them. The next pass may start while this one's last pixels are
+  // still in the pipeline, so each station takes the new steps with the pass's first pixel, which is
+  // pixel 0 of its address counter because a pass is always 1024 tokens.
+  assign dual_pass_start = p_read_valid & (p_read_address == 10'd0);
+  assign primal_pass_start = token_valid[PRIMAL_STAGE] & (primal_address == 10'd0);
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sigma_shift <= 4'd0;
+      tau_shift <= 4'd0;
+    end else begin
+      if (dual_pass_start) begin
+        sigma_shift <= pass_sigma;
+      end
+      if (primal_pass_start) begin
+        tau_shift <= pass_tau;
+      end
     end
   end
 

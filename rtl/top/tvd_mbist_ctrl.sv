@@ -17,17 +17,19 @@ module tvd_mbist_ctrl (
   output logic [27:0] status_tck
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     CLOSING,
     RUNNING,
-    DONE
+    DONE,
+    CLEARING
   } state_t;
 
   state_t      state;
   logic        request;
   logic        test_open;
   logic        test_end;
+  logic        dropped;
   logic        fail_clk;
   logic [23:0] fail;
   logic        busy_q;
@@ -52,12 +54,16 @@ module tvd_mbist_ctrl (
   );
 
   // inject was written with the request, so it is stable once the request is seen
-  assign test_open = (state == IDLE) & request & (bist_done == 4'd0);
+  assign test_open = ((state == IDLE) | (state == CLEARING)) & request & (bist_done == 4'd0);
   assign test_end = (state == RUNNING) & (&bist_done);
 
+  // a test whose request fell before its end holds no result. It ends in CLEARING, which keeps the
+  // input closed until every bist_done has fallen, so that a request raised again in the meantime
+  // opens its own test before any group can start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      dropped <= 1'b0;
       bist_start <= 1'b0;
       bist_inject <= 1'b0;
     end else begin
@@ -74,7 +80,7 @@ module tvd_mbist_ctrl (
         end
         RUNNING: begin
           if (test_end) begin
-            state <= DONE;
+            state <= (dropped | ~request) ? CLEARING : DONE;
           end
         end
         DONE: begin
@@ -82,10 +88,18 @@ module tvd_mbist_ctrl (
             state <= IDLE;
           end
         end
+        CLEARING: begin
+          if (test_open) begin
+            state <= CLOSING;
+          end else if (bist_done == 4'd0) begin
+            state <= IDLE;
+          end
+        end
         default: begin
           state <= IDLE;
         end
       endcase
+      dropped <= ~test_open & (dropped | ~request);
       if (test_open) begin
         bist_inject <= inject_tck;
       end
@@ -93,7 +107,7 @@ module tvd_mbist_ctrl (
     end
   end
 
-  assign test_request = (state == CLOSING) | (state == RUNNING);
+  assign test_request = (state == CLOSING) | (state == RUNNING) | (state == CLEARING);
 
   // fail flags change only with done, and the tck side samples them once done has crossed
   tvd_clock_gate u_gate_fail (
