@@ -179,10 +179,12 @@ run yet" wait for the final layouts.
      - strap check in ``tvd_tile``, active in every bench run
    * - ``tck`` chain length.
      - The last two flops of the ``tck`` chain (the TAP's ``tdo`` stage)
-       clock on the falling edge, so its 92 flops shift in 91 cycles. A
-       tester that shifts one cycle per flop misaligns the chain.
+       clock on the falling edge, so the chain shifts in one cycle fewer
+       than it has flops. A tester that shifts one cycle per flop misaligns
+       the chain.
      - minor
-     - The specification gives 91 shift cycles, and ``scan_en`` keeps 25%
+     - The specification gives the chain's shift cycles (93 for its 94
+       flops), and ``scan_en`` keeps 25%
        of the shift period for the falling-edge capture.
      - ``scripts/scan_shift.py``, which derives each chain's shift from its
        flops' edges

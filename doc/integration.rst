@@ -621,19 +621,20 @@ scan shift.
      - the TAP and MBIST_CTRL, and the SRAM contents, which are not read
        again before the first pass after reset loads them
    * - ``trst_n``
-     - 2 ``tck`` cycles, with ``clk`` running, and ``tms`` = 1 while it
-       rises
+     - 2 ``tck`` cycles, or 100 ns while ``tck`` is stopped, with ``clk``
+       running, and ``tms`` = 1 while it rises
      - the TAP (Test-Logic-Reset, instruction IDCODE, MBIST_CTRL 0,
        ``tdo_en`` 0) and the ``tck`` side of the status path
      - all ``clk`` state and the traffic
 
-``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low.
-``s_axis_tready`` can rise at the third rising edge of ``clk`` after
-``rst_n`` rises, or at the fourth if the synchronizer's first flop resolves
-late. A beat offered while ``rst_n`` asserts is lost, and the DMA restarts
-with a new packet after the reset. The TAP works from the first rising edge
-of ``tck`` after ``trst_n`` rises. A ``trst_n`` during a memory test drops
-the request, and the test runs to its end without holding its result.
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low. With
+no memory test requested, ``s_axis_tready`` rises at the third rising edge
+of ``clk`` after ``rst_n`` rises, or at the fourth if the synchronizer's
+first flop resolves late. A beat offered while ``rst_n`` asserts is lost,
+and the DMA restarts with a new packet after the reset. The TAP works from
+the first rising edge of ``tck`` after ``trst_n`` rises. A ``trst_n`` during
+a memory test drops the request, and the test runs to its end without
+holding its result.
 
 Configuration packets
 =====================
@@ -645,8 +646,10 @@ with the address in ``s_axis_tdata[7:0]`` and the data in
 ``s_axis_tdata[47:32]``. The other bits are sent as 0. The registers are
 write-only, and a group takes its settings at its first beat. A write to an
 unknown address changes no register and sets the address error flag
-(MBIST_STATUS bit 27). Registers and reset values are in the Catania-TVD
-interface, section Configuration.
+(MBIST_STATUS bit 27). A write takes effect, and the flag is set, when the
+block's configuration decoder takes the beat, which can be long after the
+port accepted it (Catania-TVD interface, section Packets). Registers and
+reset values are in the Catania-TVD interface, section Configuration.
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +803,10 @@ The testbench runs a test in this sequence, and the chip's test program
 follows it:
 
 #. Load MBIST_CTRL and shift in request = 1 with inject = 0. The block
-   closes its input at the next group boundary, with ``s_axis_tready`` low,
-   lets the group in flight finish and leave, and then runs the March.
+   closes its input at once, or after the last beat of a group that is
+   loading, so a packet that waits at the input can stop part way until the
+   test ends. With ``s_axis_tready`` low, the block lets the group in flight
+   finish and leave, and then runs the March.
 #. Load MBIST_STATUS and read it until done is 1 and busy is 0. The fail
    flags (bits 25:2) are all 0 on a pass.
 #. Load MBIST_CTRL and shift in 0, which releases the result, and done

@@ -294,9 +294,17 @@ S is the cycle in which ``ctl_start`` is 1 at the pin.
    * - LOAD_UNLOAD
      - ``ctl_busy`` falls when both the load and the unload have ended
    * - MBIST
-     - ``bist_done`` rises 10,246 cycles after ``bist_start`` rises.
-       ``bist_fail`` is cleared when a run starts and held until the next
-       one starts
+     - ``bist_done`` rises 10,246 cycles after ``bist_start`` rises and
+       falls 2 cycles after ``bist_start`` falls. ``bist_fail`` is cleared
+       when a run starts and held until the next one starts
+
+Passes may follow in any order that these start rules allow, and each reads
+the memories as the passes before it left them.
+
+While ``rst_n`` is low, ``ctl_busy``, ``ul_valid``, ``bist_done`` and
+``bist_fail`` are 0. ``ul_data_a``, ``ul_data_b`` and the halo outputs are
+not reset. The first ``ctl_start`` after ``rst_n`` rises comes no earlier
+than the cycle that begins at the fourth rising edge of ``clk``.
 
 Configuration
 =============
@@ -322,11 +330,14 @@ may have any length, and each of its beats is one register write:
    * - 63:48
      - ignored, sent as 0
 
-A write goes to the shadow register when its beat is accepted, and data bits
-above a register's width are dropped. The registers are write-only. A write
-to an address that is not listed below changes no register and sets the
-address error flag (MBIST_STATUS bit 27). Release 1.0.1 ignored such a write
-without a sign.
+A write takes effect, and the framing and address error flags are set, when
+the decoder takes the beat. The decoder takes beats in stream order and
+counts the missing pixels of a group with an early ``s_axis_tlast`` as beats,
+so a beat right behind such a group waits until that group has loaded. Data
+bits above a register's width are dropped, and the registers are
+write-only. A write to an address that is not listed below changes no
+register and sets the address error flag (MBIST_STATUS bit 27). Release
+1.0.1 ignored such a write without a sign.
 
 Registers
 ---------
@@ -373,8 +384,9 @@ load, which gives the same result as a copy taken at its first beat.
 TAP
 ===
 
-The TAP follows IEEE Std 1149.1 on ``tck``, and is reset by ``trst_n`` and by
-Test-Logic-Reset. The instruction register has 4 bits and captures 4'b0001.
+The TAP follows IEEE Std 1149.1 on ``tck``. Test-Logic-Reset, entered by
+``tms`` or by ``trst_n``, selects IDCODE and clears MBIST_CTRL. The
+instruction register has 4 bits and captures 4'b0001.
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and registers
 shift least significant bit first.
 
@@ -452,7 +464,8 @@ MBIST_STATUS is read-only and loaded at Capture-DR:
      - the test has finished and its result is held
    * - 1
      - busy
-     - a test is pending or running (input closed for it)
+     - a test is pending or running, or has just ended without a result
+       (input closed for it)
    * - 7:2
      - fail NW
      - {f_B, f_A, p_B, p_A, u_B, u_A} of ``u_tile_nw``, u_A in bit 2
@@ -467,11 +480,12 @@ MBIST_STATUS is read-only and loaded at Capture-DR:
      - as NW, for ``u_tile_se``
    * - 26
      - framing error
-     - a malformed group was seen, sticky, cleared by ``rst_n`` only
+     - a malformed group was taken (Packets), sticky, cleared by ``rst_n``
+       only
    * - 27
      - address error
-     - a configuration beat to an unknown address was accepted, sticky,
-       cleared by ``rst_n`` only (0 in release 1.0.1)
+     - a configuration beat to an unknown address was taken (Packets),
+       sticky, cleared by ``rst_n`` only (0 in release 1.0.1)
 
 The request crosses to ``clk`` through ``tvd_sync``, and done, busy and the
 framing and address error flags come back through ``tvd_sync``. A synchronizer samples
@@ -479,7 +493,11 @@ only flops of the sending clock, so done and busy are registered on the
 ``clk`` side and follow the test state one cycle late. The fail bits cross
 as data qualified by the synchronized done, so Capture-DR loads them while
 done reads 1 and zeros otherwise. Done waits one ``tck`` cycle after its
-synchronizer, so that done and the fail bits appear in the same capture.
+synchronizer, so that done and the fail bits appear in the same capture. A
+capture as a test ends can read done and busy both 1 or both 0. The status
+crosses on ``tck`` edges, so a capture at one of the first three rising
+``tck`` edges after ``tck`` restarts can show the status from before ``tck``
+stopped.
 Inject is used as data qualified by the synchronized request, and a test
 keeps the inject value that it started with. A test with inject reads
 0x041041 in bits 25:2 (u_A of every tile, bits 2, 8, 14 and 20), and
@@ -487,7 +505,13 @@ keeps the inject value that it started with. A test with inject reads
 
 A test starts when the synchronized request is 1 and no result is held. The
 result (done and the fail bits) is held until the request falls, and a new
-test needs the request to fall and rise again.
+test needs the request to fall and rise again. A test whose request falls
+while it is pending or running runs to its end and holds no result, and done
+never reads 1 for it. Busy then stays 1 and the input closed until every
+tile's ``bist_done`` is 0, 2 ``clk`` cycles after ``bist_start`` falls. If
+the request is 1 again by then, a new test opens at once with the inject
+value then in MBIST_CTRL. Otherwise the block returns to idle and the input
+reopens.
 
 Requests that meet
 ==================
@@ -505,8 +529,9 @@ Requests that meet
    * - configuration packet between groups
      - applies to every group whose first beat follows the packet
    * - configuration packet while iterations run
-     - accepted. The iterating group keeps its settings, and the packet
-       applies to groups whose first beat follows it
+     - accepted at one beat a cycle. The iterating group keeps its
+       settings, and the packet applies to groups whose first beat follows
+       it
    * - configuration beat inside a pixel packet
      - cannot occur, because a packet's first beat fixes its kind.
        ``s_axis_tuser`` on a later beat is ignored, and the beat loads as
@@ -520,18 +545,28 @@ Requests that meet
        UNLOAD, then the test runs. Groups waiting at the input start after
        the test, with a LOAD
    * - MBIST request as the next group's first beat arrives
-     - order free. The request is seen 2 or 3 ``clk`` cycles after
-       Update-DR, and the group either starts before the test (and leaves
-       before it) or waits until after it
+     - order free. MBIST_CTRL changes at the rising ``tck`` edge that ends
+       Update-DR, and the request is seen 2 or 3 ``clk`` cycles later. A
+       first beat accepted no later than the first rising edge of ``clk``
+       after that edge (the second if the synchronizer resolves late) starts
+       its group before the test, and the group leaves before it. A later
+       one waits for the test
    * - MBIST request during a configuration packet
      - the input stops within the packet. Beats already accepted are
        written, and the rest are accepted after the test. Every group still
        sees the whole packet, because the packet precedes it in the stream
    * - MBIST request while the input is idle
-     - the test starts at once
+     - the test starts at once, and the input reopens 10,253 ``clk`` cycles
+       after MBIST_CTRL changes (10,254 if the synchronizer resolves late)
    * - request falls while the test is pending or running
-     - the test runs to its end, then the input reopens. Its result is not
-       held
+     - the test runs to its end without a result. The input reopens when
+       every ``bist_done`` has fallen
+   * - request falls and rises again while a test runs
+     - the test runs to its end without a result, and a new test opens as
+       its ``bist_done`` signals fall, with the inject value then in
+       MBIST_CTRL. The input stays closed between the two tests, and done
+       reads 1 no earlier than one March (10,246 ``clk`` cycles) after the
+       new test starts
    * - input starved before a group's first beat
      - no pass starts. After the last ITER of the previous group the
        sequencer starts UNLOAD alone, and the new group loads in a LOAD
@@ -564,9 +599,10 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low and
 after it rises until the two flops of the reset synchronizer and the port
-register have passed the release: ``s_axis_tready`` can rise at the third
-rising edge of ``clk`` after ``rst_n`` rises, or the fourth if the first flop
-resolves late. The TAP stays in Test-Logic-Reset while ``trst_n`` is low.
+register have passed the release. With no memory test requested,
+``s_axis_tready`` rises at the third rising edge of ``clk`` after ``rst_n``
+rises, or the fourth if the first flop resolves late. The TAP stays in
+Test-Logic-Reset while ``trst_n`` is low.
 
 ``rst_n``
 ---------
@@ -588,14 +624,14 @@ more if the first flop resolves late), and the tile's input port registers,
 which take the top's cleared outputs at the first edge. Those need three
 edges, and the fourth cycle is margin for the pulse's edges, which are
 asynchronous to ``clk``. The tiles leave reset at most one cycle apart from
-the top, and the first ``ctl_start`` after reset must reach a tile no
-earlier than 2 cycles after the top's own release.
+the top, and the top's first ``ctl_start`` comes later than a tile requires
+(Tile port timing).
 
 A beat offered in the cycle of assertion is lost, and traffic in flight is
 dropped. The DMA restarts with a new packet after ``rst_n``. A beat offered
 in the first cycle after ``rst_n`` rises waits until ``s_axis_tready``
 rises. A configuration beat to an unknown address offered then sets the
-address error flag when it is accepted, and not before.
+address error flag when the decoder takes it (Packets), and not before.
 
 ``trst_n``
 ----------
@@ -610,11 +646,12 @@ rises. ``tms``
 must be 1 while ``trst_n`` rises, and the TAP works from the first rising
 edge of ``tck`` after it.
 
-``trst_n`` must be low for at least 2 ``tck`` cycles. In that time the
-``clk`` side sees the request fall and clears its registered done, which
-takes at most 5 ``clk`` cycles (49 ns, against 100 ns for 2 ``tck`` cycles
-at 20 MHz). Three of them are the request synchronizer's, one is the
-state's and one the status register's. After release the status
+``trst_n`` must be low for at least 2 ``tck`` cycles, or 100 ns while
+``tck`` is stopped. The TAP resets asynchronously, and the length covers
+the ``clk`` side, which must see the request fall and clear its registered
+done. That takes at most 5 ``clk`` cycles (49 ns, against 100 ns for 2
+``tck`` cycles at 20 MHz). Three of them are the request synchronizer's, one
+is the state's and one the status register's. After release the status
 synchronizers pass the current done and busy levels in 3 ``tck`` cycles,
 and a status read needs an instruction load first. The first status read
 after release is therefore consistent with the dropped request.
@@ -639,8 +676,9 @@ Crossings caught by a reset
    * - framing or address error flag read as it is set
      - either value. The flags are sticky, so the next read is stable
    * - ``trst_n`` while a test is pending or running
-     - the request falls, and the test runs to its end. Its result is not
-       held, and the input reopens after it
+     - the request falls, and the test runs to its end without a result.
+       The input then reopens, or a new test opens if the request has been
+       written to 1 again (Requests that meet)
    * - ``trst_n`` within 3 ``clk`` cycles of the request rising
      - order free. The ``clk`` side either sees the request, and the test
        runs to its end, or never sees it

@@ -561,8 +561,10 @@ and ``ul_valid`` with its data follows ``ul_req`` by exactly 4 cycles.
 ``ctl_start``, so that their first pair meets it at the tile port. In the
 top, a beat accepted in cycle t reaches ``ld_valid`` at t + 6 at the
 earliest, the last beat of a group precedes its last load write by 15
-cycles, and a ``ul_req`` in cycle t gives ``m_axis_tvalid`` at t + 6 when the
-output does not stall.
+cycles, and a ``ul_req`` in cycle t gives ``m_axis_tvalid`` at t + 6 at the
+earliest. A beat holds four pixels of one row, so it waits for the
+``ul_req`` of its second pair. Cropped pairs give no beat, and the east half
+of a row waits in the collection while the west half leaves.
 
 Load and unload stall separately, the load for an empty input and the unload
 for a full output, and all active tiles stall together. ITER passes never
@@ -1007,16 +1009,17 @@ ports                   level          clock    flops a chain
 ``scan_in/out[7:4]``    ``u_tile_ne``  ``clk``  as NW
 ``scan_in/out[11:8]``   ``u_tile_sw``  ``clk``  as NW
 ``scan_in/out[15:12]``  ``u_tile_se``  ``clk``  as NW
-``scan_in/out[18:16]``  top            ``clk``  1,505, 1,505, 1,504
-``scan_in/out[19]``     top            ``tck``  92, shifted in 91 cycles
+``scan_in/out[18:16]``  top            ``clk``  1,505, 1,505, 1,505
+``scan_in/out[19]``     top            ``tck``  94, shifted in 93 cycles
 ======================  =============  =======  ========================
 
 Each chain holds flops of one clock only, and no chain ends on the first
 flop of a synchronizer. The tile's four chains are declared in its RTL, with
 ``scan_out`` tied 0 until the flow stitches them by location after
-placement. A full load takes 1,421 shift cycles, 56.8 us at 25 MHz. The last
-two flops of the ``tck`` chain (the TAP's ``tdo`` stage) clock on the falling
-edge, which saves one cycle, so its 92 flops shift in 91 cycles.
+placement. A full load takes 1,505 shift cycles, 60.2 us at 25 MHz, set by
+the longest chain. The last two flops of the ``tck`` chain (the TAP's ``tdo``
+stage) clock on the falling edge, which saves one cycle, so its 94 flops
+shift in 93 cycles.
 
 ``scan_mode`` bypasses every reset synchronizer, so that ``rst_n`` reaches
 the flops directly, and ``scan_en`` opens every clock gate through its test

@@ -291,9 +291,9 @@ Release 1.1 is release 1.0.1 with two functional changes, made in metal
 only on the top's spare cells:
 
 - MBIST_STATUS bit 27, which read 0, is the address error flag. It is set
-  when a configuration beat to an address other than 0x00 to 0x1E and 0x20
-  to 0x23 is accepted, sticky, and cleared by `rst_n` only, like the
-  framing error flag in bit 26. Such a write still changes nothing else.
+  when the configuration decoder takes a beat to an address other than
+  0x00 to 0x1E and 0x20 to 0x23, sticky, and cleared by `rst_n` only, like
+  the framing error flag in bit 26. Such a write still changes nothing else.
 - IDCODE reads 32'h2007_0001 (version 2) in place of 32'h1007_0001.
 
 The tile, the base layers, every cell and its place, the clock trees'
