@@ -11,14 +11,15 @@ export THREADS
 -include flow/handoff.mk
 -include tb/unit.mk
 -include tb/decoder_hold.mk
+-include tb/tile_steps.mk
 
 .PHONY: help test ci-signoff ci-flow early signoff
 
 help:
-	@echo "make test      CI: lock, design, bench, unit bench, decoder hold bench, tile flow to global placement, early checks"
+	@echo "make test      CI: lock, design, bench, unit bench, decoder hold bench, tile steps bench, tile flow to global placement, early checks"
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command at each level"
 
-test: model-test unit-collect decoder-hold ci-signoff ci-flow early
+test: model-test unit-collect decoder-hold tile-steps ci-signoff ci-flow early
 
 ci-signoff:
 	signoff run signoff/tvd_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/top_function

@@ -238,6 +238,75 @@ CASES = {
 }
 
 
+# tile cases
+
+# register values of each pass, which the top clamps before the tiles take them
+TILE_PASS_REGISTERS = [(10, 2), (13, 10), (3, 0), (0, 14), (4, 1), (2, 5)]
+
+
+def tile_group(seed, tile_cols):
+    rng = np.random.RandomState(seed)
+    height, width = model.group_shape(tile_cols)
+    image = rng.randint(0, 65536, (height, width))
+    image[height // 4:height // 2] = xray_panel(height // 4, width, seed)
+    return image.astype(np.int64)
+
+
+def tile_pairs(image, tile, tile_cols):
+    rows = model.PASS_WORDS // tile_cols
+    top = rows * (tile >> 1)
+    left = tile_cols * (tile & 1)
+    quadrant = image[top:top + rows, left:left + tile_cols]
+    return quadrant[:, 0::2].ravel(), quadrant[:, 1::2].ravel()
+
+
+TILE_SEEDS = {32: 61, 16: 62}
+
+
+def tile_case(tile_cols):
+    seed = TILE_SEEDS[tile_cols]
+    f = tile_group(seed, tile_cols)
+    a = model.weight(f, random_table(seed))
+    passes = []
+    for index, (sigma_shift, tau_shift) in enumerate(TILE_PASS_REGISTERS):
+        passes.append((int(index == 0),) + model.effective_steps(sigma_shift, tau_shift))
+
+    u = ubar = p1 = p2 = None
+    for first, s_eff, t_eff in passes:
+        u, ubar, p1, p2 = model.iterate(u, ubar, p1, p2, f, a, s_eff, t_eff, first)
+
+    load = []
+    unload = []
+    for tile in range(4):
+        f_left, f_right = tile_pairs(f, tile, tile_cols)
+        a_left, a_right = tile_pairs(a, tile, tile_cols)
+        u_left, u_right = tile_pairs(u, tile, tile_cols)
+        for index in range(f_left.size):
+            load.append("%04x%04x%04x%04x" % (a_right[index], f_right[index], a_left[index], f_left[index]))
+            unload.append("%04x%04x" % (u_right[index], u_left[index]))
+    return load, passes, unload
+
+
+def case_tile_steps():
+    notes = ("ITER passes of one group on the four tiles, with SIGMA_SHIFT and TAU_SHIFT changed on every pass. "
+             "The steps run from s 3, t 0 to s 15, t 12, and two of the register pairs (0, 14 and 2, 5) are "
+             "changed by the clamps. The second quarter of the group's rows is a noisy panel and the rest is "
+             "random over the whole range, with a weight table that has nodes at 0 and 65535. The first two "
+             "passes are the pair that release 2.0 computed wrongly back to back.")
+    return tile_case(32), notes, 32
+
+
+def case_tile_steps_w16():
+    notes = "The tile_steps passes for TILE_COLS 16, on a group of 32 x 128 pixels."
+    return tile_case(16), notes, 16
+
+
+TILE_CASES = {
+    "tile_steps": case_tile_steps,
+    "tile_steps_w16": case_tile_steps_w16,
+}
+
+
 # files
 
 def hex_line(tdata, tuser, tlast):
@@ -269,6 +338,16 @@ def write_case(directory, build):
         "passes": sum(settings.passes for settings, _, _ in block.groups),
         "notes": notes,
     }
+
+
+def write_tile_case(directory, build):
+    (load, passes, unload), notes, tile_cols = build()
+    directory.mkdir(parents=True, exist_ok=True)
+    write_hex(directory / "load.hex", load)
+    write_hex(directory / "passes.hex", ["%x%x%x" % item for item in passes])
+    write_hex(directory / "unload.hex", unload)
+    write_hex(directory / "counts.hex", ["%08x" % value for value in (tile_cols, len(passes))])
+    return {"tile_cols": tile_cols, "passes": passes, "notes": notes}
 
 
 README_HEAD = """\
@@ -318,30 +397,77 @@ the fill between passes.
 {table}
 
 {notes}
+
+Tile cases
+----------
+
+A tile case drives the four ``tvd_tile`` of one group at their own ports,
+wired to each other as in ``tvd_top``. It loads the group, runs its ITER
+passes and unloads it, without the stream logic of the top.
+
+============== ===================================================================
+file           contents
+============== ===================================================================
+``load.hex``   load pairs of the tiles NW, NE, SW and SE, 512 a tile, one a line
+               as 16 hex digits: {{a, f}} of the right pixel, then of the left
+``passes.hex`` ITER passes in order, one a line as three hex digits:
+               ``ctl_first``, ``ctl_sigma_shift``, ``ctl_tau_shift``
+``unload.hex`` expected unload pairs in the order of ``load.hex``, one a line as
+               8 hex digits: u of the right pixel, then of the left
+``counts.hex`` two 32-bit words: TILE_COLS of the case and the number of passes
+============== ===================================================================
+
+Pairs are in quadrant raster order (yq major, xq minor), and the left pixel,
+at an even xq, goes to port A. The steps are the effective ones that the top
+gives the tiles, so t is at most 12 and s at least t + 3. The expected unload
+does not depend on the gaps between passes, provided each ITER starts at
+least 1,024 cycles after the one before, nor on stalls of the load and
+unload. The cycle column counts 1,024 cycles for the load, every pass and
+the unload.
+
+{tile_table}
+
+{tile_notes}
 """
 
 
-def readme(summary):
-    header = ("case", "TILE_COLS", "in beats", "out beats", "groups", "framing error", "address error", "cycles")
-    rows = [header]
-    for name, item in summary.items():
-        cycles = 1024 * (item["passes"] + item["groups"] + 1)
-        rows.append((name, str(item["tile_cols"]), str(item["beats"]), str(item["outputs"]),
-                     str(item["groups"]), str(item["framing"]), str(item["address"]), "{:,}".format(cycles)))
+def table_text(header, rows):
+    rows = [header] + rows
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows[1:]]
     lines.append(rule)
+    return "\n".join(lines)
 
+
+def notes_text(summary):
     notes = []
     for name, item in summary.items():
         text = textwrap.fill(item["notes"], width=76, initial_indent="  ", subsequent_indent="  ")
         notes.append("``{}``\n{}\n".format(name, text))
+    return "\n".join(notes).rstrip()
+
+
+def readme(summary, tile_summary):
+    header = ("case", "TILE_COLS", "in beats", "out beats", "groups", "framing error", "address error", "cycles")
+    rows = []
+    for name, item in summary.items():
+        cycles = 1024 * (item["passes"] + item["groups"] + 1)
+        rows.append((name, str(item["tile_cols"]), str(item["beats"]), str(item["outputs"]),
+                     str(item["groups"]), str(item["framing"]), str(item["address"]), "{:,}".format(cycles)))
+
+    tile_header = ("case", "TILE_COLS", "passes", "s and t of each pass", "cycles")
+    tile_rows = []
+    for name, item in tile_summary.items():
+        steps = ", ".join("%d %d" % (s_eff, t_eff) for _, s_eff, t_eff in item["passes"])
+        cycles = 1024 * (len(item["passes"]) + 2)
+        tile_rows.append((name, str(item["tile_cols"]), str(len(item["passes"])), steps, "{:,}".format(cycles)))
 
     depth = max(max(item["beats"], item["outputs"]) for item in summary.values()) - 1
-    return README_HEAD.format(generator=GENERATOR, depth=depth, table="\n".join(lines),
-                              notes="\n".join(notes).rstrip())
+    return README_HEAD.format(generator=GENERATOR, depth=depth, table=table_text(header, rows),
+                              notes=notes_text(summary), tile_table=table_text(tile_header, tile_rows),
+                              tile_notes=notes_text(tile_summary))
 
 
 def main(argv):
@@ -356,7 +482,11 @@ def main(argv):
         item = summary[name]
         print("%-10s in %5d  out %5d  groups %d  framing %d  address %d" %
               (name, item["beats"], item["outputs"], item["groups"], item["framing"], item["address"]))
-    (root / "README.rst").write_text(readme(summary))
+    tile_summary = {}
+    for name, build in TILE_CASES.items():
+        tile_summary[name] = write_tile_case(root / name, build)
+        print("%-14s TILE_COLS %d  passes %d" % (name, tile_summary[name]["tile_cols"], len(tile_summary[name]["passes"])))
+    (root / "README.rst").write_text(readme(summary, tile_summary))
 
 
 if __name__ == "__main__":

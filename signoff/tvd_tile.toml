@@ -10,6 +10,18 @@ gds = "build/tvd_tile/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# the tiles alone with the halo, with steps that change from one ITER pass to the next
+[[extra_bench]]
+top = "tvd_tile_steps_tb"
+files = ["rtl/top/tvd_halo.sv", "tb/tvd_tile_steps_tb.sv"]
+plusargs = ["+gap=0", "+gap=300 +stall_percent=30 +seed=2"]
+timescale = "1ns/1ps"
+
+[[fault]]
+patch = "tests/faults/tile_steps_at_start.patch"
+command = "make -f tb/tile_steps.mk tile-steps"
+says = "differ from the case"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tvd_tile.sdc"]

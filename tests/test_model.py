@@ -499,9 +499,11 @@ class CasesTest(unittest.TestCase):
             with mock.patch("builtins.print"):
                 gen_cases.main([str(fresh)])
             names = sorted(path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file())
-            # folders of generated cases hold in.hex, and other references may sit beside them
+            # folders of generated cases hold in.hex (stream cases) or load.hex (tile cases), and other
+            # references may sit beside them
             cases = [path.relative_to(committed) for path in committed.rglob("*")
-                     if path.is_file() and (path.parent == committed or (path.parent / "in.hex").exists())]
+                     if path.is_file() and (path.parent == committed or (path.parent / "in.hex").exists()
+                                            or (path.parent / "load.hex").exists())]
             self.assertEqual(names, sorted(cases))
             for name in names:
                 self.assertEqual((fresh / name).read_text(), (committed / name).read_text(), str(name))
@@ -576,6 +578,62 @@ class CasesTest(unittest.TestCase):
         self.assertEqual(segments, set(range(30)))
         self.assertEqual(indexes, set(range(32, 128)))
         self.assertEqual([name for name, hit in hits.items() if not hit], [])
+
+
+class TileCaseTest(unittest.TestCase):
+    def read_hex(self, path):
+        lines = path.read_text().splitlines()
+        self.assertEqual(lines[0], "// written by model/gen_cases.py")
+        return [int(line, 16) for line in lines[1:]]
+
+    def group_from_pairs(self, words, tile_cols, field_bits):
+        # pairs of each tile in quadrant raster order, the left pixel in the low half of the word
+        rows = model.PASS_WORDS // tile_cols
+        height, width = model.group_shape(tile_cols)
+        image = np.zeros((height, width), dtype=np.int64)
+        mask = (1 << (2 * field_bits)) - 1
+        for index, word in enumerate(words):
+            tile, pair = divmod(index, model.PASS_WORDS // 2)
+            y = rows * (tile >> 1) + pair // (tile_cols // 2)
+            x = tile_cols * (tile & 1) + 2 * (pair % (tile_cols // 2))
+            image[y, x] = word & mask
+            image[y, x + 1] = (word >> (2 * field_bits)) & mask
+        return image
+
+    def test_unload_matches_per_pixel_rules(self):
+        for name in gen_cases.TILE_CASES:
+            folder = REPOSITORY / "tests" / "cases" / name
+            tile_cols, count = self.read_hex(folder / "counts.hex")
+            load = self.read_hex(folder / "load.hex")
+            passes = self.read_hex(folder / "passes.hex")
+            unload = self.read_hex(folder / "unload.hex")
+            self.assertEqual((len(load), len(unload), len(passes)), (2 * model.PASS_WORDS, 2 * model.PASS_WORDS, count))
+
+            words = self.group_from_pairs(load, tile_cols, 16)
+            f = words & 0xFFFF
+            a = words >> 16
+            self.assertEqual(a.tolist(), model.weight(f, gen_cases.random_table(gen_cases.TILE_SEEDS[tile_cols])).tolist())
+
+            steps = [((item >> 8) & 0xF, (item >> 4) & 0xF, item & 0xF) for item in passes]
+            self.assertEqual([first for first, _, _ in steps], [1] + [0] * (count - 1))
+            for (_, s_before, t_before), (_, s_after, t_after) in zip(steps, steps[1:]):
+                self.assertTrue(s_before != s_after and t_before != t_after, name)
+            for _, s_eff, t_eff in steps:
+                self.assertEqual(model.effective_steps(s_eff, t_eff), (s_eff, t_eff))
+
+            state = (None, None, None, None)
+            for first, s_eff, t_eff in steps:
+                state = reference_pass(*state, f.tolist(), a.tolist(), s_eff, t_eff, first == 1)
+            self.assertEqual(self.group_from_pairs(unload, tile_cols, 8).tolist(), state[0], name)
+
+    def test_wrong_step_is_caught(self):
+        # the case's expected unload must depend on the steps of every pass
+        for index in range(len(gen_cases.TILE_PASS_REGISTERS)):
+            wrong = list(gen_cases.TILE_PASS_REGISTERS)
+            wrong[index] = wrong[(index + 1) % len(wrong)]
+            with mock.patch.object(gen_cases, "TILE_PASS_REGISTERS", wrong):
+                _, _, unload = gen_cases.tile_case(16)
+            self.assertNotEqual(unload, gen_cases.tile_case(16)[2], "pass %d" % index)
 
 
 if __name__ == "__main__":

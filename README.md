@@ -168,8 +168,9 @@ Closed:
 - the cause of R31's short (spine via stacks 5.6 um wide that closed every
   rail to routing under a strap) and the top's global placement divergence
   (flops three bins wide against the density penalty's growth), both fixed;
-- CI: model tests, the unit testbench, the decoder hold bench, `signoff
-  run --only lock,design,bench,mutants,coverage` on the top, the tile flow
+- CI: model tests, the unit testbench, the decoder hold bench, the tile
+  steps bench, `signoff run --only lock,design,bench,mutants,coverage` on
+  the top, the tile flow
   to global placement with its floorplan check, and `signoff run --early`
   on both levels.
 
@@ -213,6 +214,21 @@ Open:
   equal to the RTL run's cycle for cycle). Its held write
   relies on the load path draining for 14 cycles, and it stops with an
   error if that falls under about 11. It does not compare output pixels;
+- the tile steps bench (`tb/tvd_tile_steps_tb.sv`) drives the four tiles
+  and `tvd_halo` at the tile ports through two rounds of six ITER passes
+  whose steps change on every pass (`tests/cases/tile_steps`), started
+  exactly 1,024 cycles apart, and in a second run 1,324 apart with 30% of
+  the load and unload cycles stalled. It compares every unloaded pixel and
+  every cycle of `ctl_busy` and `ul_valid`. It is an extra bench of the
+  tile's coverage and mutants at TILE_COLS 32 only, because the sign-off's
+  netlists of `tvd_tile` take no parameter, and it is not part of `bench`
+  or `gatesim`. `make tile-steps` runs both widths on the RTL. With
+  release 2.0's `tvd_tile_ctrl.sv` the back-to-back run fails (46 to 51 of
+  512 pairs differ in each tile at W = 32, 26 to 28 at W = 16), and the
+  spaced run passes. In the top the steps change only with a group's LOAD
+  or LOAD_UNLOAD, after the last ITER has drained, so the release's block
+  output is not affected, which follows from `tvd_sequencer.sv` and was
+  not simulated. The bench does not read the halo buses;
 - the tile's tree stage trims only the SRAM capture registers on an SRAM
   output net; those behind a repair buffer are trimmed in the repair on
   the extracted routes instead;
@@ -391,7 +407,7 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), the decoder hold bench (`make decoder-hold`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), the decoder hold bench (`make decoder-hold`), the tile steps bench (`make tile-steps`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
 | `make top-route`, `make top-fix`, `make top-eco`, `make top-shift`, `make top-setup`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair passes on the extracted routes (the second, and the third in shift mode), the two setup ECO stages, fill and GDS merge, and sign-off |
@@ -422,7 +438,7 @@ in `$PDK_ROOT`. Build results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/common`, `rtl/tile`, `rtl/top` | SystemVerilog, one module a file |
-| `tb/` | top-level testbench, the decoder hold bench and the unit testbench of the collection |
+| `tb/` | top-level testbench, the decoder hold bench, the tile steps bench and the unit testbench of the collection |
 | `model/`, `tests/` | reference model, case generator, model tests and cases |
 | `designs/` | design file of the tile |
 | `constraints/` | SDC of each level, by mode |
