@@ -12,14 +12,15 @@ export THREADS
 -include tb/unit.mk
 -include tb/decoder_hold.mk
 -include tb/tile_steps.mk
+-include tb/mbist_drop.mk
 
 .PHONY: help test ci-signoff ci-flow early signoff
 
 help:
-	@echo "make test      CI: lock, design, bench, unit bench, decoder hold bench, tile steps bench, tile flow to global placement, early checks"
+	@echo "make test      CI: lock, design, bench, unit bench, decoder hold, MBIST drop and tile steps benches, tile flow to global placement, early checks"
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command at each level"
 
-test: model-test unit-collect decoder-hold tile-steps ci-signoff ci-flow early
+test: model-test unit-collect decoder-hold mbist-drop tile-steps ci-signoff ci-flow early
 
 ci-signoff:
 	signoff run signoff/tvd_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/ci/top_function

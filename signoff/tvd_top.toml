@@ -22,10 +22,22 @@ top = "tvd_decoder_hold_tb"
 files = ["tb/tvd_decoder_hold_tb.sv"]
 plusargs = ["+tck_phase_ns=7.3"]
 
+[[extra_bench]]
+top = "tvd_mbist_drop_tb"
+files = ["tb/tvd_mbist_drop_tb.sv"]
+plusargs = ["+test=raise_again +inject=1 +seed=1", "+test=raise_again +inject=0 +seed=2",
+            "+test=raise_again +inject=1 +seed=3 +tck_phase_ns=31.9", "+test=drop_write +seed=1",
+            "+test=drop_trst +seed=2 +tck_phase_ns=31.9", "+test=reopen"]
+
 [[fault]]
 patch = "tests/faults/decoder_in_valid.patch"
 command = "make -f tb/decoder_hold.mk decoder-hold"
 says = "captured while the write is held, expected address error 0"
+
+[[fault]]
+patch = "tests/faults/mbist_drop_done.patch"
+command = "make -f tb/mbist_drop.mk mbist-drop"
+says = "read done 1 after a dropped request"
 
 [[mode]]
 name = "func"

@@ -168,8 +168,9 @@ Closed:
 - the cause of R31's short (spine via stacks 5.6 um wide that closed every
   rail to routing under a strap) and the top's global placement divergence
   (flops three bins wide against the density penalty's growth), both fixed;
-- CI: model tests, the unit testbench, the decoder hold bench, the tile
-  steps bench, `signoff run --only lock,design,bench,mutants,coverage` on
+- CI: model tests, the unit testbench, the decoder hold bench, the MBIST
+  drop bench, the tile steps bench, `signoff run --only
+  lock,design,bench,mutants,coverage` on
   the top, the tile flow
   to global placement with its floorplan check, and `signoff run --early`
   on both levels.
@@ -229,6 +230,15 @@ Open:
   or LOAD_UNLOAD, after the last ITER has drained, so the release's block
   output is not affected, which follows from `tvd_sequencer.sv` and was
   not simulated. The bench does not read the halo buses;
+- the MBIST drop bench also runs only in the top's coverage and mutants,
+  and was not run on a netlist. Its captures over a dropped test's end are
+  placed about the end that a held request's reopen predicts, so release
+  2.0's one-cycle done is read in 4 of 12 trials of each drop run. A stray
+  done on another cycle is seen only where it outlasts a tck cycle inside
+  the sweep (77 cycles before to 170 after the end). RTL simulation has no
+  metastability, so the reopen figure is 10,253 cycles at every tck phase
+  tried, and the 10,254 of a first synchronizer flop that resolves late is
+  not simulated;
 - the tile's tree stage trims only the SRAM capture registers on an SRAM
   output net; those behind a repair buffer are trimmed in the repair on
   the extracted routes instead;
@@ -407,7 +417,7 @@ figures of these runs are in `runs/2026-12-26-release-1.0.rst`.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), the decoder hold bench (`make decoder-hold`), the tile steps bench (`make tile-steps`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, the unit testbench of the collection (`make unit-collect`), the decoder hold bench (`make decoder-hold`), the MBIST drop bench (`make mbist-drop`), the tile steps bench (`make tile-steps`), lock, design, bench, mutants and coverage of the top, the tile flow through global placement and its floorplan check, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-fix`, `make tile-gds`, `make tile-views`, `make tile-signoff`, `make tile-spice` | the tile's repair on its extracted routes, back end, views, sign-off, and its SPICE netlist for the top's LVS (from the tile's sign-off output) |
 | `make top-route`, `make top-fix`, `make top-eco`, `make top-shift`, `make top-setup`, `make top-gds`, `make top-signoff` | the top's detailed route, the repair passes on the extracted routes (the second, and the third in shift mode), the two setup ECO stages, fill and GDS merge, and sign-off |
@@ -438,7 +448,7 @@ in `$PDK_ROOT`. Build results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/common`, `rtl/tile`, `rtl/top` | SystemVerilog, one module a file |
-| `tb/` | top-level testbench, the decoder hold bench, the tile steps bench and the unit testbench of the collection |
+| `tb/` | top-level testbench, the decoder hold, MBIST drop and tile steps benches and the unit testbench of the collection |
 | `model/`, `tests/` | reference model, case generator, model tests and cases |
 | `designs/` | design file of the tile |
 | `constraints/` | SDC of each level, by mode |
