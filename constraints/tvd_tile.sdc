@@ -64,7 +64,8 @@ set_multicycle_path -hold 1 -from $straps
 # the input delay only makes rst_n a timed port, and the bound below is what constrains it
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 # rst_n is asynchronous to clk and reaches the reset synchronizer, and in shift mode every flop through
-# the bypass, so its arrival is bounded without clock latency
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# the bypass, so its arrival is bounded without clock latency. The block gives rst_n 5.0 ns from its pin
+# to every flop, and the top takes up to 1.1 ns of it to the tile pins, which leaves the tile 3.9 ns.
+set_max_delay 3.9 -ignore_clock_latency -from [get_ports rst_n]
 # the release is synchronized inside the tile, so rst_n has no removal check against clk
 set_false_path -hold -from [get_ports rst_n]

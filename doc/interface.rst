@@ -219,8 +219,9 @@ period outside the tile in each direction, counted from the mean clock
 arrival at the tile's registers, which leaves the tile
 9.708 - 0.3 - 6.0 = 3.4 ns from pin to port register and from port register
 to pin (computed). The same 6.0 ns hold for the scan ports in ``shift``.
-``rst_n`` is bounded at 8.0 ns from the pin without clock latency and has no
-removal check. The straps take 6.0 ns as well, and their paths are timed as
+``rst_n`` is bounded at 3.9 ns from the pin without clock latency, the
+block's 5.0 ns less the top's 1.1 ns to the tile pins, and has no removal
+check. The straps take 6.0 ns as well, and their paths are timed as
 two-cycle paths, because the top ties them to constants. Every port is
 driven by ``sg13g2_buf_4`` and loaded with 10 fF. Widths are for
 ``TILE_COLS`` = 32.

@@ -153,6 +153,11 @@ set ECO_CAP_MARGIN 10
 set ECO_HOLD_MARGIN 0.05
 # SRAM capture registers clocked less than this after their macro on the extracted routes get a buffer
 set ECO_CAPTURE_LEAD 0.02
+# rst_n's bound in shift mode, which the func-mode repairs do not time: the buffers on the worst path are
+# sized to this cell until the slow corner has this margin (ns) on the extracted routes
+set ECO_RESET_BUFFER sg13g2_buf_8
+set ECO_RESET_MARGIN 0.3
+set ECO_RESET_ROUNDS 6
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -131,6 +131,33 @@ if {[llength $diode_nets]} {
     unset_dont_touch $diode_nets
 }
 
+# In shift mode rst_n reaches every flop and clock gate enable through the synchronizer bypass, a path
+# that the func-mode repairs never see. R61's reset tree reached the capture gate's enable through a chain
+# of the smallest buffers, 0.726 ns over the block's 5.0 ns in flat timing, so the buffers on the worst
+# path are sized up until it keeps the margin.
+set_case_analysis 1 [get_ports scan_mode]
+set reset_sized 0
+for {set round 0} {$round < $ECO_RESET_ROUNDS} {incr round} {
+    set path [find_timing_paths -from [get_ports rst_n] -path_delay max -corner slow -group_path_count 1]
+    set reset_slack [get_property $path slack]
+    if {$reset_slack >= $ECO_RESET_MARGIN} break
+    set changed 0
+    foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin eq "NULL" || ![$pin isOutputSignal] || ![is_buffer_inst [$pin getInst]]} continue
+        if {[[[$pin getInst] getMaster] getName] eq $ECO_RESET_BUFFER} continue
+        replace_cell [[$pin getInst] getName] $ECO_RESET_BUFFER
+        incr changed
+    }
+    if {!$changed} break
+    incr reset_sized $changed
+}
+set reset_slack [get_property [find_timing_paths -from [get_ports rst_n] -path_delay max -corner slow \
+    -group_path_count 1] slack]
+set_case_analysis 0 [get_ports scan_mode]
+fix_line [format "rst_n in shift mode: %d buffers sized to %s, slack %.3f ns at the slow corner" \
+    $reset_sized $ECO_RESET_BUFFER $reset_slack]
+
 # legalize
 set resized 0
 foreach {inst master} $locked {
