@@ -75,16 +75,12 @@ if {$eco} {
     # (R29: 151.2 ps extracted at the slow corner on clknet_0_u_weight.stage_2_clk, four loads over 711 um,
     # against 116 ps estimated), so the routed wires decide here. The tiles' trunk stands apart. On R29's
     # routes (R32) this pass split four nets, and the clock-slew check then read 143.4 ps at worst.
-    # A net that the split cannot take, with one load or with a clock gate or delay cell as its driver, gets
-    # a buffer beside its driver instead, which then drives only a short wire. R62's collection gates drove
-    # single reach buffers 184.6 ps slow at the slow corner, which the split had passed over.
     set slew_splits 0
-    set drive_buffers 0
     foreach net [clock_nets] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || ![is_buffer_inst [$driver getInst]]} continue
         set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
-        if {![llength $loads]} continue
+        if {[llength $loads] < 2} continue
         set worst 0.0
         set block_load 0
         foreach pin $loads {
@@ -95,16 +91,6 @@ if {$eco} {
         }
         if {$block_load || $worst <= $FIX_CLOCK_SLEW} continue
         set name [$net getName]
-        if {[llength $loads] < 2 || ![is_buffer_inst [$driver getInst]]} {
-            lassign [[$driver getInst] getLocation] x y
-            insert_buffer -buffer_cell $FIX_CLOCK_BUFFER -net [get_nets $name] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${to}_clock_drive_$drive_buffers -net_name ${to}_clock_drive_${drive_buffers}_net
-            report_line $report_file [format "%s given a buffer beside its driver %s, %.1f ps at %d loads" $name \
-                [[$driver getInst] getName] [expr {$worst * 1000.0}] [llength $loads]]
-            incr drive_buffers
-            continue
-        }
         # the copy is one more load on the buffer's input net, which the kit's Liberty holds to fanout 8
         set input [[[$driver getInst] findITerm A] getNet]
         set fanout [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
@@ -118,8 +104,7 @@ if {$eco} {
             [expr {$worst * 1000.0}] [llength $loads]]
         incr slew_splits
     }
-    report_line $report_file [format "%d clock nets split and %d given a buffer beside their driver over %.3f ns of extracted slew" \
-        $slew_splits $drive_buffers $FIX_CLOCK_SLEW]
+    report_line $report_file [format "%d clock nets split over %.3f ns of extracted slew" $slew_splits $FIX_CLOCK_SLEW]
 
     # In shift mode the tile's view times its rst_n pin against the func-mode check of its synchronizer, not
     # through the bypass to its flops, so this pass bounds the top's part of each listed port's path to the
