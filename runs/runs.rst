@@ -561,7 +561,61 @@ the clock tree use ideal clocks and estimated parasitics.
      - 23,313 / 452,270
    * - R60 top on R59, the same ``make signoff``
      - top
-     - running when this row was written; result not recorded
+     - lost: the machine that ran it was replaced before it ended, and no result was kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R61 tile, ``make signoff`` in a fresh clone of 6120d6b (the RTL repairs) with an empty build folder
+     - tile
+     - signed off
+     - +0.792
+     - 0
+     - +0.072
+     - 0
+     - 0; SIGNOFF PASS, 69.42 mW
+     - 23,313 / 452,462
+   * - R62 top on R61, the same ``make signoff``
+     - top
+     - signed off; own checks flat timing (shift, -0.726 ns) and clock slew (184.6 ps) failed
+     - +0.293
+     - 0
+     - +0.107
+     - 0
+     - 0; SIGNOFF PASS, 286.88 mW
+     - 31,933 / 647,325
+   * - R63 tile, ``make signoff`` in a fresh clone of cd1f615 (repairs and their benches)
+     - tile
+     - signed off; final database, DEF, netlist and GDS equal to R61's
+     - +0.792
+     - 0
+     - +0.072
+     - 0
+     - 0; SIGNOFF PASS with the new bench's fault caught
+     - 23,313 / 452,462
+   * - R64 top on R63, the same ``make signoff``
+     - top
+     - stopped in its third repair pass once R62's own checks had failed; the databases of its first two repair passes equal R62's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R65 tile, ``make -j2 signoff`` in a fresh clone of 5090e48 (the tile's rst_n bound), moved to 1e8e6a1 at the detailed route
+     - tile
+     - signed off
+     - +0.792 (shift +0.307, rst_n)
+     - 0
+     - +0.072
+     - 0
+     - 0; SIGNOFF PASS, 69.42 mW
+     - 23,313 / 452,577
+   * - R66 top on R65, the same ``make signoff``, with the buffer beside a clock driver (1e8e6a1, reverted in 9a116df)
+     - top
+     - to sign-off; the repair passes left clock nets at up to 268.3 ps and the first setup ECO stage began at -0.897 ns
      - 
      - 
      - 

@@ -29,32 +29,38 @@ by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Release
 2.0 synthesizes that change from the RTL, so those spares are free again.
 
 **Status: release 2.0 (commit 3ad7d73, tile run R55, top run R56) is the
-released design.** It is release 1.1's function and abstract at 8% less
-power: 286.14 mW for the block on the sign-off's workload window (goal
-290.0 mW, release 1.1 311.06 mW) and 69.26 mW a tile (goal 70.2 mW, release
-1.1 75.47 mW). The tile's clock tree leaves are `sg13g2_buf_4` in place of
-`sg13g2_buf_16`; the RTL, the constraints, the outline, the pins and every
-locked limit are release 1.1's, the hand-off LEF equals release 1.1's byte
-for byte, and the port registers' `clk` arrival is within 0.020 ns of
-release 1.1's at every corner. Both levels give SIGNOFF
-PASS with `--record` and with `--release`, and every own check passes. The
-section Release 2.0 below lists the build and its one gap: the tile was
-signed off at fb8ba73 and the top at 8966234 in one fresh clone, not in a
-single `make signoff` of one commit. Release 1.1 (commit cfa75a9) is rebuilt
-with `make signoff` there; its lock check fails at cfa75a9, because the
-testbench and the cases were locked later with release 1.1's patches
-applied. Release 1.1 was a metal-only ECO on release 1.0.1's spare cells,
-which adds the address error flag (MBIST_STATUS bit 27) and IDCODE version
-2; `main` folds that change into the RTL, model, cases and testbench
-(commit 3e16447).
+released design. Release 2.1 is not signed off.** Release 2.1 repairs two
+faults of release 2.0's ports in the RTL, described in the section Release
+2.1 below. In the MBIST controller, a test whose request fell showed done
+for one cycle, and a request raised again during a test read the old
+test's result. In the tile, back-to-back ITER passes with different steps
+computed the earlier pass's last pixels with the later steps. Both levels
+were laid out again on the repaired RTL (R61, R62), and both gave SIGNOFF
+PASS, at 69.42 mW a tile and 286.88 mW for the block. Two own checks
+failed there. The tile's `rst_n` bound that fixes the first is built and
+signed off at the tile (R65). No top has been signed off on it, and the
+clock slew miss is open. Release 2.0 has release 1.1's function and
+abstract at 8% less power: 286.14 mW for the block on the sign-off's
+workload window (goal 290.0 mW, release 1.1 311.06 mW) and 69.26 mW a
+tile (goal 70.2 mW, release 1.1 75.47 mW). Release 1.1 (commit cfa75a9)
+is rebuilt with `make signoff` there, and its lock check fails at cfa75a9,
+because the testbench and the cases were locked later with release 1.1's
+patches applied. Release 1.1 was a metal-only ECO on release 1.0.1's spare
+cells, which adds the address error flag (MBIST_STATUS bit 27) and IDCODE
+version 2. `main` folds that change into the RTL, model, cases and
+testbench (commit 3e16447). The ECO's scripts stay in `flow/eco/`, outside
+the build and CI. They run at cfa75a9, where its patches and make rules
+are.
 
-- `signoff/pending` is empty.
-- CI (`.ci/run`) passed on clean clones with an empty HOME at 19ff419 in
-  4 min 53 s and at 0d18cb2 in 4 min 40 s; the commits after 0d18cb2
-  change only documents.
+- `signoff/pending` lists the two own checks that release 2.1's build
+  misses, flat timing and clock slew, each with its figure.
+- CI (`.ci/run`) passed on clean clones with an empty HOME at cd1f615 in
+  8 min 13 s and at 1e8e6a1 in 8 min 32 s, each beside layout builds on
+  the other cores.
 
-Records: `runs/2026-12-27-release-2.0.rst` (release 2.0: the breakdown, the
-change, the builds),
+Records: `runs/2026-12-28-release-2.1.rst` (release 2.1: the repairs, their
+tests, the builds and what failed), `runs/2026-12-27-release-2.0.rst`
+(release 2.0: the breakdown, the change, the builds),
 `runs/2026-12-27-release-1.1.rst` (the ECO, R45),
 `runs/2026-12-27-release-1.0.1.rst` (the flow changes, the builds and the
 release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
@@ -63,7 +69,8 @@ release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 ## Targets and measured results
 
 The figures are those of release 2.0: tile run R55 and top run R56 on R55,
-with the own checks of the same build. Release 1.1's (R45 on R42 and R40)
+with the own checks of the same build. Release 2.1's builds and their figures
+are in the section Release 2.1 and in `runs/2026-12-28-release-2.1.rst`. Release 1.1's (R45 on R42 and R40)
 are compared with them in `runs/2026-12-27-release-2.0.rst`, release
 1.0.1's with 1.1's in `runs/2026-12-27-release-1.1.rst`.
 
@@ -109,7 +116,8 @@ and the tile's clock gates are open while reset is asserted (gate simulation
 of the MBIST runs failed from one random start, where flops behind a closed
 gate missed a reset that was low from time zero). Bench, coverage, mutants and
 the four-state simulation pass on the frozen RTL. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 2.1's two repairs
+(6120d6b) each have a bench that fails on release 2.0's code.
 
 ## What is closed and what is open
 
@@ -117,6 +125,14 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`),
   reference model and its tests, RTL of both levels, self-checking testbench
   (12 runs), the unit testbench of the collection, RTL freeze;
+- release 2.1's RTL repairs (6120d6b): the MBIST controller ends a test
+  whose request fell without a result (state CLEARING, input closed until
+  every `bist_done` has fallen, a request raised again opening its own
+  test), and the tile takes each pass's steps at the dual and primal
+  stations with the pass's first pixel. Both have a bench that fails on
+  release 2.0's code (`make mbist-drop`, `make tile-steps`, and the faults
+  `mbist_drop_done` and `tile_steps_at_start` in sign-off). Both benches
+  pass on the RTL and, run by hand, on R62's and R61's final netlists;
 - release 2.0 (R55, R56): power by group on both levels' sign-off runs,
   the tile's clock tree leaves on `sg13g2_buf_4`, the block at 286.14 mW
   against the 290.0 mW goal with every release 1.1 target and the timing
@@ -176,6 +192,23 @@ Closed:
   on both levels.
 
 Open:
+- release 2.1 is not signed off. R62 on R61 (6120d6b, the RTL repairs)
+  gave SIGNOFF PASS at both levels, and its own checks failed flat timing
+  and clock slew. Flat timing read `rst_n` to the enable of
+  `u_gate_capture` at -0.726 ns in shift mode, through a chain of
+  `sg13g2_buf_1` inside the tile. The tile's SDC bounded `rst_n` at 8.0 ns,
+  so nothing held the tile's share of the block's 5.0 ns. It now gives
+  3.9 ns, and the tile's repair sizes that path's buffers. R65 signs off
+  with +0.307 ns against the new bound, but no top has been signed off on
+  R65. Clock slew read 10 pins over 150 ps at the slow corner (184.6 ps),
+  where collection slot gates and balance delay cells drive one
+  `sg13g2_buf_8` each over 50 to 76 um. A buffer beside the driver (R66)
+  was legalized 70 to 114 um away in the 95% full spine, and it made
+  slews and setup worse, so 9a116df reverts it. The runs are in
+  `runs/2026-12-28-release-2.1.rst`;
+- the single `make signoff` of 3ad7d73 (R59, R60) was not completed. Its
+  top was lost with the machine before it ended. R61 and R62 are one
+  `make signoff` of 6120d6b from an empty build folder;
 - release 2.0 was not built by one `make signoff` of one commit: the tile
   (R55) was signed off at fb8ba73 and the top (R56) at 8966234 in the same
   fresh clone, after two fixes to the top's repair stage. The tile's inputs
@@ -184,8 +217,7 @@ Open:
   one `make signoff` of 3ad7d73 in a fresh clone with an empty build
   folder, started after the release was made, the tile (R59) gave SIGNOFF
   PASS with its final files equal to R55's and every sign-off figure equal
-  but the simulation's wall time; its top (R60) was still running when this
-  was written, and its result is not recorded;
+  but the simulation's wall time. Its top (R60) was lost with the machine;
 - in R56's first repair pass the router's third round reported no marker,
   but its check of the routed database found two Metal2 spacing markers on
   `net5043` at the A2 pin of `_24598_` (`sg13g2_a221oi_1`), and routing the
@@ -275,6 +307,27 @@ Open:
   min over its max at every corner, where it had written R25's correctly.
   The hand-off writes the sinks' measured arrivals in its place; the cause
   inside the writer was not looked into.
+
+## Release 2.1
+
+Release 2.1 changes the RTL of both levels and keeps release 2.0's flow,
+constraints, outline and pins, but for the tile's `rst_n` bound:
+
+| change | reason | commit |
+|---|---|---|
+| MBIST controller: a test whose request falls while pending or running ends in CLEARING, with no result, busy 1 and the input closed until every `bist_done` is 0. A request that is 1 by then opens a new test with its own inject value | release 2.0 showed done for one `clk` cycle after a dropped request, and answered a request raised again within the March with the first test's fail bits | 6120d6b |
+| tile: `sigma_shift` and `tau_shift` load at the dual and primal stations when a pass's first pixel reaches them | release 2.0 loaded them at the ITER start, so a pass started at S + 1024 gave its steps to the last pixels of the pass before | 6120d6b |
+| tile SDC: `rst_n` bounded at 3.9 ns (the block's 5.0 ns less the top's 1.1 ns), and the tile's repair on the extracted routes sizes the buffers of the worst shift-mode `rst_n` path | R62's flat timing: -0.726 ns to a tile clock gate's enable | 5090e48 |
+
+| step | commit | runs | result |
+|---|---|---|---|
+| `make signoff` in a fresh clone with an empty build folder | 6120d6b | R61, R62 | SIGNOFF PASS at both levels with `--record`, 69.42 and 286.88 mW. Own checks fail flat timing (-0.726 ns) and clock slew (184.6 ps), and the rest that ran pass |
+| `make signoff` in a second fresh clone | cd1f615 | R63, R64 | tile equal to R61 byte for byte, with the tile steps fault caught. The top was stopped after its second repair pass, which equals R62's |
+| `make -j2 signoff` in a third fresh clone | 5090e48, moved to 1e8e6a1 at the tile's route | R65, R66 | tile SIGNOFF PASS with +0.307 ns on `rst_n` in shift mode. The top's buffers beside clock drivers made slews and setup worse, and 9a116df reverts them |
+
+No top has been built at 9a116df. The next build is `make signoff` of the
+current commit, with a fix for the clock slew of the collection's slot
+gates.
 
 ## Release 2.0
 
