@@ -189,7 +189,11 @@ Commit 9a116df reverts the change. The cause stands as measured on R62. A
 size-1 clock gate or delay cell drives the 8x buffer's input over 50 to
 76 um. A fix must lighten that load where the gate stands (a smaller reach
 buffer, or a small buffer that legalizes beside the gate), and it has not
-been tried. R66's result is in ``runs/runs.rst``. No top was built on R65
+been tried. R66 ended its flow at -0.08 ns of setup at the slow corner, and its sign-off
+failed the port skew of ``clk`` in shift mode: 1.291 ns against 1.2 ns, at
+``u_collect.g_side[0].g_slot[2].entry[25]/CLK``, a register behind one of
+the new buffers. That sign-off was still running when this record was
+written. No top was built on R65
 with the top's repair of 9a116df, so the flat timing figure of the tile's
 bound is not measured at the block.
 

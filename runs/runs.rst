@@ -615,9 +615,9 @@ the clock tree use ideal clocks and estimated parasitics.
      - 23,313 / 452,577
    * - R66 top on R65, the same ``make signoff``, with the buffer beside a clock driver (1e8e6a1, reverted in 9a116df)
      - top
-     - to sign-off; the repair passes left clock nets at up to 268.3 ps and the first setup ECO stage began at -0.897 ns
-     - 
-     - 
+     - sign-off failing, not finished when this row was written: port skew 1.291 ns against 1.2 ns (shift, slow); the repair passes left clock nets at up to 268.3 ps, and the first setup ECO stage began at -0.897 ns
+     - -0.08 (flow)
+     - -0.39 (flow)
      - 
      - 
      - 

@@ -55,8 +55,9 @@ are.
 - `signoff/pending` lists the two own checks that release 2.1's build
   misses, flat timing and clock slew, each with its figure.
 - CI (`.ci/run`) passed on clean clones with an empty HOME at cd1f615 in
-  8 min 13 s and at 1e8e6a1 in 8 min 32 s, each beside layout builds on
-  the other cores.
+  8 min 13 s, at 1e8e6a1 in 8 min 32 s and at 9a116df in 8 min 16 s, each
+  beside layout builds on the other cores. The commits after 9a116df change
+  only documents, `runs/` and `signoff/pending`.
 
 Records: `runs/2026-12-28-release-2.1.rst` (release 2.1: the repairs, their
 tests, the builds and what failed), `runs/2026-12-27-release-2.0.rst`
@@ -323,7 +324,7 @@ constraints, outline and pins, but for the tile's `rst_n` bound:
 |---|---|---|---|
 | `make signoff` in a fresh clone with an empty build folder | 6120d6b | R61, R62 | SIGNOFF PASS at both levels with `--record`, 69.42 and 286.88 mW. Own checks fail flat timing (-0.726 ns) and clock slew (184.6 ps), and the rest that ran pass |
 | `make signoff` in a second fresh clone | cd1f615 | R63, R64 | tile equal to R61 byte for byte, with the tile steps fault caught. The top was stopped after its second repair pass, which equals R62's |
-| `make -j2 signoff` in a third fresh clone | 5090e48, moved to 1e8e6a1 at the tile's route | R65, R66 | tile SIGNOFF PASS with +0.307 ns on `rst_n` in shift mode. The top's buffers beside clock drivers made slews and setup worse, and 9a116df reverts them |
+| `make -j2 signoff` in a third fresh clone | 5090e48, moved to 1e8e6a1 at the tile's route | R65, R66 | tile SIGNOFF PASS with +0.307 ns on `rst_n` in shift mode. The top's buffers beside clock drivers made slews and setup worse (flow -0.08 ns at slow, sign-off port skew 1.291 ns against 1.2 ns in shift), and 9a116df reverts them |
 
 No top has been built at 9a116df. The next build is `make signoff` of the
 current commit, with a fix for the clock slew of the collection's slot
