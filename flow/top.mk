@@ -106,7 +106,7 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_STAMPS)/3_2_place | $(TOP_LOGS) $(TOP_REPORTS)
 # clock trees, the tile trunk and balance, repair at both corners and in shift mode
 $(TOP_STAMPS)/4_cts: $(TOP_BUILD)/3_2_place.odb $(TOP_TILE_DEPS) top-inputs
 	@$(TOP_STAMP) $@ $(TOP_CONFIG) -vars "$(TOP_KIT_VARS) $(TOP_TIMED_VARS) CTS_* ROUTE_*" \
-	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl flow/top/cts_rc.tcl flow/top/clock_split.tcl flow/lib/clock.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
+	    -files "flow/top/cts.tcl flow/top/cts_balance.tcl flow/top/cts_shift.tcl flow/top/cts_rc.tcl flow/top/clock_split.tcl flow/top/clock_hold.tcl flow/lib/clock.tcl $(TOP_TIMED_FILES) $(TOP_BUILD)/3_2_place.odb"
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/4_cts | $(TOP_LOGS) $(TOP_REPORTS)
 	$(call top_openroad,4_1_tree) flow/top/cts.tcl > $(TOP_LOGS)/4_1_tree.log 2>&1

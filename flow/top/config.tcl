@@ -160,6 +160,8 @@ set CTS_SLEW_TARGET 0.12
 set CTS_CLOCK_WIRE_RC {7.5e-4 2.0e-4}
 # rounds of the tree stage's slew repair, each on the estimates that the one before left
 set CTS_SLEW_ROUNDS 10
+# rows above and below its place where a clock cell may take a site ahead of the logic (flow/lib/clock.tcl)
+set CTS_HOLD_ROWS 20
 set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TRUNK_STEP 400.0
 set CTS_PIN_BUFFER_OFFSET 4.0

@@ -168,9 +168,13 @@ set trunk_pads [pad_branch [list [$trunk_end findITerm A]] $tile_sinks $tile_goa
 estimate_parasitics -placement
 save_top 4_1_balanced.odb
 
-# electrical and timing repair with the tree, at both corners
+# electrical and timing repair with the tree, at both corners; the tree's cells take their sites first
+# and stay there until the shift mode's repair is legalized (flow/top/cts_shift.tcl)
 read_sdc $SDC
 unset_case_analysis [get_ports $PLACE_CASE_PORTS]
+source flow/lib/clock.tcl
+source flow/top/clock_hold.tcl
+hold_clock_cells
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $PLACE_SLEW_MARGIN -cap_margin $PLACE_CAP_MARGIN

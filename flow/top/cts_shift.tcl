@@ -10,6 +10,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $CTS_SHIFT_SETUP_MARGIN
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 detailed_placement
+source flow/lib/clock.tcl
+source flow/top/clock_hold.tcl
+release_clock_cells [clock_cells]
 check_placement -verbose
 global_connect
 save_top 4_cts.odb
