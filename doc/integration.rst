@@ -9,27 +9,43 @@ TAP on ``tck`` for the memory BIST. Behaviour at the ports is specified in
 the Catania-TVD interface, and the design in the Catania-TVD specification.
 
 Each measured figure names the run it comes from (runs table in
-``runs/runs.rst``). The block is release 2.0: top run R56 on tile run R55,
-both built from the RTL by ``make signoff`` in one fresh clone with an empty
-build folder. Release 2.0 has release 1.1's function and pins, its port
-clock arrivals within 0.020 ns, and draws less power. Its flow differs from
-release 1.1's in the leaf buffers of the tile's clock tree, which are
-``sg13g2_buf_4`` in place of ``sg13g2_buf_16``.
+``runs/runs.rst``). The block is release 2.1: top run R68 on tile run R67,
+both built from the RTL by one ``make signoff`` in a fresh clone with an
+empty build folder. Its pins, outline and abstract are release 1.1's, and
+the mean clock arrivals at its port registers are within 0.064 ns of release
+1.1's.
+
+Release 2.1 repairs two faults of release 2.0 at the ports. The MBIST
+controller ends a test whose request fell while the test was pending or
+running in a state CLEARING, which holds no result and keeps the input
+closed until every ``bist_done`` is 0. A dropped request therefore never
+shows done, and a request raised again gets a test of its own. The tile
+takes each pass's steps at the dual and primal stations with the pass's
+first pixel, so back-to-back passes with different steps no longer share
+them.
+
+The flow is release 2.0's with two changes. The tile's SDC bounds ``rst_n``
+at 3.9 ns, the block's 5.0 ns less the top's 1.1 ns to the tile pins, and the
+tile's repair on the extracted routes sizes the buffers on that path. The
+top's clock tree cells take legal sites before the logic is legalized around
+them (``flow/top/clock_hold.tcl``). As in release 2.0, the leaf buffers of
+the tile's clock tree are ``sg13g2_buf_4`` in place of release 1.1's
+``sg13g2_buf_16``.
 
 Later changes to the repair on the extracted routes change neither the
 function nor the abstract. In the tile the repair buffers each SRAM capture
 register that is clocked earlier than its SRAM, and it places a diode beside
 every gate near a cumulative antenna limit and on the net of every tile input
-pin but ``clk`` (153 pin diodes in tile run R55). In the top it routes the
+pin but ``clk`` (152 pin diodes in tile run R67). In the top it routes the
 nets of router markers again, and where that does not clear a marker, it
 mirrors the cell at the marker in place.
 
 Release 1.1 was a metal-only ECO on the spare cells of top run R42 (top run
-R45, with tile run R40). Its figures appear here only beside release 2.0's,
-for the power and for the clock arrival at the port registers. Its files are
-made at commit cfa75a9 (``make signoff``, then ``make handoff``). A figure
-that rests on the tile's abstract views rather than its layout is marked as
-an estimate.
+R45, with tile run R40). Its figures appear here only beside those of
+releases 2.1 and 2.0, for the power and for the clock arrival at the port
+registers. Its files are made at commit cfa75a9 (``make signoff``, then
+``make handoff``). A figure that rests on the tile's abstract views rather
+than its layout is marked as an estimate.
 
 Block
 =====
@@ -49,16 +65,16 @@ orientation that turns its pin edge toward the spine and its ``bist_`` and
      - source
    * - die
      - 3,461.76 x 3,461.76 um, 11.98 mm2
-     - top run R56
+     - top run R68
    * - tile
      - 1,617.12 x 1,519.56 um
-     - tile run R55
+     - tile run R67
    * - spine
      - 340.20 um high, 87 rows, y = 1,565.34 to 1,894.20 um
-     - top run R56
+     - top run R68
    * - channel
      - 20.16 um wide, x = 1,721.28 to 1,741.44 um, no rows
-     - top run R56
+     - top run R68
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +126,10 @@ The block uses all routing layers of the kit inside its outline:
        the twelve supply taps
 
 TopMetal2 over the block belongs to the block. The GDS is delivered with its
-metal fill. The filled, merged layout of release 2.0 has no DRC marker in
-its sign-off (top run R56). The kit's extra rules, 862 rules and density run
+metal fill. The filled, merged layout of release 2.1 has no DRC marker in
+its sign-off (top run R68). The kit's extra rules, 862 rules and density run
 by ``make top-drc-extra``, read none on the same GDS, as they read none in
-the tile's own sign-off (tile run R55).
+the tile's own sign-off (tile run R67).
 
 Pins
 ====
@@ -124,7 +140,7 @@ die edge and 0.2 um wide, and neighbouring pins alternate between Metal3 and
 Metal5. Bits of a bus rise from bit 0 in the south, with even bits on Metal3
 and odd bits on Metal5. The shapes are in the hand-off LEF
 (``build/handoff/tvd_top.lef``, written by ``make handoff``). Positions are
-those of top run R56, whose hand-off LEF is equal to release 1.1's byte for
+those of top run R68, whose hand-off LEF is equal to release 1.1's byte for
 byte.
 
 .. list-table::
@@ -330,22 +346,28 @@ power of the tile's own run in the same window.
    :header-rows: 1
 
    * - figure
+     - release 2.1
      - release 2.0
      - release 1.1
      - source
    * - one tile
+     - 69.4 mW
      - 69.3 mW
      - 75.5 mW
-     - tile runs R55 and R40, each in the top's window
+     - tile runs R67, R55 and R40, each in the top's window
    * - block, top and four tiles
+     - 286.8 mW
      - 286.1 mW
      - 311.1 mW
-     - top run R56 on tile run R55, top run R45 on tile run R40
+     - top run R68 on tile run R67, top run R56 on tile run R55, top run R45
+       on tile run R40
    * - current per rail at 1.20 V
+     - 239 mA
      - 238 mA
      - 259 mA
      - computed from the block's power
    * - at 1.25 times the power
+     - 358.6 mW, 299 mA per rail
      - 357.7 mW, 298 mA per rail
      - 388.8 mW, 324 mA per rail
      - computed
@@ -370,20 +392,20 @@ between the levels because their drops add (specification, Power grid).
      - taps to tile supply pins, the tiles' current included
      - 1.3%
      - 15.6 mV
-     - ``VDD`` 1.169% (14.0 mV) and ``VSS`` 1.109% (13.3 mV), both in the
-       spine beside ``u_tile_se``
-     - top run R56 on tile run R55
+     - ``VDD`` 1.112% (13.3 mV) and ``VSS`` 1.106% (13.3 mV), both at the
+       supply pins of ``u_tile_se``
+     - top run R68 on tile run R67
    * - tile
      - supply pins to cells
      - 0.3%
      - 3.6 mV
-     - 0.084%, worse rail
-     - tile run R55
+     - 0.091%, worse rail (``VSS``)
+     - tile run R67
    * - sum
      -
      - 1.6%, which is 2.0% at 1.25 times the power
      - 19.2 mV
-     - 1.253%
+     - 1.203%
      - sum of the two rows
 
 The drop of the chip's grid up to the taps comes on top of these figures.
@@ -438,67 +460,67 @@ reference of the stream budgets below.
      - latest
      - source
    * - slow, 1.08 V, 125 C
-     - all 18,919 sinks of both levels (18,871 registers, 48 SRAM clock
+     - all 18,957 sinks of both levels (18,909 registers, 48 SRAM clock
        pins), late derate
-     - 2.655
-     - 2.926
-     - 3.147
-     - ``scripts/clock_tree.py`` on top run R56 with tile run R55
+     - 2.625
+     - 2.907
+     - 3.155
+     - ``scripts/clock_tree.py`` on top run R68 with tile run R67
    * - slow
-     - top's 4,515 ``clk`` registers, late derate
-     - 2.655
-     - 2.890
-     - 3.122
-     - top run R56, flow report ``clock_final_slow.txt``
+     - top's 4,517 ``clk`` registers, late derate
+     - 2.625
+     - 2.892
+     - 3.033
+     - top run R68, flow report ``clock_final_slow.txt``
    * - slow
      - top's 227 port registers
-     - 2.637
-     - 2.724
      - not measured
-     - top run R56, sign-off
+     - 2.725
+     - 2.851
+     - top run R68, sign-off
    * - slow
      - top's 24 ``tck`` port registers, from the ``tck`` pin
-     - 1.429
-     - 1.522
+     - 1.385
+     - 1.461
      - not measured
-     - top run R56, sign-off
+     - top run R68, sign-off
    * - typical, 1.20 V, 25 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
-     - top run R56 with tile run R55
+     - top run R68 with tile run R67
    * - typical
      - top's 227 port registers
      - not measured
      - 1.732
-     - 1.775
-     - top run R56, sign-off
+     - 1.822
+     - top run R68, sign-off
    * - fast, 1.32 V, -40 C
      - all sinks of both levels
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
      - from ``make handoff``, ``clock_insertion.txt``
-     - top run R56 with tile run R55
+     - top run R68 with tile run R67
    * - fast
-     - top's 4,515 ``clk`` registers, late derate
-     - 1.171
+     - top's 4,517 ``clk`` registers, late derate
+     - 1.146
      - 1.256
-     - 1.368
-     - top run R56, flow report ``clock_final_fast.txt``
+     - 1.333
+     - top run R68, flow report ``clock_final_fast.txt``
    * - fast
-     - tile sinks, tile pins plus the latency of the tile's Liberty view
-       (estimate)
-     - 1.205
+     - tile sinks, tile pins (0.502) plus the latency of the tile's Liberty
+       view (0.692 to 0.849), estimate
+     - 1.194
      - not measured
-     - 1.365
-     - top run R56, flow report ``clock_final_fast.txt``
+     - 1.351
+     - top run R68, flow report ``clock_final_fast.txt``
    * - fast
      - top's 227 port registers
      - not measured
      - 1.178
-     - 1.213
-     - top run R56, sign-off
+     - 1.243
+     - top run R68, sign-off
 
 Skew over both levels at the slow corner is the latest minus the earliest
 arrival of the first row, against a limit of 0.7 ns.
@@ -515,9 +537,11 @@ would gain the whole insertion as false margin. The block's Liberty gives the
 stream arcs from the ``clk`` pin with the insertion inside them.
 
 The mean arrivals at the port registers differ from release 1.1's by at
-most 0.020 ns, against the 0.1 ns that the abstract check allows. A DMA tree
-balanced to release 1.1 takes the difference from its 0.7 ns skew budget. The
-means are those of each top run's sign-off, in ns:
+most 0.064 ns (``tck`` at the slow corner), against the 0.1 ns that the
+abstract check allows. A DMA tree balanced to release 1.1 takes the
+difference from its 0.7 ns skew budget. The means are those of each top
+run's sign-off, in ns, and the differences are the abstract check's, taken
+before rounding:
 
 .. list-table::
    :header-rows: 1
@@ -526,37 +550,44 @@ means are those of each top run's sign-off, in ns:
      - corner
      - release 1.1, top run R45
      - release 2.0, top run R56
-     - difference
+     - release 2.1, top run R68
+     - release 2.1 less release 1.1
    * - ``clk``, 227 stream port registers
      - slow
      - 2.704
      - 2.724
-     - +0.020
+     - 2.725
+     - +0.021
    * -
      - typical
      - 1.721
      - 1.732
-     - +0.011
+     - 1.732
+     - +0.012
    * -
      - fast
      - 1.172
+     - 1.178
      - 1.178
      - +0.006
    * - ``tck``, 24 TAP port registers
      - slow
      - 1.526
      - 1.522
-     - -0.004
+     - 1.461
+     - -0.064
    * -
      - typical
      - 0.968
      - 0.966
-     - -0.002
+     - 0.927
+     - -0.041
    * -
      - fast
      - 0.656
      - 0.655
-     - -0.001
+     - 0.631
+     - -0.025
 
 .. list-table::
    :header-rows: 1
@@ -726,34 +757,34 @@ between the two clocks is not timed. Chains hold flops of one clock only.
    * - ``scan_in/out[3:0]``
      - ``u_tile_nw``
      - ``clk``
-     - 888, 887, 887, 887
-     - tile run R55
+     - 890, 889, 889, 889
+     - tile run R67
    * - ``scan_in/out[7:4]``, ``[11:8]``, ``[15:12]``
      - ``u_tile_ne``, ``u_tile_sw``, ``u_tile_se``
      - ``clk``
      - as ``u_tile_nw``
-     - tile run R55
+     - tile run R67
    * - ``scan_in/out[18:16]``
      - top
      - ``clk``
-     - 1,505, 1,505, 1,505
-     - top run R56
+     - 1,506, 1,506, 1,505
+     - top run R68
    * - ``scan_in/out[19]``
      - top
      - ``tck``
      - 94, shifted in 93 cycles
-     - top run R56
+     - top run R68
    * - longest chain
      -
      -
-     - 1,505 shift cycles, 60.2 us at 25 MHz
+     - 1,506 shift cycles, 60.2 us at 25 MHz
      - computed
 
 The last two flops of the ``tck`` chain (the TAP's ``tdo`` stage) clock on
 the falling edge, so that chain shifts its 94 flops in 93 cycles. The top's
-chains are stitched from release 2.0's own placement, and their order differs
-from release 1.1's. A test program must therefore take the chains of the
-release that it tests.
+chains are stitched from release 2.1's own placement, and their order differs
+from that of earlier releases. A test program must therefore take the chains
+of the release that it tests.
 
 Memory BIST
 -----------
@@ -827,13 +858,13 @@ Inject = 1 plants a fail in ``u_mem_u`` port A of each tile, which reads
      - design (Catania-TVD interface, Tile port timing)
    * - request to done read through the TAP, a group iterating
      - 12,464 ``clk`` cycles
-     - top run R56, sign-off bench ``+test=mbist`` (RTL)
+     - top run R68, sign-off bench ``+test=mbist`` (RTL)
    * - request to done read through the TAP, a group loading
      - 12,974 ``clk`` cycles
-     - top run R56, sign-off bench ``+test=mbist`` (RTL)
+     - top run R68, sign-off bench ``+test=mbist`` (RTL)
    * - MBIST on the final netlists
      - pass, planted fail reported
-     - top run R56 with tile run R55, ``scripts/mbist_netlist.py``
+     - top run R68 with tile run R67, ``scripts/mbist_netlist.py``
 
 Views
 =====
@@ -870,9 +901,8 @@ signed off:
    * - ``spare_cells.tsv``
      - every free spare cell of the top and of the four tile copies: group,
        instance, master, the tie state of each input, origin and centre in
-       the top's coordinates. Release 2.0 uses no spare cell, so the ten that
-       release 1.1's ECO used are free again (588 spare logic cells in 42
-       groups in top run R56)
+       the top's coordinates. Release 2.1 uses no spare cell (588 spare logic
+       cells in 42 groups in top run R68)
    * - ``clock_insertion.txt``
      - the clock arrivals of the insertion table, per corner
 
@@ -884,44 +914,52 @@ line that says what it is, so one SDC a mode and corner reads in any timer.
 The clock pins' min and max clock tree path give the earliest and latest
 arrival at the block's sinks (its registers and the tile clock pins), as in
 ``clock_insertion.txt``. Where ``write_timing_model`` states other figures,
-as it did for ``clk`` at every corner in top run R56 (a min of 1.056 ns over
-a max of 0.462 ns at the fast corner), ``make handoff`` writes the sinks'
+as it did for ``clk`` at every corner in top run R68 (a min of 1.021 ns over
+a max of 0.445 ns at the fast corner), ``make handoff`` writes the sinks'
 figures in their place and reports it.
 
 The timing models are written by OpenSTA's ``write_timing_model``, which
 leaves out the on-chip variation derates of the SDC. Each model's input setup
 and hold tables therefore carry a guard, the difference between each port's
-timing with the derates and without, up to 0.32 ns at the slow corner in the
-hand-off of top run R56. A model has one delay table per output arc, so each
+timing with the derates and without, up to 0.28 ns at the slow corner in the
+hand-off of top run R68. A model has one delay table per output arc, so each
 output's earlier edge carries its minimum delay and the other edge its
-maximum; a path that times one edge of an output alone can read it up to
-0.07 ns early (slow corner, same hand-off). ``scripts/timing_model_check.py``
+maximum. A path that times one edge of an output alone can read it up to
+0.08 ns early (slow corner, same hand-off). ``scripts/timing_model_check.py``
 (``make timing-model``) compares each corner's model with flat timing over
 both levels on the stream and TAP ports, setup and hold, within 50 ps.
 
-The sign-off gives SIGNOFF PASS for the tile in tile run R55 and for the top
-in top run R56 on tile run R55, each in a whole run with ``--record``. The
-tile's run was recorded at commit fb8ba73 and the top's at 8966234, which
-differs from fb8ba73 only in the top's repair on the extracted routes.
-Commit 3ad7d73 adds the two runs' recorded figures to ``runs/signoff.csv``.
-At that commit, in the same clone, ``make -j2 release`` gave SIGNOFF PASS at
-both levels, with the lock compared and the recorded figures matched, and
-``make handoff`` made the views. Every own check passes on the layouts of R56 and R55:
+The sign-off gives SIGNOFF PASS for the tile in tile run R67 and for the top
+in top run R68 on tile run R67, each in a whole run with ``--record``. Both
+runs come from one ``make -j2 signoff`` of commit 0d419e7 in a fresh clone
+with an empty build folder. Commit 06d771e adds the two runs' recorded
+figures to ``runs/signoff.csv`` and changes nothing else. At that commit, in
+the same clone, the sign-off with ``--release`` gave SIGNOFF PASS at both
+levels (31 checks for the tile, 32 for the top), with the lock compared and
+the recorded figures matched, and ``make handoff`` made the views. Every own
+check passes on the layouts of R68 and R67:
 
 * scan shift through all 20 top chains and the tile's four, and scan capture;
 * the four-state simulation after reset (IDCODE 32'h2007_0001) and MBIST on
   the final netlists;
-* flat timing over both levels in every mode (worst setup slack 0.113 ns,
-  worst hold slack 0.056 ns);
-* the clock tree over both levels (insertion 3.147 ns against 5.1 ns, skew
-  0.493 ns against 0.7 ns), with no SRAM capture register clocked before its
+* flat timing over both levels in every mode (worst setup slack 0.206 ns,
+  worst hold slack 0.050 ns);
+* the clock tree over both levels (insertion 3.155 ns against 5.1 ns, skew
+  0.530 ns against 0.7 ns), with no SRAM capture register clocked before its
   SRAM (least margin 0.045 ns);
-* the clock slew (worst 142.9 ps at the slow corner against 150 ps, no pin
+* the clock slew (worst 143.9 ps at the slow corner against 150 ps, no pin
   over);
 * the layout targets, TopMetal2 spacing and the strict antenna rules at both
   levels (0 markers);
 * the timing models against flat timing (within 23 ps, against 50 ps) and the
-  abstract against release 1.1's.
+  abstract against release 1.1's, which passes every pin.
+
+The two repairs of release 2.1 each have a bench that fails on release 2.0's
+code. Both benches, the tile steps bench on four copies of R67's netlist and
+the MBIST drop bench on R68's with R67's, were also run by hand on the final
+netlists in Verilator without cell delays, and every run passed. With the
+request held, the input reopened 10,253 ``clk`` cycles after the Update-DR
+edge that raised it.
 
 Not signed off are the estimates marked as such and everything at the chip
 level. The README's targets table gives every figure with its run.

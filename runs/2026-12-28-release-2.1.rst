@@ -197,15 +197,102 @@ written. No top was built on R65
 with the top's repair of 9a116df, so the flat timing figure of the tile's
 bound is not measured at the block.
 
+Third build: R67 and R68
+========================
+
+R62's final database showed where the slot gates' wires came from. After the
+tree stage (``4_1_tree``, ``4_1_balanced``) each new buffer and delay cell
+stood where the tree put it, on its driver, and the first legalization in
+``flow/top/cts_balance.tcl`` placed them with all the other cells. The
+collection's slot gates sit in the spine's fullest rows, so the legalizer
+put their buffers 57 to 75 um from the gates (``clock_drive_60`` 74.6 um from
+``u_collect.g_side[0].g_slot[10].u_gate``), and a balance delay cell 87 um
+from its gate. Nothing later moved them.
+
+Commit 0d419e7 (``flow/top/clock_hold.tcl``) gives the clock tree's cells
+their sites first. Every standard cell that drives a clock net (buffers, clock
+gates, delay cells) keeps its site where it is legal and free, and each other
+one takes the free site nearest to where the tree put it, within 20 rows
+(``CTS_HOLD_ROWS``). The cells are FIRM while ``cts_balance.tcl`` and
+``cts_shift.tcl`` legalize and repair the logic around them, and PLACED again
+from ``4_cts`` on. On the top's ``4_1_balanced`` 345 of 1,738 clock cells
+moved, the farthest 15.1 um, and the legalizer moved logic cells up to 43 um.
+
+A scratch build of 0d419e7 (not numbered), whose build folder was R65 and
+R66's with the top's stages from the tree on removed, ran the top's flow,
+sign-off and own checks ahead of the numbered build, on other cores. Its
+``3_2_place``, ``4_cts``, ``5_2_route`` and ``5_3_fix`` databases are byte
+for byte those of R68, and its figures below are the same.
+
+``make -j2 signoff TILE_RUN_NAME=R67 TOP_RUN_NAME=R68`` ran in a fresh clone
+with an empty build folder at 0d419e7. Both levels gave SIGNOFF PASS with
+``--record``. R67's GDS and slow view equal R65's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R61 / R62
+     - R67 / R68
+   * - power, tile / block
+     - 69.42 / 286.88 mW
+     - 69.42 / 286.84 mW
+   * - setup, sign-off, slow: tile ``func``, tile ``shift``, top
+     - +0.792, +3.364, +0.293 ns
+     - +0.792, +0.307 (``rst_n`` recovery), +0.346 ns
+   * - hold, sign-off, fast: tile / top
+     - +0.072 / +0.107 ns
+     - +0.072 / +0.094 ns
+   * - IR drop, top
+     - 1.113%
+     - 1.112%
+   * - top cells placed, cell area
+     - 31,933, 647,325 um2
+     - 31,923, 647,144 um2
+   * - flat timing, shift, slow
+     - -0.726 ns (``rst_n`` to ``u_gate_capture``)
+     - +0.343 ns (``rst_n`` to ``u_ctrl.token_valid[47]``)
+   * - clock slew, worst pin at slow
+     - 184.6 ps, 10 pins over 150 ps
+     - 143.9 ps (``u_tile_ne/u_a_data[13]/CLK``), none over
+   * - clock insertion, skew over both levels
+     - 3.207, 0.591 ns
+     - 3.155, 0.530 ns
+
+Every own check of ``make signoff`` passed on R67 and R68. The first run of
+``make own-checks`` was stopped by hand during the top's strict antenna check
+(a stray ``pkill`` meant for the scratch build), so the whole set ran again
+as ``make own-checks`` in the same clone; the figures above are the same in
+both runs.
+
+Release and hand-off
+====================
+
+``runs/signoff.csv`` took R67's and R68's recorded figures in 06d771e, which
+changes no other file. At 06d771e in the same clone ``make -j2 release`` gave
+SIGNOFF PASS at both levels (31 and 32 checks, the recorded figures matched),
+and ``make handoff`` wrote a manifest that names 06d771e, not dirty, and the
+runs R68 and R67 at 0d419e7. The timing-model check read the models within
+23 ps of flat timing, and the abstract check passed every pin and the port
+clock arrivals (``clk`` 2.725 ns at slow against release 1.1's 2.704 ns).
+``make top-drc-extra`` on R68 passed with the kit's extra rules (862 rules
+and density), with no marker, in 2,128 s. The hand-off LEF equals release
+1.1's byte for byte.
+
+By hand in Verilator, on the final netlists of R67 and R68 from two random
+starts each, every run of the three extra benches passed: tile steps at
+W = 32 (127,938 and 162,666 checks), the six MBIST drop runs (113 to 690
+checks a run, reopen 10,253 cycles after a held request) and the decoder hold
+bench (10 checks). A changed value in a copy of the tile steps case made the
+back-to-back run fail, as it must.
+
 Not run or not met
 ==================
 
-- ``signoff/pending`` lists flat timing and clock slew, each with its figure.
-- The two new benches run in the sign-off only in coverage, mutants and
-  faults. By hand in Verilator, on R61's and R62's final netlists from two
-  random starts each, every run of both passed: tile steps at W = 32,
-  127,938 and 162,666 checks, and MBIST drop with 113 to 690 checks a run.
-  The decoder hold bench passed too, with 10 checks. These are not the
-  final netlists of a signed-off release 2.1.
+- The tile's sign-off leaves five mutants uncaught (survivors 8, 15, 90, 92
+  and 96 of R67's draw), and no better test was written for them. The
+  README's open items give what each changes.
+- The three extra benches run in the sign-off only in coverage, mutants and
+  faults, and on the final netlists only by hand, in zero-delay simulation.
 - The late-resolving synchronizer's 10,254 cycles cannot show in RTL or
   zero-delay simulation.

@@ -622,3 +622,21 @@ the clock tree use ideal clocks and estimated parasitics.
      - 
      - 
      - 
+   * - R67 tile, ``make -j2 signoff`` in a fresh clone of 0d419e7 (the top's clock cells held on their sites) with an empty build folder
+     - tile
+     - signed off; final files equal to R65's (GDS and slow view compared)
+     - +0.792 (shift +0.307, rst_n recovery)
+     - 0
+     - +0.072
+     - 0
+     - 0; SIGNOFF PASS, 69.42 mW
+     - 23,313 / 452,577
+   * - R68 top on R67, the same ``make signoff``
+     - top
+     - signed off; every own check passes (flat timing shift +0.343 ns, clock slew 143.9 ps at a tile register, 0 pins over 150 ps)
+     - +0.346
+     - 0
+     - +0.094
+     - 0
+     - 0; SIGNOFF PASS, 286.84 mW
+     - 31,923 / 647,144

@@ -13,13 +13,13 @@ cycle through the dual and primal updates.
 
 ![routed top](runs/tvd_top_routed.png)
 
-The picture is the routed top of run R56, release 2.0's top, with the
+The picture is the routed top of run R68, release 2.1's top, with the
 supply straps and the signal wiring left out. The four tiles are outlined
 and named, with their three SRAMs each in cyan, drawn from the tile's own
 database in each tile's orientation. The spine's standard cells lie across
 the middle, and the clock trunk (red) runs from the `clk` port on the west
 edge through its buffers to the four tiles' clock pins at the centre. The
-routed tile alone (R55) is in `runs/tvd_tile_routed.png`.
+routed tile alone (R67) is in `runs/tvd_tile_routed.png`.
 
 ![release 1.1 spares](runs/tvd_top_eco_spares.png)
 
@@ -28,36 +28,36 @@ used (yellow, in spare groups 5, 7 and 21) and the ECO's nets (red), drawn
 by `flow/eco/image.tcl` and reduced to 900 pixels with ImageMagick. Release
 2.0 synthesizes that change from the RTL, so those spares are free again.
 
-**Status: release 2.0 (commit 3ad7d73, tile run R55, top run R56) is the
-released design. Release 2.1 is not signed off.** Release 2.1 repairs two
+**Status: release 2.1 (tile run R67, top run R68, built at commit 0d419e7,
+hand-off at 06d771e) is the released design.** Release 2.1 repairs two
 faults of release 2.0's ports in the RTL, described in the section Release
 2.1 below. In the MBIST controller, a test whose request fell showed done
 for one cycle, and a request raised again during a test read the old
 test's result. In the tile, back-to-back ITER passes with different steps
-computed the earlier pass's last pixels with the later steps. Both levels
-were laid out again on the repaired RTL (R61, R62), and both gave SIGNOFF
-PASS, at 69.42 mW a tile and 286.88 mW for the block. Two own checks
-failed there. The tile's `rst_n` bound that fixes the first is built and
-signed off at the tile (R65). No top has been signed off on it, and the
-clock slew miss is open. Release 2.0 has release 1.1's function and
-abstract at 8% less power: 286.14 mW for the block on the sign-off's
-workload window (goal 290.0 mW, release 1.1 311.06 mW) and 69.26 mW a
-tile (goal 70.2 mW, release 1.1 75.47 mW). Release 1.1 (commit cfa75a9)
-is rebuilt with `make signoff` there, and its lock check fails at cfa75a9,
-because the testbench and the cases were locked later with release 1.1's
-patches applied. Release 1.1 was a metal-only ECO on release 1.0.1's spare
-cells, which adds the address error flag (MBIST_STATUS bit 27) and IDCODE
-version 2. `main` folds that change into the RTL, model, cases and
-testbench (commit 3e16447). The ECO's scripts stay in `flow/eco/`, outside
-the build and CI. They run at cfa75a9, where its patches and make rules
-are.
+computed the earlier pass's last pixels with the later steps. One `make
+-j2 signoff` of 0d419e7 in a fresh clone with an empty build folder gave
+SIGNOFF PASS at both levels with `--record` and again with `--release`,
+and every own check passed. The block draws 286.84 mW on the sign-off's
+workload window (goal 290.0 mW, release 2.0 286.14 mW) and a tile 69.42
+mW (goal 70.2 mW, release 2.0 69.26 mW). Pins, outline and port clock
+arrivals are release 1.1's within the abstract check's limits. Release 2.0
+(commit 3ad7d73, tile run R55, top run R56) and release 1.1 (commit
+cfa75a9) are the earlier releases. Release 1.1 is rebuilt with `make
+signoff` there, and its lock check fails at cfa75a9, because the testbench
+and the cases were locked later with release 1.1's patches applied.
+Release 1.1 was a metal-only ECO on release 1.0.1's spare cells, which
+adds the address error flag (MBIST_STATUS bit 27) and IDCODE version 2.
+`main` folds that change into the RTL, model, cases and testbench (commit
+3e16447). The ECO's scripts stay in `flow/eco/`, outside the build and
+CI. They run at cfa75a9, where its patches and make rules are.
 
-- `signoff/pending` lists the two own checks that release 2.1's build
-  misses, flat timing and clock slew, each with its figure.
+- `signoff/pending` is empty.
 - CI (`.ci/run`) passed on clean clones with an empty HOME at cd1f615 in
   8 min 13 s, at 1e8e6a1 in 8 min 32 s and at 9a116df in 8 min 16 s, each
-  beside layout builds on the other cores. The commits after 9a116df change
-  only documents, `runs/` and `signoff/pending`.
+  beside layout builds on the other cores.
+- CI passed at 06d771e, the release's hand-off commit, in 7 min 34 s,
+  on a clean clone with an empty HOME. The commits after it change only
+  documents, `runs/` and `signoff/pending`.
 
 Records: `runs/2026-12-28-release-2.1.rst` (release 2.1: the repairs, their
 tests, the builds and what failed), `runs/2026-12-27-release-2.0.rst`
@@ -69,43 +69,43 @@ release), `runs/2026-12-26-release-1.0.rst` (release 1.0),
 
 ## Targets and measured results
 
-The figures are those of release 2.0: tile run R55 and top run R56 on R55,
-with the own checks of the same build. Release 2.1's builds and their figures
-are in the section Release 2.1 and in `runs/2026-12-28-release-2.1.rst`. Release 1.1's (R45 on R42 and R40)
-are compared with them in `runs/2026-12-27-release-2.0.rst`, release
-1.0.1's with 1.1's in `runs/2026-12-27-release-1.1.rst`.
+The figures are those of release 2.1: tile run R67 and top run R68 on R67,
+one `make -j2 signoff` of 0d419e7, with the own checks of the same build.
+Release 2.0's (R55, R56) are compared with release 1.1's in
+`runs/2026-12-27-release-2.0.rst`, release 1.0.1's with 1.1's in
+`runs/2026-12-27-release-1.1.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| power, workload window, typical corner (goal) | block 290.0 mW, tile 70.2 mW | block 286.14 mW, tile 69.26 mW (release 1.1: 311.06 mW and 75.47 mW, R45 on R40) | R56 on R55 sign-off |
-| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.717 ns in sign-off, +0.689 ns in the flow; top: +0.301 (func), +0.734 (shift) ns in sign-off (tile by its Liberty view), +0.113 ns flat | R55; R56 on R55 |
-| hold, fast corner | >= 0 | tile: +0.075 ns; top: +0.111 ns in sign-off, +0.056 ns flat | R55; R56 on R55 |
-| scan shift at 25 MHz, slow corner | 40 ns | tile: +4.580 ns; top: +0.734 ns in sign-off's shift mode, flat +0.544 ns | R55; R56 on R55 |
-| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.544 ns | `scripts/flat_timing.py`, R56 on R55 |
+| power, workload window, typical corner (goal) | block 290.0 mW, tile 70.2 mW | block 286.84 mW, tile 69.42 mW (release 2.0: 286.14 mW and 69.26 mW; release 1.1: 311.06 mW and 75.47 mW) | R68 on R67 sign-off |
+| clock, slow corner (1.08 V, 125 C) | 9.708 ns | tile: setup WNS +0.792 ns in sign-off; top: +0.346 (func), +0.865 (shift) ns in sign-off (tile by its Liberty view), +0.206 ns flat | R67; R68 on R67 |
+| hold, fast corner | >= 0 | tile: +0.072 ns; top: +0.094 ns in sign-off, +0.050 ns flat | R67; R68 on R67 |
+| scan shift at 25 MHz, slow corner | 40 ns | tile: shift-mode setup +0.576 ns and recovery +0.307 ns, both on `rst_n` against its 3.9 ns bound; top: +0.865 ns in sign-off's shift mode, flat +0.343 ns | R67; R68 on R67 |
+| rst_n to every flop it reaches, shift mode | 5.0 ns | met in flat timing, whose worst shift-mode slack over all paths is +0.343 ns (`rst_n` to `u_tile_nw/u_ctrl.token_valid[47]`) | `scripts/flat_timing.py`, R68 on R67 |
 | cycles a group, sustained workload | <= 9,300 | 9,274 | bench `+test=workload` (`FIGURE group_cycles`) |
-| tile utilization | 52% | 52.1% | R55 sign-off |
-| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R55; R56 |
-| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,377 / 19,061; placed in the final layouts 23,313 / 31,200 | R55; R56 |
-| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.147 ns, 0.493 ns | `scripts/clock_tree.py`, R56 on R55 |
-| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.892 ns, 0.267 ns; 1.106 ns, 0.005 ns | same |
+| tile utilization | 52% | 52.1% | R67 |
+| outline (goal) | tile 2,480,000 um2, top 12,250,000 um2 | tile 2,457,311 um2; top 11,983,782 um2 (3,461.76 um square) | R67; R68 |
+| cells, tile / top (locked sizes 34,000 / 28,000) | 17,000 / 14,000 estimated | synthesized 15,369 / 19,158; placed in the final layouts 23,313 / 31,923 | R67; R68 |
+| clock insertion, skew over both levels (late derate) | 5.1 ns, 0.7 ns | 3.155 ns, 0.530 ns | `scripts/clock_tree.py`, R68 on R67 |
+| tile part, spread; top part to the tile pins, match | 3.1 ns, 0.3 ns; 1.7 ns, 0.1 ns | 1.910 ns, 0.297 ns; 1.094 ns, 0.000 ns | same |
 | SRAM capture register clocked no earlier than its SRAM | >= 0 | +0.045 ns, 0 of 768 registers earlier | same |
-| port registers' mean clock arrival against release 1.1 | within 0.1 ns | `clk` 2.724 / 1.732 / 1.178 ns at slow / typical / fast (1.1: 2.704 / 1.721 / 1.172); `tck` 1.522 / 0.966 / 0.655 ns (1.1: 1.526 / 0.968 / 0.656) | R56 sign-off; `scripts/abstract_check.py` |
+| port registers' mean clock arrival against release 1.1 | within 0.1 ns | `clk` 2.725 / 1.732 / 1.178 ns at slow / typical / fast (1.1: 2.704 / 1.721 / 1.172); `tck` 1.461 / 0.927 / 0.631 ns (1.1: 1.526 / 0.968 / 0.656) | R68 sign-off; `scripts/abstract_check.py` |
 | top's pins and outline against release 1.1 | unchanged | every pin's name, layer, position and size equal | `scripts/abstract_check.py` on the hand-off LEF |
-| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 142.9 ps at slow (`u_tile_ne/p_a_data[11]/CLK`, a tile register), 104.2 ps at typical, 89.3 ps at fast | `scripts/clock_slew.py`, R56 on R55 |
-| plain channel | < 25 um | 20.16 um, no cells | R56, `scripts/layout_targets.py` |
-| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.169% with the four tiles' current (286.1 mW); tile 0.084% (69.3 mW); sum 1.253% against 1.6% | R56 on R55; R55 |
-| decap | >= 4% of free rows | tile 5.01%, top 5.21% | R55, R56 |
-| spare cells | >= 1%, every cell within 150 um | tile 1.37%, 120.6 um; top 2.42%, 114.6 um | R55, R56 (`scripts/layout_targets.py`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R56 |
-| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R55; R56 |
-| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra`), LVS pass with the tile trusted through its run | R55; R56 |
-| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R55 and R56 | `scripts/mbist_netlist.py` |
-| line and branch coverage | 90% | 99.1% lines, 96.1% branches | R56 sign-off, CI |
-| mutants (all / control) | 85% / 70% | 86.7% / 90% | R56 sign-off, CI |
+| clock slew, every clock-tree pin, every corner and mode | 150 ps | met, no pin over: worst 143.9 ps at slow (`u_tile_ne/u_a_data[13]/CLK`, a tile register), 99.3 ps at typical, 85.9 ps at fast | `scripts/clock_slew.py`, R68 on R67 |
+| plain channel | < 25 um | 20.16 um, no cells | R68, `scripts/layout_targets.py` |
+| static IR drop at the workload's power, top / tile | 1.3% / 0.3% | top 1.112% with the four tiles' current (286.8 mW); tile 0.091% (69.4 mW); sum 1.203% against 1.6% | R68 on R67; R67 |
+| decap | >= 4% of free rows | tile 5.01%, top 5.34% | R67, R68 |
+| spare cells | >= 1%, every cell within 150 um | tile 1.41%, 129.1 um; top 2.37%, 114.6 um | R67, R68 (`scripts/layout_targets.py`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair closer | `flow/top/check_tm2_spacing.py` on R68 |
+| antennas | none | 0 at both levels, in sign-off and in the stricter deck | R67; R68 |
+| DRC, LVS on the filled, merged GDS | clean | tile: DRC 0 with the kit's extra rules, LVS pass; top: DRC 0, also with the kit's extra rules (`make top-drc-extra`), LVS pass with the tile trusted through its run | R67; R68 |
+| MBIST on both ports of all twelve macros | pass | pass on the final netlists of R67 and R68 | `scripts/mbist_netlist.py` |
+| line and branch coverage | 90% | top 98.9% lines, 96.1% branches; tile 100% lines, 98.3% branches | R68, R67 sign-off |
+| mutants (all / control) | 85% / 70% | top 86.7% / 90%; tile 93.3% / 85% | R68, R67 sign-off |
 
 Run names refer to `runs/runs.rst`, and records are in `runs/`, the latest
-in `runs/2026-12-27-release-2.0.rst`. `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote for R55 and R56.
+in `runs/2026-12-28-release-2.1.rst`. `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote for R67 and R68.
 
 ### RTL freeze
 
@@ -133,7 +133,15 @@ Closed:
   stations with the pass's first pixel. Both have a bench that fails on
   release 2.0's code (`make mbist-drop`, `make tile-steps`, and the faults
   `mbist_drop_done` and `tile_steps_at_start` in sign-off). Both benches
-  pass on the RTL and, run by hand, on R62's and R61's final netlists;
+  and the decoder hold bench pass on the RTL and, run by hand, on the final
+  netlists of R68 and R67 (and of R62 and R61);
+- release 2.1 (R67, R68): the tile's `rst_n` bound of 3.9 ns with its
+  repair, the top's clock cells held on their sites through the tree
+  stage's legalization (the slot gates' buffers had landed 57 to 75 um
+  away), one `make -j2 signoff` of 0d419e7 from an empty build folder with
+  SIGNOFF PASS at both levels with `--record` and `--release`, every own
+  check passing (flat timing +0.343 ns in shift, clock slew 143.9 ps), and
+  `make handoff` at 06d771e naming R67 and R68;
 - release 2.0 (R55, R56): power by group on both levels' sign-off runs,
   the tile's clock tree leaves on `sg13g2_buf_4`, the block at 286.14 mW
   against the 290.0 mW goal with every release 1.1 target and the timing
@@ -161,7 +169,7 @@ Closed:
   TopMetal2 spacing, the stricter antenna deck at both levels, and the
   hand-off timing models against flat timing, and the top's pins and port
   register arrivals against release 1.1 (`scripts/abstract_check.py`);
-- `make handoff` from the final databases (R56, R55), with its manifest,
+- `make handoff` from the final databases (R68, R67; before them R56, R55), with its manifest,
   which names each level's recorded run from the build (name, commit,
   verdict and report digest), names a commit that is not dirty, and refuses
   a report or GDS that is not the one that run signed off;
@@ -193,20 +201,17 @@ Closed:
   on both levels.
 
 Open:
-- release 2.1 is not signed off. R62 on R61 (6120d6b, the RTL repairs)
-  gave SIGNOFF PASS at both levels, and its own checks failed flat timing
-  and clock slew. Flat timing read `rst_n` to the enable of
-  `u_gate_capture` at -0.726 ns in shift mode, through a chain of
-  `sg13g2_buf_1` inside the tile. The tile's SDC bounded `rst_n` at 8.0 ns,
-  so nothing held the tile's share of the block's 5.0 ns. It now gives
-  3.9 ns, and the tile's repair sizes that path's buffers. R65 signs off
-  with +0.307 ns against the new bound, but no top has been signed off on
-  R65. Clock slew read 10 pins over 150 ps at the slow corner (184.6 ps),
-  where collection slot gates and balance delay cells drive one
-  `sg13g2_buf_8` each over 50 to 76 um. A buffer beside the driver (R66)
-  was legalized 70 to 114 um away in the 95% full spine, and it made
-  slews and setup worse, so 9a116df reverts it. The runs are in
-  `runs/2026-12-28-release-2.1.rst`;
+- the tile's sign-off draws five mutants that its benches do not catch,
+  and no better test was written for them in release 2.1. Survivors 8
+  and 92 bypass or invert the reset synchronizer's scan-mode select in
+  `tvd_reset_sync` (the tile's logic leaves reset with `rst_n` itself, two
+  cycles early), which a tile-level transfer in the first cycles after
+  `rst_n` rises would show. Survivor 15 runs the March's element 3
+  ascending, which only a memory with an address-order fault shows.
+  Survivor 96 takes `inject_run` while the start is low, which differs only
+  where `bist_inject` changes in the cycle `bist_start` rises. Survivor 90
+  keeps the datapath clock gate open, which changes power and no port. The
+  scores pass (93.3% and 85.0% against 85% and 70%, R67);
 - the single `make signoff` of 3ad7d73 (R59, R60) was not completed. Its
   top was lost with the machine before it ended. R61 and R62 are one
   `make signoff` of 6120d6b from an empty build folder;
@@ -311,14 +316,17 @@ Open:
 
 ## Release 2.1
 
-Release 2.1 changes the RTL of both levels and keeps release 2.0's flow,
-constraints, outline and pins, but for the tile's `rst_n` bound:
+Release 2.1 is built at commit 0d419e7 and handed off at 06d771e. It
+changes the RTL of both levels and keeps release 2.0's outline and pins,
+its flow and constraints but for the tile's `rst_n` bound and the top's
+placement of its clock cells:
 
 | change | reason | commit |
 |---|---|---|
 | MBIST controller: a test whose request falls while pending or running ends in CLEARING, with no result, busy 1 and the input closed until every `bist_done` is 0. A request that is 1 by then opens a new test with its own inject value | release 2.0 showed done for one `clk` cycle after a dropped request, and answered a request raised again within the March with the first test's fail bits | 6120d6b |
 | tile: `sigma_shift` and `tau_shift` load at the dual and primal stations when a pass's first pixel reaches them | release 2.0 loaded them at the ITER start, so a pass started at S + 1024 gave its steps to the last pixels of the pass before | 6120d6b |
 | tile SDC: `rst_n` bounded at 3.9 ns (the block's 5.0 ns less the top's 1.1 ns), and the tile's repair on the extracted routes sizes the buffers of the worst shift-mode `rst_n` path | R62's flat timing: -0.726 ns to a tile clock gate's enable | 5090e48 |
+| top: every cell that drives a clock net takes a legal site near where the tree put it before the logic is legalized, and stays FIRM through the tree stage's repairs (`flow/top/clock_hold.tcl`) | R62's clock slew: the legalizer had put slot gates' buffers 57 to 75 um from their gates, 184.6 ps at slow | 0d419e7 |
 
 | step | commit | runs | result |
 |---|---|---|---|
@@ -326,9 +334,21 @@ constraints, outline and pins, but for the tile's `rst_n` bound:
 | `make signoff` in a second fresh clone | cd1f615 | R63, R64 | tile equal to R61 byte for byte, with the tile steps fault caught. The top was stopped after its second repair pass, which equals R62's |
 | `make -j2 signoff` in a third fresh clone | 5090e48, moved to 1e8e6a1 at the tile's route | R65, R66 | tile SIGNOFF PASS with +0.307 ns on `rst_n` in shift mode. The top's buffers beside clock drivers made slews and setup worse (flow -0.08 ns at slow, sign-off port skew 1.291 ns against 1.2 ns in shift), and 9a116df reverts them |
 
-No top has been built at 9a116df. The next build is `make signoff` of the
-current commit, with a fix for the clock slew of the collection's slot
-gates.
+| scratch build of the top (no run number) in a copy of R65/R66's build folder | 0d419e7 | | the top's flow, sign-off and own checks ahead of R68, its databases equal to R68's byte for byte |
+| `make -j2 signoff` in a fourth fresh clone with an empty build folder | 0d419e7 | R67, R68 | SIGNOFF PASS at both levels with `--record`, 69.42 and 286.84 mW; R67's GDS equal to R65's; every own check passes (flat timing +0.343 ns, clock slew 143.9 ps); the own checks ran a second time in full after the first run was stopped by hand |
+| `make -j2 release` | 06d771e | R67, R68 | SIGNOFF PASS at both levels (31 and 32 checks), with the lock compared and the recorded figures matched |
+| `make handoff` | 06d771e | R68, R67 | the manifest names 06d771e, not dirty, and the runs R68 and R67 (0d419e7); timing-model check PASS, models within 23 ps of flat timing; the LEF equals release 1.1's byte for byte; abstract check PASS |
+| `make top-drc-extra` | 06d771e | R68 | DRC pass with the kit's extra rules (862 rules and density), no marker (35 minutes) |
+| extra benches by hand on the final netlists (Verilator, two random starts each) | 06d771e | R67, R68 | tile steps, MBIST drop (6 runs) and decoder hold all pass |
+
+06d771e adds the recorded figures of R67 and R68 to `runs/signoff.csv` and
+changes no flow or sign-off input. The commits after it change only
+documents and `runs/`. The build, its runs and what was not run are in
+`runs/2026-12-28-release-2.1.rst`.
+
+The design is signed off by SIGNOFF PASS of `tvd_tile` and `tvd_top`. Not
+signed off are the estimates that the integration notes mark as such, and
+everything at the chip level.
 
 ## Release 2.0
 
