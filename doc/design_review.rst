@@ -183,9 +183,10 @@ run yet" wait for the final layouts.
        than it has flops. A tester that shifts one cycle per flop misaligns
        the chain.
      - minor
-     - The specification gives the chain's shift cycles (93 for its 94
-       flops), and ``scan_en`` keeps 25%
-       of the shift period for the falling-edge capture.
+     - The specification states that the chain shifts in one cycle fewer
+       than it has flops, the integration notes (Test, Scan) give its shift
+       cycles, and ``scan_en`` keeps 25% of the shift period for the
+       falling-edge capture.
      - ``scripts/scan_shift.py``, which derives each chain's shift from its
        flops' edges
    * - Overlap 4.

@@ -177,8 +177,8 @@ given as one figure is the maximum input or output delay, with a minimum of
      - 1
      - ``tck``
      - 40% of the period: 16 ns in ``shift``, 20 ns in ``func`` and ``tap``
-     - chain output of the top's ``tck`` chain, which shifts in 93 cycles
-       for its 94 flops
+     - chain output of the top's ``tck`` chain, which shifts in one cycle
+       fewer than it has flops
 
 Tile i, in the order NW, NE, SW, SE, takes ``scan_in[4i+3:4i]`` and drives
 ``scan_out[4i+3:4i]``. The scan data ports carry no function in ``func`` and
@@ -189,12 +189,10 @@ and the output buffer (computed). ``scan_en`` keeps 25% rather than 40%,
 because it also reaches the TAP's falling-edge flops, which capture half a
 period after the edge that its budget counts from.
 
-The top's chains hold 1,505 flops each on ``clk`` (chains 16 to 18) and 94 on
-``tck`` (chain 19), 4,609 in all. Release 2.0 stitches them by location from
-its own placement. Release 1.1 held 1,506, 1,505, 1,504 and 94, with the
-address error flag and its synchronizer added by its metal ECO, and release
-1.0.1 held 1,505, 1,505, 1,504 and 92. A tester program must take the chain
-lengths and orders of the release that it tests.
+The top's chains 16 to 18 are on ``clk`` and chain 19 on ``tck``, stitched
+by location from each release's own placement. Their lengths are given in the
+integration notes (Test, Scan). A tester program must take the chain lengths
+and orders of the release that it tests.
 
 Stream behaviour
 ----------------

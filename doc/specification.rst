@@ -1000,26 +1000,27 @@ Scan
 ----
 
 Every flop is a scan flop (``sg13g2_sdfrbp``), and clock gating is used
-throughout. The chains, with their lengths in the current layouts, are:
+throughout. The chains are:
 
-======================  =============  =======  ========================
-ports                   level          clock    flops a chain
-======================  =============  =======  ========================
-``scan_in/out[3:0]``    ``u_tile_nw``  ``clk``  888, 887, 887, 887
-``scan_in/out[7:4]``    ``u_tile_ne``  ``clk``  as NW
-``scan_in/out[11:8]``   ``u_tile_sw``  ``clk``  as NW
-``scan_in/out[15:12]``  ``u_tile_se``  ``clk``  as NW
-``scan_in/out[18:16]``  top            ``clk``  1,505, 1,505, 1,505
-``scan_in/out[19]``     top            ``tck``  94, shifted in 93 cycles
-======================  =============  =======  ========================
+======================  =============  =======
+ports                   level          clock
+======================  =============  =======
+``scan_in/out[3:0]``    ``u_tile_nw``  ``clk``
+``scan_in/out[7:4]``    ``u_tile_ne``  ``clk``
+``scan_in/out[11:8]``   ``u_tile_sw``  ``clk``
+``scan_in/out[15:12]``  ``u_tile_se``  ``clk``
+``scan_in/out[18:16]``  top            ``clk``
+``scan_in/out[19]``     top            ``tck``
+======================  =============  =======
 
 Each chain holds flops of one clock only, and no chain ends on the first
 flop of a synchronizer. The tile's four chains are declared in its RTL, with
 ``scan_out`` tied 0 until the flow stitches them by location after
-placement. A full load takes 1,505 shift cycles, 60.2 us at 25 MHz, set by
-the longest chain. The last two flops of the ``tck`` chain (the TAP's ``tdo``
-stage) clock on the falling edge, which saves one cycle, so its 94 flops
-shift in 93 cycles.
+placement. The chains and their lengths in the released layouts are given in
+the integration notes (Test, Scan). A full load takes as many shift cycles
+as the longest chain has flops. The last two flops of the ``tck`` chain (the
+TAP's ``tdo`` stage) clock on the falling edge, which saves one cycle, so
+that chain shifts in one cycle fewer than it has flops.
 
 ``scan_mode`` bypasses every reset synchronizer, so that ``rst_n`` reaches
 the flops directly, and ``scan_en`` opens every clock gate through its test
@@ -1089,9 +1090,13 @@ at once, unless a load that the sequencer has started still needs beats, and
 then right after that group's last beat. The group in flight finishes by
 rule 7, and the sequencer grants the test when it is idle with every
 ``ctl_busy`` at 0. ``bist_start`` is then 1 until all four tiles report done.
-In that cycle the 24 fail flags are captured, ``bist_start`` falls, and done
-is held until the request falls. Busy (MBIST_STATUS bit 1) is 1 while the
-test is pending or running, and the input reopens when it is done.
+Busy (MBIST_STATUS bit 1) is 1 while a test is pending or running. In the
+cycle that all four report done, the 24 fail flags are captured and
+``bist_start`` falls. If the request stayed 1 through the test, done is held
+until the request falls, and the input reopens at once. Otherwise the test
+holds no result, and busy stays 1 and the input closed until every
+``bist_done`` is 0. A request that is 1 again by then opens a new test, and
+otherwise the input reopens.
 
 Assertions
 ==========
