@@ -56,7 +56,8 @@ CI. They run at cfa75a9, where its patches and make rules are.
   8 min 13 s, at 1e8e6a1 in 8 min 32 s and at 9a116df in 8 min 16 s, each
   beside layout builds on the other cores.
 - CI passed at 06d771e, the release's hand-off commit, in 7 min 34 s,
-  and at 3094d44 in 7 min 53 s, each on a clean clone with an empty HOME.
+  at 3094d44 in 7 min 53 s and at d40313a in 7 min 53 s, each on a clean
+  clone with an empty HOME.
   The commits after 06d771e change only documents, `runs/` and
   `signoff/pending`.
 
